@@ -528,9 +528,10 @@ own, four at a time:
        gaps that remain, 0.5 apart
      - 0.45 um around every shape of the layer, the pad ring and the memories
    * - Metal2, in addition
-     - what is left after the tiles, cut into rectangles of at most 4.6 that stand 0.45 apart,
-       without any under 1.0
-     - as above, with 0.43 um around the wires and 0.45 between tiles
+     - what is left after the tiles, cut by a grid of 0.43 um gaps into cells of at most 4.6, then
+       opened by 0.5 um so that no piece is under 1.0 wide; a piece that still breaks the filler's
+       width or space rule is dropped
+     - as above, with 0.43 um around the wires and 0.43 between pieces
 
 The metal fill goes over the beams too, around their wires. It adds no shape to a beam's own cell,
 so the beam's sign-off on its own GDS still holds. The script prints the density of each layer and

@@ -96,11 +96,11 @@ def device_fill():
 def metal_fill(name):
     """Tiles of one metal around its wires, over the beams too, then its window densities."""
     # Fill keeps 0.45 um from every wire of its layer and 0.5 um between its own pieces (the kit asks
-    # for 0.42 for both) and stays off the pad ring and the memories. Metal2 takes 0.43 and 0.45,
+    # for 0.42 for both) and stays off the pad ring and the memories. Metal2 takes 0.43 for both,
     # because its wires leave mostly narrow gaps and it stayed just under 35% with the wider spacing.
     # Large tiles go first, then smaller ones and strips along the routing direction into the gaps
     # that remain.
-    clearance, gap = (0.43, 0.45) if name == "Metal2" else (0.45, 0.5)
+    clearance, gap = (0.43, 0.43) if name == "Metal2" else (0.45, 0.5)
     number, datatype = DIE_LAYERS[name]
     wires = flat((number, datatype)) + flat((number, PIN)) + flat((number, FILLER))
     keepout = pads.sized(microns(1.0)) + memories.sized(microns(1.0)) + flat(TRANS).sized(microns(1.0))
@@ -114,10 +114,11 @@ def metal_fill(name):
         free -= placed.sized(microns(gap))
         added += placed
 
-    # fill what Metal2 has left with rectangles, cut at most 4.6 um long and shrunk apart
-    # The tiles alone left Metal2 at 34.6% of the die. The other metals pass with tiles alone. Each
-    # rectangle stands alone and at least 1 um wide, because a merged staircase of them breaks the
-    # filler's width and space rules at its inner corners.
+    # fill what Metal2 has left: the free area cut by a grid of gaps into cells of at most 4.6 um,
+    # then opened by half the filler's width, so that no piece is narrower than 1 um
+    # The tiles alone left Metal2 under 35% of the die, because in the beams its wires leave mostly
+    # narrow gaps. The cuts and the wires' clearance keep every piece apart; a piece that still breaks
+    # the filler's width or space rule (two pieces meeting at a corner) is dropped.
     die = top.bbox()
     if name == "Metal2":
         cuts = pya.Region()
@@ -125,10 +126,11 @@ def metal_fill(name):
             cuts.insert(pya.Box(x, die.bottom, x + microns(gap), die.top))
         for y in range(die.bottom + microns(4.6), die.top, microns(4.6 + gap)):
             cuts.insert(pya.Box(die.left, y, die.right, y + microns(gap)))
-        pieces = (free - cuts).decompose_convex_to_region(pya.Polygon.PO_vertical)
-        pieces.merged_semantics = False
-        pieces = pieces.sized(-microns(gap / 2))
-        pieces = pieces.with_bbox_width(microns(1.0), None, False).with_bbox_height(microns(1.0), None, False)
+        half = microns(0.5)
+        pieces = (free - cuts).sized(-half).sized(half) & free
+        pieces.merge()
+        broken = pieces.width_check(microns(1.0)).polygons(1) + pieces.space_check(microns(0.42)).polygons(1)
+        pieces -= pieces.interacting(broken)
         added += pieces
     report(f"{name}: {added.count()} tiles, {share(added) * 100:.2f}% of the die in {free_share * 100:.1f}% free")
 
