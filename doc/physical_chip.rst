@@ -535,7 +535,9 @@ own, four at a time:
 
 The metal fill goes over the beams too, around their wires. It adds no shape to a beam's own cell,
 so the beam's sign-off on its own GDS still holds. The script prints the density of each layer and
-the lowest and highest 800 um window as it goes.
+the lowest and highest 800 um window as it goes. On the rebuilt chip of 22 December 2026 the kit's
+density deck found no marker, with Metal2 at 35.62% of the die, the least margin of any layer
+(``runs/dbf_chip_signoff_second.rst``).
 
 Checking the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~

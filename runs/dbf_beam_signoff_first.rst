@@ -223,9 +223,30 @@ about 33 minutes) gave the level its sign-off:
    figures: synth_cells=46843 cell_area_um2=8.4183e+05 power_mw=47.496 setup_slack_ns=0.3322 hold_slack_ns=0.063027
    SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+Run on the frozen RTL
+---------------------
+
+The memory-port assertion change of commit ``48abb61`` (it waits for reset; no gate changed) came
+after the fourth run. The beam was rebuilt from synthesis on a new build folder with ``make route``
+(four threads) and judged again on 22 December 2026 with ``make beam-signoff FLOW_THREADS=8``
+(``signoff run signoff/dbf_beam.toml --out build/beam_flow/signoff -j 8``, 16 minutes), at commit
+``69149c9``. Synthesis gave the same 46,847 cells, and every recorded figure matched:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 98 s
+   PASS  lvs          10 of 10 items passed, 417 s
+   PASS  gatesim      14 of 14 items passed, 582 s
+   PASS  ir           2 of 2 items passed, 640 s
+   PASS  mutants      2 of 2 items passed, 881 s
+   PASS  drc          3 of 3 items passed, 945 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: synth_cells=46843 cell_area_um2=8.4183e+05 power_mw=47.496 setup_slack_ns=0.3322 hold_slack_ns=0.063027
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Not checked
 -----------
 
 The deck's density rules were not run. Timing across the hierarchy (the beam's paths seen from the
 top) is not part of this level's run. The mutant survivors in ``beam_slicer.sv`` and
-``beam_interp.sv`` are left to their authors' benches.
+``beam_interp.sv`` were not run against the unit benches and stay listed here as a weakness of the bench.
