@@ -93,6 +93,15 @@ named in the last column, in this folder.
      - 0
      - 841,830
      - ``dbf_beam_signoff_first.rst`` (PASS)
+   * - dbf_beam
+     - sign-off 5, frozen RTL
+     - +0.332
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 841,830
+     - ``dbf_beam_signoff_first.rst`` (PASS)
    * - dbf_chip
      - synthesis
      - -0.003 (estimate)
@@ -174,3 +183,12 @@ named in the last column, in this folder.
      - 0
      - -
      - ``dbf_chip_route_first.rst``
+   * - dbf_chip
+     - sign-off 1, filled GDS
+     - +0.748
+     - 0
+     - +0.086
+     - -
+     - 0
+     - 432,150
+     - ``dbf_chip_signoff_second.rst``

@@ -11,29 +11,33 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-The RTL is frozen (`doc/spec.rst`, RTL freeze). Both levels reach GDS. `dbf_beam` was signed off
-at commit `6e89325`: a whole run of the sign-off command on its final layout gave `SIGNOFF PASS`.
-One RTL change came after it (the memory-port assertion waits for reset, commit `48abb61`), which
-changes no gate, and the beam's whole run has to be repeated on it. `dbf_chip` is **not signed off**:
-no whole run of it has finished yet (`runs/dbf_chip_signoff_first.rst` gives the checks that ran),
-and its known misses stand in `signoff/pending` with their figures and causes.
+The RTL is frozen (`doc/spec.rst`, RTL freeze). Both levels reach GDS, rebuilt from an empty build
+folder on 22 December 2026. `dbf_beam` is signed off on the frozen RTL: its whole run of the sign-off
+command gave `SIGNOFF PASS` (commit `69149c9`). `dbf_chip` is **not signed off**: its whole runs (the last `SIGNOFF OPEN`, figures recorded) on the
+filled GDS passed DRC with density, LVS, timing, IR, gate simulation and the levels check, and two
+items stay open in `signoff/pending` with their figures and causes: mutants (25 of 30 caught against
+85%) and the routing check's count of the bond pads on TopMetal2, a fault of the command that
+`make chip-check-routed` stands in for (`runs/dbf_chip_signoff_second.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/dbf_beam_signoff_first.rst` (fourth whole run) |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/dbf_beam_signoff_first.rst` (run on the frozen RTL) |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | not signed off: mutants and routing open (see Status) | `runs/dbf_chip_signoff_second.rst` |
 | Setup, slow corner, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.332 ns | same |
 | Hold, `dbf_beam` | no negative slack | +0.063 ns | same |
-| Setup and hold, `dbf_chip` final layout | no negative slack | +0.748 ns, +0.086 ns | CI layout checks of commits `5b8bcf3` and `d3e3511` |
+| Setup and hold, `dbf_chip` final layout | no negative slack | +0.748 ns, +0.086 ns | `runs/dbf_chip_signoff_second.rst` (whole run) |
 | Flat timing across the hierarchy (func) | no negative slack | setup +0.336 ns, hold +0.099 ns | `runs/flat_timing_first.rst` |
 | Placed setup, slow corner, scan and clock gates in | >= -0.32 ns | beam +0.621 ns, chip +0.468 ns | `runs/dbf_beam_floorplan_pin_registers.rst`, `runs/dbf_chip_route_first.rst` |
 | Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `tests/error_path/run.py` |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.077% | `runs/dbf_beam_signoff_first.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.73%, VSS 0.69% | `runs/dbf_chip_signoff_first.rst` (`--only power,ir`) |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.73%, VSS 0.69% | `runs/dbf_chip_signoff_second.rst` (whole run) |
 | Total drop at 1.25 times peak (both levels) | 24 mV | VDD 12.49 mV, VSS 11.28 mV | `runs/dbf_chip_signoff_first.rst` (`make ir-split`) |
 | Electromigration at 1.25 x 1.034 times the workload | 70% of the DC limit | beam 24.4%, chip 58.7% | `runs/power_first.rst` |
 | DRC and LVS, `dbf_beam` | clean | clean | `runs/dbf_beam_signoff_first.rst` |
+| DRC with density and LVS, `dbf_chip` | clean | clean, Metal2 35.62% of the die (at least 35%) | `runs/dbf_chip_signoff_second.rst` |
+| Power, `dbf_chip` workload, typical corner | - | 218.3 mW | `runs/dbf_chip_signoff_second.rst` |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | 99.6% lines, 98.7% branches (chip) | bench at RTL freeze |
 
