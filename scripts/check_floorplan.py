@@ -14,6 +14,10 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM_LEF = FLOW_HOME / "platforms/ihp-sg13g2/lef"
 SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# Signals of both levels are routed on Metal1 to Metal5. The chip's ports are the bond pads on
+# TopMetal2, which the limits' top layer allows for them, but no signal wire goes above Metal5.
+SIGNAL_TOP = "Metal5"
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 BEAM_ORIENTS = {"u_beam0": "N", "u_beam1": "FN", "u_beam2": "FS", "u_beam3": "S"}
 KEEPOUT = 300.0
@@ -268,22 +272,23 @@ def check_scan(level, design, chains):
 
 def check_layers(level, design, settings, limits, tech_vias):
     top_signal = settings.get("MAX_ROUTING_LAYER")
-    report(top_signal == limits["top_layer"], f"{level} signal layers",
-           f"the flow routes up to {top_signal}, the limit is {limits['top_layer']}")
-    check_signal_wires(level, design, limits)
+    allowed = top_signal in LAYERS and LAYERS.index(top_signal) <= LAYERS.index(limits["top_layer"])
+    report(top_signal == SIGNAL_TOP and allowed, f"{level} signal layers",
+           f"the flow routes up to {top_signal}, the layer plan to {SIGNAL_TOP}, the limit is {limits['top_layer']}")
+    check_signal_wires(level, design)
     supply = {layer for net, layer, _ in design["shapes"] if net in ("VDD", "VSS") and layer in LAYERS}
     top_supply = max(supply, key=LAYERS.index) if supply else None
     report(top_supply == limits["top_supply_layer"], f"{level} supply layers",
            f"grid tops out on {top_supply}, the limit is {limits['top_supply_layer']}")
 
 
-def check_signal_wires(level, design, limits):
-    highest = LAYERS.index(limits["top_layer"])
+def check_signal_wires(level, design):
+    highest = LAYERS.index(SIGNAL_TOP)
     signal = [layer for net, layer, _ in design["shapes"] if net not in ("VDD", "VSS", FILL) and layer in LAYERS]
     above = sorted({layer for layer in signal if LAYERS.index(layer) > highest})
     used = sorted(set(signal), key=LAYERS.index)
     report(not above, f"{level} signal wires",
-           f"{len(signal)} shapes on {', '.join(used) or 'no layer'}, above {limits['top_layer']}: {above or 'none'}")
+           f"{len(signal)} shapes on {', '.join(used) or 'no layer'}, above {SIGNAL_TOP}: {above or 'none'}")
 
 
 def check_keepout(design, macros, core, tech_vias):
@@ -305,7 +310,7 @@ def check_routed(design, macros, settings, limits, tech_vias):
     print("chip: routed layout", flush=True)
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
     check_keepout(design, macros, core, tech_vias)
-    check_signal_wires("chip", design, limits)
+    check_signal_wires("chip", design)
 
 
 def check_chip(design, macros, settings, limits, tech_vias):

@@ -35,3 +35,9 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline at 62% starting utilization of the frozen synthesized netlist (698,368 um2 of
+# cells and four macros of 28,127 um2), with one row of rounding
+[[goal]]
+figure = "die_area_um2"
+max = 1312000

@@ -98,8 +98,10 @@ output_ns = [0.0, 45.0]
 [limits]
 ir_drop_pct = 0.9
 
+# The chip's signal ports are the kit's bond pads on TopMetal2, which is the pad feed. Routed signal
+# wires stay on Metal1 to Metal5, which the project's own layer check holds.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -114,3 +116,10 @@ max = 0
 [[goal]]
 figure = "bench_sample_cycles"
 max = 12.05
+
+# die outline at the starting utilizations: four partitions of 1000.32 x 1307.88 um (62%), a spine of
+# 180 um for the hub at 68%, a 300 um east column for the keep-out, 40 um strips and channel, and a
+# 360 um pad band on each side
+[[goal]]
+figure = "die_area_um2"
+max = 11050000

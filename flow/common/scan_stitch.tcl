@@ -106,6 +106,37 @@ proc port_buffer {name location} {
   return $inst
 }
 
+# Remove the buffers and inverters that drive a net without loads, back to the last cell
+# that still has a load. Any other cell left without a load is an error.
+proc remove_dead_drivers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads > 0 || $driver eq ""} break
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend inputs $iterm
+      }
+    }
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $cell] || [llength $inputs] != 1} {
+      error "scan stitch: [$inst getName] ($cell) drives no load after the stitch"
+    }
+    set next [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
 # Each entry of SCAN_CHAINS is {head tail clock}, head and tail a port or INSTANCE/PIN,
 # and its chain takes every scan cell of that clock.
 foreach chain $::env(SCAN_CHAINS) {
@@ -126,6 +157,8 @@ foreach chain $::env(SCAN_CHAINS) {
   }
   if {[llength $cells] == 0} { error "scan stitch: no scan cells on $clock" }
 
+  set released {}
+
   # start from the head, buffered where it is a port
   if {$head_net eq "NULL"} {
     set head_net [odb::dbNet_create $block ${head}_scan]
@@ -145,6 +178,8 @@ foreach chain $::env(SCAN_CHAINS) {
   set last_location $head_location
   foreach cell $cells {
     set scan_input [$cell findITerm SCD]
+    set old_net [$scan_input getNet]
+    if {$old_net ne "NULL"} { lappend released $old_net }
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$cell findITerm Q] getNet]
@@ -190,6 +225,14 @@ foreach chain $::env(SCAN_CHAINS) {
       odb::dbNet_destroy $tail_net
     }
   }
+
+  # Placement repair may have buffered a scan input's holding net before the stitch, and
+  # such a buffer drives nothing once its scan input moves to the chain: remove it.
+  set removed 0
+  foreach net [lsort -unique $released] {
+    incr removed [remove_dead_drivers $net]
+  }
+  puts "scan stitch: $removed buffers left without a load removed"
 
   puts [format "scan stitch: %s -> %s on %s, %d cells, %.0f um between cells" \
     $head $tail $clock [llength $cells] [expr {double($length) / $dbu}]]

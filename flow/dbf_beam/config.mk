@@ -26,8 +26,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # floorplan: outline and utilization are derived in doc/physical_beam.rst
-export DIE_AREA = 0 0 1000.32 1345.68
-export CORE_AREA = 0 0 1000.32 1341.90
+export DIE_AREA = 0 0 1000.32 1307.88
+export CORE_AREA = 0 0 1000.32 1304.10
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(BEAM_FLOW_DIR)/floorplan.tcl
@@ -48,6 +48,9 @@ export SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # skip the flow's own metrics reports, which time every stage again
 export SKIP_REPORT_METRICS = 1
+
+# final netlist with antenna diodes, as the SPEF and GDS hold them
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_netlist.tcl
 
 # clock tree and routing, kept apart so that a change there leaves the placement
 include $(BEAM_FLOW_DIR)/clock_tree.mk

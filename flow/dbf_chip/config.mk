@@ -27,8 +27,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan: die, core and margins are derived in doc/physical_chip.rst
-export DIE_AREA = 0 0 3101 3638
-export CORE_AREA = 360 362.88 2740.8 3277.26
+export DIE_AREA = 0 0 3101 3562
+export CORE_AREA = 360 362.88 2740.8 3201.66
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pad_ring.tcl
@@ -88,6 +88,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # make target draws
 export USE_FILL = 1
 export PRE_FINAL_REPORT_TCL = $(CHIP_FLOW_DIR)/final_report_setup.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW_DIR)/final_netlist.tcl
 export SEAL_GDS = $(CHIP_SEAL_GDS)
 
 # skip the flow's own metrics reports, which time every stage again
