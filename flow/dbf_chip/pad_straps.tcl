@@ -121,16 +121,18 @@ proc pad_pin {inst pin layer side} {
   return [lindex $best 1]
 }
 
-# find room for a strap beside the other net's straps
-# Core straps of the other net end on the outer ring, so a pad strap is slid along the pad until it
-# keeps the layer's spacing to them.
+# find room for a strap beside the core straps
+# Core straps end on the outer ring, so a pad strap is slid along the pad until it keeps the layer's
+# spacing to those of the other net. A strap of its own net it may overlap, but never pass closer
+# than that spacing, which would leave a notch.
 proc free_window {net layer band low high vertical} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr {round(2.0 * $dbu)}]
   set taken {}
+  set own {}
   foreach other [$block getNets] {
-    if {![$other isSpecial] || $other eq $net} continue
+    if {![$other isSpecial]} continue
     foreach swire [$other getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
@@ -142,7 +144,11 @@ proc free_window {net layer band low high vertical} {
           set along [list [$box yMin] [$box yMax]]
         }
         if {[lindex $across 1] <= [lindex $band 0] || [lindex $across 0] >= [lindex $band 1]} continue
-        lappend taken [list [expr {[lindex $along 0] - $gap}] [expr {[lindex $along 1] + $gap}]]
+        if {$other eq $net} {
+          lappend own $along
+        } else {
+          lappend taken [list [expr {[lindex $along 0] - $gap}] [expr {[lindex $along 1] + $gap}]]
+        }
       }
     }
   }
@@ -154,6 +160,15 @@ proc free_window {net layer band low high vertical} {
       set clear 1
       foreach interval $taken {
         if {$start < [lindex $interval 1] && $start + $size > [lindex $interval 0]} {
+          set clear 0
+          break
+        }
+      }
+      foreach interval $own {
+        lassign $interval own_low own_high
+        set overlaps [expr {$start < $own_high && $start + $size > $own_low}]
+        set near [expr {$start < $own_high + $gap && $start + $size > $own_low - $gap}]
+        if {$near && !$overlaps} {
           set clear 0
           break
         }
