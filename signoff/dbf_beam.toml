@@ -2,10 +2,14 @@
 include = "signoff/dbf_beam.limits.toml"
 design = "designs/dbf_beam.json"
 
+# a trial layout in another build folder is judged with -D beam_build=FOLDER
+[vars]
+beam_build = "build/beam_flow"
+
 [files]
-synth = "build/beam_flow/synth/dbf_beam.v"
-def = "build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.def"
-gds = "build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds"
+synth = "$beam_build/synth/dbf_beam.v"
+def = "$beam_build/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.def"
+gds = "$beam_build/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds"
 
 # The chip bench that tests the beam holds the pad ring, so its pad cells need their views here.
 [[corner]]

@@ -10,3 +10,7 @@ export BEAM_SDC = $(PROJECT_DIR)/constraints/dbf_beam_func.sdc
 # Repair pads the memories' address and data pins, whose hold time is 0.71 ns at the
 # slow corner, with this margin over the 0.05 ns uncertainty.
 export HOLD_SLACK_MARGIN = 0.1
+
+# Repair setup to 0.4 ns of slack on the estimates. Repaired to zero, the lanes' weight-select
+# paths ended at +0.25 ns once extracted, under the margin of the last signed-off layout.
+export SETUP_SLACK_MARGIN = 0.4
