@@ -24,6 +24,7 @@ NOFILL = 23
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 PAD_RING_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+RING_BUS_CELLS = ("sg13g2_Corner", "sg13g2_Filler")
 MEMORY_CELLS = ("RM_IHPSG13_1P_256x16_c2_bm_bist",)
 PROCESSES = 4
 
@@ -103,7 +104,8 @@ def metal_fill(name):
     clearance, gap = (0.43, 0.43) if name == "Metal2" else (0.45, 0.5)
     number, datatype = DIE_LAYERS[name]
     wires = flat((number, datatype)) + flat((number, PIN)) + flat((number, FILLER))
-    keepout = pads.sized(microns(1.0)) + memories.sized(microns(1.0)) + flat(TRANS).sized(microns(1.0))
+    ring = pads - ring_buses if name == "Metal2" else pads
+    keepout = ring.sized(microns(1.0)) + memories.sized(microns(1.0)) + flat(TRANS).sized(microns(1.0))
     free = inside - wires.sized(microns(clearance)) - flat((number, NOFILL)) - keepout
     free.merge()
     free_share = share(free)
@@ -113,6 +115,10 @@ def metal_fill(name):
         placed = tiles(free, width, height, width + gap, height + gap, [((number, datatype), 0.0)])[(number, datatype)]
         free -= placed.sized(microns(gap))
         added += placed
+
+    # The pad ring holds almost no Metal2, a fifth of the die, so Metal2 is also filled over the
+    # ring's filler and corner cells, which carry only the supply buses on the other layers. The
+    # pad cells themselves, with their drivers and clamps, stay clear.
 
     # fill what Metal2 has left: the free area cut by a grid of gaps into cells of at most 4.6 um,
     # then opened by half the filler's width, so that no piece is narrower than 1 um
@@ -206,6 +212,7 @@ inside -= pya.Region(keepout_box)
 # The seal ring and the router's own fill cover the die and are left out.
 cell_boxes = []
 pad_boxes = []
+bus_boxes = []
 for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
@@ -214,8 +221,11 @@ for instance in top.each_inst():
     cell_boxes.append(box)
     if name.startswith(PAD_RING_CELLS):
         pad_boxes.append(box)
+    if name.startswith(RING_BUS_CELLS):
+        bus_boxes.append(box)
 cells = box_region(cell_boxes)
 pads = box_region(pad_boxes)
+ring_buses = box_region(bus_boxes)
 
 # collect memory outlines inside the beams
 memory_boxes = []
