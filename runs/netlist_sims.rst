@@ -1,26 +1,42 @@
 Netlist simulations
 ===================
 
-These runs check three things on gate netlists of ``dbf_chip`` that sign-off does not. No control
-output may be unknown after the chip reset, the memory BIST must work over SPI, and a pattern must
-shift through every scan chain. They were made with ``make netlist-reset netlist-bist netlist-scan``
-on 22 December 2026, on the RTL of ``541e6b7``, with seed 1. Every run is four-state and zero-delay,
-with the PDK's cell, SRAM and pad models, and starts from unknown state.
+These runs check three things on the gate netlists of ``dbf_chip`` that sign-off does not. No
+control output may be unknown after the chip reset, the memory BIST must work over SPI, and a
+pattern must shift through every scan chain. Each run reads the chip's final netlist together with
+the beam's final netlist, which the chip instantiates four times (``u_beam0`` to ``u_beam3``). The
+reset and BIST runs are repeated on the synthesized netlists, because they take only seconds.
+
+The runs below were made with ``make netlist-sims`` (``netlist-reset``, ``netlist-bist`` and
+``netlist-scan``) on 22 December 2026 from 17:28 to 17:29 UTC, with seed 1, on commit ``217d9bb``.
+The working tree had uncommitted changes, among them this version of ``tests/netlist`` and
+``flow/netlist/Makefile.inc``. Every run is four-state and zero-delay, with the PDK's cell, SRAM
+and pad models, and starts from unknown state. Logs and netlist copies are written to
+``build/netlist_sims``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 58 20
 
    * - Netlist
-     - File (time written)
-   * - top, synthesized
-     - ``build/chip_flow/synth/dbf_chip.v`` (02:01)
+     - File
+     - Written (UTC)
+   * - chip, final
+     - ``build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/base/6_final.v``
+     - 22 Dec, 17:14
+   * - beam, final
+     - ``build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.v``
+     - 22 Dec, 17:07
+   * - chip, synthesized
+     - ``build/chip_flow/synth/dbf_chip.v``
+     - 22 Dec, 17:13
    * - beam, synthesized
-     - ``build/beam_flow/synth/dbf_beam.v`` (01:55)
-   * - top, routed
-     - ``build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/base/6_final.v`` (02:20)
-   * - beam, routed
-     - ``build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.v`` (02:00)
+     - ``build/beam_flow/synth/dbf_beam.v``
+     - 22 Dec, 16:50
+
+The make targets name no stage of the flow, so you build both levels first (``make route``). A
+missing netlist fails the run. Other netlists are given with ``NETLIST_CHIP``, ``NETLIST_BEAM``,
+``NETLIST_CHIP_SYNTH`` and ``NETLIST_BEAM_SYNTH``.
 
 Reset
 ~~~~~
@@ -29,69 +45,165 @@ The testbench asserts ``rst_n`` before the clocks start, releases it after 200 n
 once a core cycle, that ``obus_valid``, ``obus_clk``, ``spi_miso``, ``scan_out`` and each beam's
 ``sym_valid``, ``sym_lock``, ``bist_fail`` and ``cfg_rdata`` are 0 or 1. Random element data runs all
 the time, an SPI read of ``ID`` checks the register path, and all four beams are enabled and must
-give symbols.
+give symbols. The RTL, the final netlists and the synthesized netlists gave the same lines:
 
 .. code-block:: text
 
    33030.0 ns symbols 155 155 155 155, output bytes 612, errors 0
    5080 checks of the control outputs, 0 errors
-   RESET CHECK PASS
 
 The bad input ``tests/cases/netlist/framer_divider_no_reset.patch`` takes the reset off the
-``obus_clk`` divider in a copy of the RTL. That run fails as it must, with ``obus_clk is x`` from the
-first core cycle after the reset.
+``obus_clk`` divider in a copy of the RTL. That run fails as it must, with ``obus_clk is x`` at
+213.8 ns, the first core cycle after the reset.
 
 Memory BIST
 ~~~~~~~~~~~
 
-The testbench writes ``BIST_CONTROL.START``, polls until ``DONE``, then reads ``BIST_PASS`` and
-``BIST_FAIL``. A fault is planted by forcing one ``A_DOUT`` bit of one macro, as listed in
-``tests/cases/netlist/memory_faults.txt``. The last run plants the first fault but expects good
-memories, so it must fail.
+The testbench reads ``ID`` over SPI, writes ``BIST_CONTROL.START``, polls ``BIST_CONTROL`` every
+2 us until ``DONE``, then reads ``BIST_PASS`` and ``BIST_FAIL`` over SPI. A fault is planted by
+forcing one ``A_DOUT`` bit of one macro, as listed in ``tests/cases/netlist/memory_faults.txt``. Macro
+``m`` of beam ``b`` must then fail alone, in ``BIST_FAIL`` bit 4b + m, with ``BIST_PASS`` its
+complement and ``BIST_CONTROL.PASS`` low. The last run plants the first fault but expects good
+memories, so it must fail. The final and the synthesized netlists read back the same words:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-   39080.0 ns BIST_CONTROL 000c
-   47500.0 ns BIST_PASS ffff BIST_FAIL 0000, expected BIST_FAIL 0000
+   * - Memories
+     - ``BIST_CONTROL``
+     - ``BIST_PASS``
+     - ``BIST_FAIL``
+     - Result
+   * - good
+     - 0x000c
+     - 0xffff
+     - 0x0000
+     - pass
+   * - beam 2, macro 1, bit 5 stuck at 0
+     - 0x0004
+     - 0xfdff
+     - 0x0200 (bit 9)
+     - pass
+   * - beam 0, macro 3, bit 15 stuck at 1
+     - 0x0004
+     - 0xfff7
+     - 0x0008 (bit 3)
+     - pass
+   * - beam 2, macro 1, bit 5 stuck at 0, good expected
+     - 0x0004
+     - 0xfdff
+     - 0x0200
+     - fails as it must
 
 Scan shift
 ~~~~~~~~~~
 
-The script counts the scan cells of each chain's clock domain by tracing every scan cell's clock back
-to its pin. The testbench sets ``test_mode``, ``scan_en`` and ``rst_n`` high and shifts random bits
-into all seven chains at 25 MHz, each on its own clock pin, for the longest chain plus 256 cycles.
-Each output bit is compared with the input bit of one chain length earlier. The bad input
-``tests/cases/netlist/scan_cut.txt`` opens the scan input of one cell of chain 4 in a copy of the
-netlist.
+``tests/netlist/scan_chains.py`` counts each chain from the netlists. It follows the beam's chain
+from ``scan_in`` to ``scan_out``, through buffers, delay cells and inverters, from each cell's ``Q``
+to the next cell's ``SCD``. It then follows each chip chain from its ``u_pad_scan_in_<k>`` pad to its
+``u_pad_scan_out_<k>`` pad, adding the beam's length where the chain passes through a beam. A chain
+that ends early, splits, loops, holds a cell of another clock or skips a scan cell of its level fails
+the count. Every scan cell of both levels lies on one of the seven chains, and no chain has an odd
+number of inverters.
 
-The routed netlists hold all seven chains. Before the top was routed, the check was brought up on a
-scratch copy of the synthesized top with the three top chains stitched by hand, which is not kept.
-Pointed at the synthesized top, which has no scan cells, the check fails as it must. The routed top
-holds bond pads, for which the PDK has no model, so ``tests/netlist/bondpad_70x70.sv`` stands in
-for them.
+The testbench sets ``test_mode``, ``scan_en`` and ``rst_n`` high and shifts random bits into all
+seven chains at 25 MHz, each on its own clock pin, for the longest chain plus 320 cycles. It measures
+each chain's length as the delay after which the first 64 bits come out, and fails when that differs
+from the count. It then compares every output bit against the input bit of one counted length
+earlier.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 16 22 16
 
-   chain 0: 6273 cells, 257 bits compared, 0 wrong
-   chain 4: 2172 cells, 4358 bits compared, 0 wrong
-   chain 5: 2160 cells, 4370 bits compared, 0 wrong
-   chain 6: 91 cells, 6439 bits compared, 0 wrong
+   * - Chain
+     - Clock
+     - Cells in the netlist
+     - Measured
+     - Bits compared
+     - Wrong
+   * - 0
+     - ``clk_core``
+     - 6,273
+     - 6,273
+     - 321
+     - 0
+   * - 1
+     - ``clk_core``
+     - 6,273
+     - 6,273
+     - 321
+     - 0
+   * - 2
+     - ``clk_core``
+     - 6,273
+     - 6,273
+     - 321
+     - 0
+   * - 3
+     - ``clk_core``
+     - 6,273
+     - 6,273
+     - 321
+     - 0
+   * - 4
+     - ``clk_core``
+     - 2,172
+     - 2,172
+     - 4,422
+     - 0
+   * - 5
+     - ``ebus_clk``
+     - 2,160
+     - 2,160
+     - 4,434
+     - 0
+   * - 6
+     - ``spi_sck``
+     - 91
+     - 91
+     - 6,503
+     - 0
+
+Chain 5 starts with the inverted-clock capture flops, and its measured length equals its count, so
+no bit passes two cells in one shift cycle.
+
+Two bad inputs in copies of the final chip netlist must each fail both the count and the shift:
+
+- ``tests/cases/netlist/scan_cut.txt`` leaves open the scan input of cell 1000 of chain 4. The count
+  stops with ``chain 4 ends at net \u_core.u_framer.g_store[1].entries[22][2] after 1000 cells``,
+  and the shift fails with ``chain 4: the pattern never came out``.
+- ``tests/cases/netlist/scan_bypass.txt`` connects the scan input of cell 1501 of chain 4 to that of
+  cell 1500, which drops cell 1500 from the shift path. The count stops with ``chain 4 splits 2 ways
+  at net \u_core.u_framer.g_store[1].entries[20][6] after 1500 cells``, and the shift fails with
+  ``chain 4: shift measures 2171 cells, the netlist has 2172``.
+
+Cells are counted along the chain from 0 at ``scan_in``, so the cell picked depends on the layout.
+
+The synthesized chip has no scan cells, because they are put in after the floorplan, so the scan
+run takes the final netlists only. ``python3 tests/netlist/scan_chains.py lengths`` on the
+synthesized chip and the final beam stops with ``chain 4 ends at net _00207_ after 0 cells``.
 
 Results
 ~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 20 15
+   :widths: 40 20 25 15
 
    * - Run
      - Netlists
      - Result
      - Time (s)
-   * - reset, RTL
-     - none
+   * - reset
+     - RTL
      - pass
      - 1
+   * - reset
+     - final
+     - pass
+     - 17
    * - reset
      - synthesized
      - pass
@@ -100,41 +212,41 @@ Results
      - RTL copy
      - fails as it must
      - 1
-   * - BIST, good memories
+   * - BIST, good and two planted faults
+     - final
+     - pass
+     - 5
+   * - BIST, fault not expected
+     - final
+     - fails as it must
+     - 5
+   * - BIST, good and two planted faults
      - synthesized
-     - pass, ``BIST_FAIL`` 0x0000
-     - 1
-   * - BIST, beam 2 macro 1 bit 5 stuck at 0
-     - synthesized
-     - pass, ``BIST_FAIL`` 0x0200
-     - 1
-   * - BIST, beam 0 macro 3 bit 15 stuck at 1
-     - synthesized
-     - pass, ``BIST_FAIL`` 0x0008
+     - pass
      - 2
    * - BIST, fault not expected
      - synthesized
      - fails as it must
      - 1
    * - scan, all chains
-     - top synthesized, beam routed
-     - fail, chains 4 to 6 have no scan cells
-     - 8
-   * - scan, all chains
-     - routed
+     - final
      - pass
-     - 5
+     - 6
    * - scan, chain 4 cut at cell 1000
-     - routed
+     - final copy
      - fails as it must
-     - 7
-   * - reset and BIST, all runs above
-     - routed
-     - pass, and fail where they must
-     - 4 to 15
+     - 6
+   * - scan, chain 4 without cell 1500
+     - final copy
+     - fails as it must
+     - 6
+
+``make netlist-sims`` took 1 min 21 s and ended with ``NETLIST RESET PASS``, ``NETLIST BIST PASS``
+and ``NETLIST SCAN PASS``.
 
 Not checked
 ~~~~~~~~~~~
 
-The runs have no cell delays, so they show function, not timing. The BIST faults are stuck read-data
-bits only, and the reset check has one bad input, on the RTL.
+The runs have no cell delays, so they show function, not timing. Scan is shifted only: no capture
+cycle runs, and the inverted-clock order of chain 5 is shown by its length, not by a capture. The
+BIST faults are stuck read-data bits only, and the reset check has one bad input, on the RTL.

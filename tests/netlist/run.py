@@ -15,7 +15,7 @@ from pathlib import Path
 import scan_chains
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "netlist"
+BUILD = ROOT / "build" / "netlist_sims"
 CASES = ROOT / "tests" / "cases" / "netlist"
 BENCH = ROOT / "tests" / "netlist"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -76,20 +76,22 @@ class Runner:
                     verdict = line.strip()
         return status, verdict, log_path
 
-    def expect_pass(self, run, files, top, plusargs=()):
+    def expect_pass(self, run, files, top, plusargs=(), results=None):
         log(f"{self.name}: {run}")
         start = time.monotonic()
         status, verdict, log_path = self.simulate(run, files, top, plusargs)
+        show_lines(log_path, results)
         if status == 0 and verdict.endswith("CHECK PASS"):
             log(f"  pass ({time.monotonic() - start:.0f} s)")
         else:
             self.fail(f"{run} (exit {status}, '{verdict or 'no verdict'}'), see {log_path}")
             show_errors(log_path)
 
-    def expect_fail(self, run, files, top, plusargs=()):
+    def expect_fail(self, run, files, top, plusargs=(), results=None):
         log(f"{self.name}: {run}, must fail")
         start = time.monotonic()
         status, verdict, log_path = self.simulate(run, files, top, plusargs)
+        show_lines(log_path, results)
         if status != 0 and verdict.endswith("CHECK FAIL"):
             log(f"  fails as it must ({time.monotonic() - start:.0f} s)")
             show_errors(log_path, 3)
@@ -103,6 +105,17 @@ class Runner:
             return 1
         log(f"NETLIST {word} PASS")
         return 0
+
+
+def show_lines(log_path, patterns):
+    """Print the last line of a run's log that matches each pattern."""
+    if not patterns or not log_path.is_file():
+        return
+    lines = [line.strip() for line in log_path.read_text(errors="replace").splitlines()]
+    for pattern in patterns:
+        found = [line for line in lines if re.search(pattern, line)]
+        if found:
+            log(f"    {found[-1]}")
 
 
 def show_errors(log_path, limit=10):
@@ -132,16 +145,33 @@ def rtl_files(rtl_root=ROOT):
     return [rtl_root / path for path in design["files"]]
 
 
+def netlist_sets(runner, arguments):
+    """Pair each label with its netlists, and print when each file was written."""
+    sets = []
+    for label, chip, beam in arguments.netlists:
+        for level, path in (("dbf_chip", chip), ("dbf_beam", beam)):
+            if path.is_file():
+                written = time.strftime("%Y-%m-%d %H:%M", time.localtime(path.stat().st_mtime))
+                log(f"{runner.name}: {label} {level} {path} (written {written})")
+        sets.append((label, [chip, beam]))
+    if not sets:
+        runner.fail("no netlists given")
+    return sets
+
+
 def reset(arguments):
     runner = Runner("reset", arguments.seed)
     bench = [BENCH / "spi_host.sv", BENCH / "reset_tb.sv"]
-    netlists = [arguments.chip, arguments.beam]
+    sets = netlist_sets(runner, arguments)
+    netlists = [path for _, files in sets for path in files]
     if not runner.require(netlists + KIT_MODELS + [CASES / "framer_divider_no_reset.patch"]):
         return runner.finish()
+    results = [r"ns symbols \d", r"checks of the control outputs"]
 
-    # RTL, then the synthesized netlists
-    runner.expect_pass("rtl", rtl_files() + KIT_MODELS + bench, "reset_tb")
-    runner.expect_pass("netlist", netlists + KIT_MODELS + bench, "reset_tb")
+    # RTL, then each set of netlists
+    runner.expect_pass("rtl", rtl_files() + KIT_MODELS + bench, "reset_tb", results=results)
+    for label, files in sets:
+        runner.expect_pass(label, files + KIT_MODELS + bench, "reset_tb", results=results)
 
     # A divider without reset must leave obus_clk unknown.
     copy = runner.work / "no_reset"
@@ -154,77 +184,101 @@ def reset(arguments):
     return runner.finish()
 
 
+def plant(beam, macro, bit, value):
+    return [f"+fault_beam={beam}", f"+fault_macro={macro}", f"+fault_bit={bit}", f"+fault_value={value}"]
+
+
 def bist(arguments):
     runner = Runner("bist", arguments.seed)
     bench = [BENCH / "spi_host.sv", BENCH / "bist_tb.sv"]
-    files = [arguments.chip, arguments.beam] + KIT_MODELS + bench
     faults_file = CASES / "memory_faults.txt"
-    if not runner.require(files + [faults_file]):
+    sets = netlist_sets(runner, arguments)
+    netlists = [path for _, files in sets for path in files]
+    if not runner.require(netlists + KIT_MODELS + bench + [faults_file]):
         return runner.finish()
-
-    # good memories
-    runner.expect_pass("good", files, "bist_tb")
-
-    # each planted fault must fail exactly its macro
     faults = read_table(faults_file)
-    for beam, macro, bit, value in faults:
-        plant = [f"+fault_beam={beam}", f"+fault_macro={macro}", f"+fault_bit={bit}", f"+fault_value={value}"]
-        expected = 1 << (4 * beam + macro)
-        runner.expect_pass(f"beam{beam}_macro{macro}_bit{bit}_stuck{value}", files, "bist_tb",
-                           plant + [f"+expect_fail={expected:04x}"])
+    results = [r"^\S+ ns BIST_CONTROL \w{4}$", r"^\S+ ns BIST_PASS \w{4} BIST_FAIL"]
 
-    # The same fault with good memories expected must fail the bench.
-    beam, macro, bit, value = faults[0]
-    plant = [f"+fault_beam={beam}", f"+fault_macro={macro}", f"+fault_bit={bit}", f"+fault_value={value}"]
-    runner.expect_fail(f"beam{beam}_macro{macro}_unexpected", files, "bist_tb", plant)
+    for label, netlist_files in sets:
+        files = netlist_files + KIT_MODELS + bench
+
+        # good memories
+        runner.expect_pass(f"{label}_good", files, "bist_tb", results=results)
+
+        # each planted fault must fail exactly its macro, in BIST_FAIL bit 4 * beam + macro
+        for beam, macro, bit, value in faults:
+            expected = 1 << (4 * beam + macro)
+            runner.expect_pass(f"{label}_beam{beam}_macro{macro}_bit{bit}_stuck{value}", files, "bist_tb",
+                               plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"],
+                               results=results)
+
+        # The same fault with good memories expected must fail the bench.
+        beam, macro, bit, value = faults[0]
+        runner.expect_fail(f"{label}_beam{beam}_macro{macro}_unexpected", files, "bist_tb",
+                           plant(beam, macro, bit, value), results=results)
     return runner.finish()
 
 
 def scan(arguments):
     runner = Runner("scan", arguments.seed)
     bench = [BENCH / "scan_tb.sv"]
-    cut_file = CASES / "scan_cut.txt"
-    if not runner.require([arguments.chip, arguments.beam, cut_file] + KIT_MODELS):
+    edits = {"cut": CASES / "scan_cut.txt", "bypass": CASES / "scan_bypass.txt"}
+    sets = netlist_sets(runner, arguments)
+    netlists = [path for _, files in sets for path in files]
+    if not runner.require(netlists + KIT_MODELS + bench + list(edits.values())):
         return runner.finish()
+    results = [rf"^chain {number}:" for number in range(scan_chains.CHAINS)]
 
-    # chain lengths from the netlists
-    log("scan: counting scan cells")
-    try:
-        lengths = scan_chains.lengths(arguments.chip, arguments.beam)
-    except SystemExit as error:
-        runner.fail(f"cannot count the chains: {error}")
-        return runner.finish()
-    for chain, length in lengths.items():
-        log(f"  chain {chain}: {length} cells")
-        if length == 0:
-            runner.fail(f"chain {chain} has no scan cells")
-    plusargs = [f"+length{chain}={length}" for chain, length in lengths.items()]
+    for label, (chip, beam) in sets:
 
-    # every chain
-    runner.expect_pass("chains", [arguments.chip, arguments.beam] + KIT_MODELS + bench, "scan_tb", plusargs)
+        # chains traced through the netlists, pad to pad
+        log(f"scan: {label}: tracing the chains")
+        try:
+            chains = scan_chains.trace(chip, beam)
+        except SystemExit as error:
+            runner.fail(f"{label}: cannot trace the chains: {error}")
+            continue
+        for number, chain in chains.items():
+            polarity = ", inverted" if chain.inverted else ""
+            log(f"  chain {number}: {chain.length} cells on {chain.clock}{polarity}")
+        plusargs = [f"+length{number}={chain.length}" for number, chain in chains.items()]
+        plusargs += [f"+inverted{number}={int(chain.inverted)}" for number, chain in chains.items()]
 
-    # One open scan input must break its chain.
-    chain, cell = read_table(cut_file)[0]
-    broken = runner.work / "dbf_chip_cut.v"
-    try:
-        name, net = scan_chains.cut(arguments.chip, broken, chain, cell)
-    except SystemExit as error:
-        runner.fail(f"cannot cut chain {chain}: {error}")
-    else:
-        log(f"scan: chain {chain} cut at {name} (scan input was {net})")
-        runner.expect_fail("chain_cut", [broken, arguments.beam] + KIT_MODELS + bench, "scan_tb", plusargs)
+        # shift every chain
+        runner.expect_pass(f"{label}_chains", [chip, beam] + KIT_MODELS + bench, "scan_tb", plusargs,
+                           results=results)
+
+        # An open scan input and a skipped cell must each be refused by the trace and by the shift.
+        for name, path in edits.items():
+            number, position = read_table(path)[0]
+            broken = runner.work / f"{label}_dbf_chip_{name}.v"
+            edit = scan_chains.cut if name == "cut" else scan_chains.bypass
+            try:
+                change = edit(chip, beam, broken, number, position)
+            except SystemExit as error:
+                runner.fail(f"{label}: cannot {name} chain {number}: {error}")
+                continue
+            log(f"scan: {label}: {name} chain {number} at cell {position}: {change}")
+            try:
+                scan_chains.trace(broken, beam)
+            except SystemExit as error:
+                log(f"  trace refuses it as it must: {error}")
+            else:
+                runner.fail(f"{label}: the trace accepts chain {number} with its {name}")
+            runner.expect_fail(f"{label}_chain{number}_{name}", [broken, beam] + KIT_MODELS + bench,
+                               "scan_tb", plusargs, results=results)
     return runner.finish()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("check", choices=["reset", "bist", "scan"])
-    parser.add_argument("--chip", type=Path, required=True, help="dbf_chip netlist")
-    parser.add_argument("--beam", type=Path, required=True, help="dbf_beam netlist")
+    parser.add_argument("--netlists", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
+                        help="a name and the dbf_chip and dbf_beam netlists, once for each set")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
-    arguments.chip = arguments.chip.absolute()
-    arguments.beam = arguments.beam.absolute()
+    arguments.netlists = [(label, Path(chip).absolute(), Path(beam).absolute())
+                          for label, chip, beam in arguments.netlists]
     return {"reset": reset, "bist": bist, "scan": scan}[arguments.check](arguments)
 
 

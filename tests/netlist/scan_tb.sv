@@ -4,6 +4,8 @@ module scan_tb;
 
   localparam int CHAINS = 7;
   localparam int COMPARE_BITS = 256;
+  localparam int HEADER_BITS = 64;
+  localparam int SPARE_CYCLES = 64;
   localparam real SHIFT_PERIOD_NS = 40.0;
 
   // Pins
@@ -42,9 +44,9 @@ module scan_tb;
   );
 
   int length[CHAINS];
-  int compared[CHAINS];
-  int mismatches[CHAINS];
+  bit inverted[CHAINS];
   bit sent[CHAINS][$];
+  logic received[CHAINS][$];
   int errors = 0;
 
   task automatic fail(input string message);
@@ -57,7 +59,7 @@ module scan_tb;
   // One shift cycle: drive the inputs, pulse every chain's clock, then sample the outputs.
   // A bit is therefore seen at scan_out in the cycle its last cell takes it, length - 1 cycles
   // after it was driven, and a chain that starts with inverted-clock cells keeps that count.
-  task automatic shift(input int cycle);
+  task automatic shift();
     for (int k = 0; k < CHAINS; k++) begin
       scan_in[k] = 1'($urandom);
       sent[k].push_back(scan_in[k]);
@@ -72,37 +74,63 @@ module scan_tb;
     spi_sck = 1'b0;
     #(SHIFT_PERIOD_NS * 0.25 - 1.0);
     for (int k = 0; k < CHAINS; k++) begin
-      if (length[k] > 0 && cycle >= length[k] - 1) begin
-        compared[k]++;
-        if (scan_out[k] !== sent[k][cycle - (length[k] - 1)]) begin
-          mismatches[k]++;
-          if (mismatches[k] <= 3) begin
-            fail($sformatf("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k],
-                           sent[k][cycle - (length[k] - 1)]));
-          end
-        end
-      end
+      received[k].push_back(scan_out[k]);
     end
     #(1.0);
   endtask
 
+  // Find the first cycle in which the opening bits come out, and give the length that makes.
+  // Before that the chain still holds its unknown start state.
+  function automatic int measure(input int k);
+    for (int delay = 0; delay + HEADER_BITS <= received[k].size(); delay++) begin
+      bit found = 1'b1;
+      for (int n = 0; n < HEADER_BITS && found; n++) begin
+        if (received[k][delay + n] !== (sent[k][n] ^ inverted[k])) found = 1'b0;
+      end
+      if (found) return delay + 1;
+    end
+    return 0;
+  endfunction
+
+  // Compare every bit that has had time to pass the chain's netlist length
+  task automatic compare(input int k, output int compared, output int wrong);
+    compared = 0;
+    wrong = 0;
+    for (int cycle = length[k] - 1; cycle < received[k].size(); cycle++) begin
+      logic expected = sent[k][cycle - (length[k] - 1)] ^ inverted[k];
+      compared++;
+      if (received[k][cycle] !== expected) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, received[k][cycle],
+                         expected));
+        end
+      end
+    end
+  endtask
+
   initial begin
     int cycles;
+    int measured;
+    int compared;
+    int wrong;
+    int invert;
 
-    // Take each chain's length from the plusargs
+    // Take each chain's netlist length and polarity from the plusargs
     cycles = 0;
     for (int k = 0; k < CHAINS; k++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", k), length[k])) begin
         length[k] = 0;
       end
+      invert = 0;
+      void'($value$plusargs($sformatf("inverted%0d=%%d", k), invert));
+      inverted[k] = invert[0];
       if (length[k] <= 0) begin
         fail($sformatf("chain %0d has no length", k));
       end
-      if (length[k] + COMPARE_BITS > cycles) begin
-        cycles = length[k] + COMPARE_BITS;
+      if (length[k] + SPARE_CYCLES + COMPARE_BITS > cycles) begin
+        cycles = length[k] + SPARE_CYCLES + COMPARE_BITS;
       end
-      compared[k] = 0;
-      mismatches[k] = 0;
     end
 
     // Enter shift mode with the clocks low and the reset inactive
@@ -120,17 +148,25 @@ module scan_tb;
     $display("%0.1f ns shifting %0d cycles at %0.1f ns", $realtime, cycles, SHIFT_PERIOD_NS);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      shift(cycle);
+      shift();
       if (cycle % 1000 == 999) begin
-        $display("%0.1f ns %0d cycles shifted, %0d errors", $realtime, cycle + 1, errors);
+        $display("%0.1f ns %0d cycles shifted", $realtime, cycle + 1);
       end
     end
 
     // Report each chain
     for (int k = 0; k < CHAINS; k++) begin
-      $display("chain %0d: %0d cells, %0d bits compared, %0d wrong", k, length[k], compared[k], mismatches[k]);
-      if (compared[k] < COMPARE_BITS) begin
-        fail($sformatf("chain %0d: only %0d bits compared", k, compared[k]));
+      measured = measure(k);
+      if (measured == 0) begin
+        fail($sformatf("chain %0d: the pattern never came out", k));
+      end else if (measured != length[k]) begin
+        fail($sformatf("chain %0d: shift measures %0d cells, the netlist has %0d", k, measured, length[k]));
+      end
+      compare(k, compared, wrong);
+      $display("chain %0d: %0d cells in the netlist, %0d measured, %0d bits compared, %0d wrong", k,
+               length[k], measured, compared, wrong);
+      if (compared < COMPARE_BITS) begin
+        fail($sformatf("chain %0d: only %0d bits compared", k, compared));
       end
     end
     if (errors == 0) begin
