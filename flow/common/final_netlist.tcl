@@ -1,8 +1,9 @@
 # Final netlist
 
 # Write the netlist again with every cell that has a signal pin, antenna diodes and bond
-# pads included, so that it names the same instances as the SPEF and the GDS. Only the cells
-# without a signal pin (fill, decap, taps, pad fill and corners) stay out.
+# pads included, so that it names the same instances as the SPEF and the GDS. The supply pads
+# stay in as the RTL has them. Only fill, decap, taps, pad fill and corners, which have no
+# signal pin, are left out.
 set bare_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -10,7 +11,9 @@ foreach lib [[ord::get_db] getLibs] {
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
     }
-    if {!$signal} { lappend bare_masters [$master getName] }
+    set type [$master getType]
+    set supply_pad [expr {[string match PAD* $type] && $type ne "PAD_SPACER"}]
+    if {!$signal && !$supply_pad} { lappend bare_masters [$master getName] }
   }
 }
 write_verilog -remove_cells $bare_masters $::env(RESULTS_DIR)/6_final.v
