@@ -16,8 +16,7 @@ Outline
 
 The outline follows from the synthesized area at 62% utilization, counting cells and macros over
 the whole block. The width is set by the row of four memories along the outer edge, and the height
-then follows from the area. It was derived from the first full synthesis of the beam and is kept
-until the RTL is frozen, so that the chip floorplan does not move with each change.
+then follows from the area. It was derived again at RTL freeze from the frozen synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -26,36 +25,37 @@ until the RTL is frozen, so that the chip floorplan does not move with each chan
    * - Quantity
      - Value
      - Unit
-   * - Cell area after synthesis (48,978 cells)
-     - 720,024
+   * - Cell area after synthesis (46,847 cells)
+     - 698,368
      - um2
    * - Four memories, 236.80 x 118.78 um each
      - 112,508
      - um2
    * - Block area needed at 62%
-     - 1,342,795
+     - 1,307,865
      - um2
    * - Width: four memories (947.20 um) and five gaps of at least 10 um, rounded to 2,084 sites of 0.48 um
      - 1000.32
      - um
-   * - Height: 1,342,795 / 1000.32 = 1342.4 um, rounded up to 356 rows of 3.78 um
-     - 1345.68
+   * - Height: 1,307,865 / 1000.32 = 1307.45 um, rounded up to 346 rows of 3.78 um
+     - 1307.88
      - um
-   * - Utilization of that netlist
-     - 61.8
-     - %
-   * - Utilization of the current netlist (46,847 cells, 698,368 um2 of cells)
-     - 60.2
+   * - Block area (at most 1,312,000 um2 by the limits' goal)
+     - 1,308,299
+     - um2
+   * - Utilization of the frozen netlist
+     - 62.0
      - %
 
 The block has no ring. The cell rows fill the outline except for the top row, so the core ends at
-y = 1341.90 um while the die reaches 1345.68 um. A rail on the die edge would put half of itself and
+y = 1304.10 um while the die reaches 1307.88 um. A rail on the die edge would put half of itself and
 its vias to the TopMetal1 straps outside the block, where they reach into the top's channel. The
-3.78 um band under the pin row holds only the pins and their wires. With the current netlist, scan
-cells raise the utilization to 66.9% at the floorplan (a scan flop is 14.5 um2 larger than its plain
-twin), and placement buffering to 69.1%. The placement target density is therefore 0.78. At RTL
-freeze you must derive the height again from the synthesis area and set ``DIE_AREA`` and
-``CORE_AREA`` (one row lower) in ``flow/dbf_beam/config.mk``.
+3.78 um band under the pin row holds only the pins and their wires. Scan cells raise the
+utilization to 66.7% before global placement (a scan flop is 14.5 um2 larger than its plain twin),
+placement buffering to 70.0%, and the clock tree and its repairs to 72.1% (``make beam-final`` of
+22 December 2026, ``runs/dbf_beam_outline_freeze.rst``). The placement target density is therefore
+0.78. If the RTL changes after freeze, you must derive the height again from the synthesis area and
+set ``DIE_AREA`` and ``CORE_AREA`` (one row lower) in ``flow/dbf_beam/config.mk``.
 
 Sample memories
 ~~~~~~~~~~~~~~~

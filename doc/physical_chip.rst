@@ -51,7 +51,7 @@ Die and core
 ~~~~~~~~~~~~
 
 The core is sized from the beam's outline and from the fixed widths of the plan around it. The beam
-abstract is 1000.32 x 1345.68 um (``doc/physical_beam.rst``). Each dimension is rounded up to whole
+abstract is 1000.32 x 1307.88 um (``doc/physical_beam.rst``). Each dimension is rounded up to whole
 placement sites (0.48 um) and rows (3.78 um).
 
 .. list-table::
@@ -67,17 +67,17 @@ placement sites (0.48 um) and rows (3.78 um).
    * - Core width on the site grid (4,960 sites)
      - 2380.80
      - um
-   * - Core height: south strip 40, two beams 2 x 1345.68, spine 180
-     - 2911.36
+   * - Core height: south strip 40, two beams 2 x 1307.88, spine 180
+     - 2835.76
      - um
-   * - Core height on the row grid (771 rows)
-     - 2914.38
+   * - Core height on the row grid (751 rows)
+     - 2838.78
      - um
    * - Margin on each side: seal ring band 70, bond pads 70, pad cells 180, core ring band 40
      - 360
      - um
    * - Die (rounded up to whole microns, so the pad rows take whole fillers)
-     - 3101 x 3638
+     - 3101 x 3562
      - um
    * - Core, lower left corner
      - (360, 362.88)
@@ -178,8 +178,8 @@ lines, the test wiring and the grid, while repair buffers may still be legalized
 Keep-out
 ~~~~~~~~
 
-The keep-out is the 300 x 300 um square at the core's north-east corner, (2440.8, 2977.26) to
-(2740.8, 3277.26). It has a hard placement blockage and routing obstructions on Metal1 to TopMetal1.
+The keep-out is the 300 x 300 um square at the core's north-east corner, (2440.8, 2901.66) to
+(2740.8, 3201.66). It has a hard placement blockage and routing obstructions on Metal1 to TopMetal1.
 TopMetal2 straps of the grid cross it. While the grid is built, a TopMetal1 obstruction that reaches
 12 um further keeps the core straps out. Without it a strap is stretched past the edge to enclose its
 last via.
@@ -532,6 +532,9 @@ own, four at a time:
        opened by 0.5 um so that no piece is under 1.0 wide; a piece that still breaks the filler's
        width or space rule is dropped
      - as above, with 0.43 um around the wires and 0.43 between pieces
+   * - Metal2, over the pad ring
+     - as in the core, over the ring's filler and corner cells, which hold no Metal2 of their own
+     - the pad cells, with 1.0 um of margin
 
 The metal fill goes over the beams too, around their wires. It adds no shape to a beam's own cell,
 so the beam's sign-off on its own GDS still holds. The script prints the density of each layer and
@@ -568,3 +571,54 @@ sign-off's own layer check counts as signal wires, so this check stands in for i
 the good one must pass, and each bad one must fail on the check that its second line names. A case
 with a line ``# config: FILE`` is checked with that settings file in place of ``config.mk``, and one
 with ``# args: ...`` with those options.
+
+Parasitics and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each level on its own, with the beam as a Liberty view inside the chip, so the paths
+that cross a beam's edge are timed flat by ``scripts/flat_timing.tcl``. The script links the final
+netlists of both levels, reads the chip's SPEF and the beam's SPEF once for each of ``u_beam0`` to
+``u_beam3``, and times each mode at the slow and the fast corner in a session of its own, with
+propagated clocks and the mode's SDC. A session fails on negative slack, on a loaded net without
+parasitics, on a register without a clock and on a SPEF of another corner.
+
+``make extract`` writes the SPEFs from each level's final database (``6_final.odb``), one for each
+corner, into ``build/extraction``. They are also the parasitics of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Corner
+     - Wire R and C
+     - Files
+   * - slow
+     - nominal x 1.11
+     - ``dbf_beam_slow.spef``, ``dbf_chip_slow.spef``
+   * - typ
+     - nominal
+     - ``dbf_beam_typ.spef``, ``dbf_chip_typ.spef``
+   * - fast
+     - nominal x 0.89
+     - ``dbf_beam_fast.spef``, ``dbf_chip_fast.spef``
+
+These are the corners that sign-off times with (``signoff help timing``, under "corners,
+parasitics"): maximum RC at the slow corner, minimum RC at the fast corner and nominal RC at the
+typical corner, taken for IHP from the flow's rules at about 11% from nominal. The platform gives a
+single, nominal set of rules (``IHP_rcx_patterns.rules``), so ``scripts/extract.tcl`` writes a copy of
+it for each corner with every capacitance and wire resistance scaled, and extracts with that copy.
+Via resistance comes from the technology LEF and is the same at every corner, as in sign-off (the
+same help, and "ir" in ``signoff help layout``). The typical SPEF gives every net the capacitance of
+the flow's own ``6_final.spef``, except the chip's 81 nets from the signal ports to their pads
+(``runs/flat_timing_corners.rst``).
+
+Each SPEF names its corner and scale in its header, for example
+``*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE" "RC_CORNER slow 1.11"``. Flat timing refuses a
+file whose corner is not the session's, or that names none, such as the flow's ``6_final.spef``.
+
+``make flat-timing`` extracts again wherever a final database is newer than its SPEFs, then runs the
+four sessions and writes their reports to ``build/signoff_own/flat_timing``. The extraction runs six
+sessions of one thread each, four at a time. ``make flat-timing-cases`` runs the functional session
+at the slow corner once for each file in ``tests/cases/flat_timing``, each of which spoils a copy of
+one input, and once with the beam's SPEF missing. Every one must fail with the message that its
+case names.

@@ -18,8 +18,8 @@ RTL freeze
 The RTL of both levels is frozen at commit ``541e6b7``. Coverage of the testbench runs was 99.6% of
 lines and 98.7% of branches at that point, and every run passed at both levels. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it
-gives that reason. The die outline that the utilizations give is 3101 x 3638 um with a core of
-2380.8 x 2914.4 um, and the beam partition is 1000.32 x 1345.68 um (``doc/physical_chip.rst`` and
+gives that reason. The die outline that the utilizations give is 3101 x 3562 um with a core of
+2380.8 x 2838.8 um, and the beam partition is 1000.32 x 1307.88 um (``doc/physical_chip.rst`` and
 ``doc/physical_beam.rst`` derive both).
 
 Data formats and rates

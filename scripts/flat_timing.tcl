@@ -22,6 +22,23 @@ foreach name {FLAT_CHIP_NETLIST FLAT_BEAM_NETLIST FLAT_CHIP_SPEF FLAT_BEAM_SPEF 
 }
 file mkdir $reports
 
+# check that both SPEFs were extracted for this corner
+foreach name {FLAT_CHIP_SPEF FLAT_BEAM_SPEF} {
+  set header [open $::env($name)]
+  set extracted ""
+  while {[gets $header line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+    regexp {^\*DESIGN_FLOW .*"RC_CORNER (\S+)} $line -> extracted
+  }
+  close $header
+  if {$extracted eq ""} {
+    fail "$name ($::env($name)) names no extraction corner"
+  }
+  if {$extracted ne $corner} {
+    fail "$name ($::env($name)) is extracted for the $extracted corner"
+  }
+}
+say "both SPEFs are extracted for the $corner corner"
+
 # pick the corner's views
 # The PDK gives the memory's fast view at -55 C only, beside the cells' -40 C.
 set memory RM_IHPSG13_1P_256x16_c2_bm_bist
