@@ -113,3 +113,6 @@ for {set x [expr {[lindex $ring 0] + 3 * $link_width}]} {$x + 3 * $link_width < 
   incr links
 }
 puts "pad ties: $links links from the north VSS ring to the top core strap"
+if {$links == 0} {
+  error "pad ties: no link from the north VSS ring to the top core strap"
+}
