@@ -15,4 +15,9 @@ SYNTHESIZE_WITH_STAGES = $(SYNTHESIS_TOOL) $(EQUIVALENCE_DIR)/stages.tcl
 #   $(PROVE_EQUIVALENCE) -level LEVEL -netlist FILE -work DIR [-stages DIR] [-edit SED] -rtl FILES
 # LEVEL names the settings and the job in tools/equivalence.
 PROVE_EQUIVALENCE = tclsh $(EQUIVALENCE_DIR)/prove.tcl
+
+# Proof of an edited copy of one RTL file against the RTL, from the same reset:
+#   $(PROVE_MUTANT) -top MODULE -work DIR -file FILE -edit SED -rtl FILES
+# It exits 0 for equal, 1 for different, 2 for no answer and 4 for an input or job that fails.
+PROVE_MUTANT = tclsh $(EQUIVALENCE_DIR)/mutant.tcl
 endif

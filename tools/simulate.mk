@@ -2,7 +2,8 @@
 
 # The netlist checks reach the simulator only through this wrapper:
 #   $(SIMULATOR) FILELIST TOP SEED LOG [+PLUSARG ...]
-# It runs four states on one thread and exits 0 when the run ended without an error.
+# It runs four states on one thread and exits 0 when the run ended without an error. SIM_ACTIVITY,
+# SIM_ACTIVITY_SCOPE, SIM_ACTIVITY_FROM_NS and SIM_STOP_NS in the environment add a SAIF and a stop.
 ifndef SIMULATOR
 SIMULATOR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/simulate.sh
 endif
