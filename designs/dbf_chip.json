@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=spi",
       "+test=bist",
-      "+test=slip"
+      "+test=slip",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/spec.rst",

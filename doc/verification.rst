@@ -41,7 +41,7 @@ Structure
    * - ``tb/dbf_chip_tb.sv``
      - clocks, chip reset, register access, raw capture and slip search, watchdog, run selection
    * - ``tb/dbf_chip_tb_runs.svh``
-     - the seven runs and their checks
+     - the runs and their checks
    * - ``tb/ebus_driver.sv``
      - serializes one sample word an element, MSB first, one bit after each ``ebus_clk`` edge, from a
        known word, random data or a table of vectors, and can move its word boundary by whole bits
@@ -82,6 +82,15 @@ Runs
      - Bus at 55.6 MHz, so that samples always wait and the FIFO drops vectors. Reads each beam's
        ``VECTOR_COUNT`` twice, about 1,100 vectors apart, and divides the core cycles between the two
        SPI request edges by the count. Prints the slowest beam as ``FIGURE sample_cycles``.
+   * - ``peak``
+     - The peak workload of the Requirements. Bus at 52.6 MHz, just above the 51.7 MHz at which the
+       lanes' grid of 12 core cycles is full, all four beams with their reset configuration and
+       full-scale random samples. After 400 words the bus FIFO must have dropped a vector, so samples
+       always wait. ``FIGURE power_from_ns`` and ``power_to_ns`` bound 1,200 words without register
+       access. Each beam must take a vector every 12.05 core cycles or less across them (``FIGURE
+       sample_cycles``), the FIFO must drop more in the window, and every symbol must give an update
+       with no error discarded. Sign-off does not run it. ``make peak-power`` takes its activity
+       (``runs/power_peak.rst``), and ``+bus_period_ns`` lets a bad case run the bus slower.
    * - ``tracking``
      - Two QPSK satellites that move by more than half a beam width, with symbol-rate offsets of
        +0.1% and -0.08% and carrier offsets, on a 6 x 8 array. The first 48 vectors are weak, so the
@@ -110,6 +119,13 @@ Runs
        is checked through beam 0. Then, in mid-traffic, a wrong slip, a jump of the words by 3 bits
        and a new slip search. Beams 1 to 3 hold zero-sum weights throughout, so any vector that mixes
        two framings shows.
+   * - ``reset_phases``
+     - Resets with no clock edge inside them, or landing in each cycle of a pattern. A raw capture
+       followed by a chip reset of 2 ns in test mode, after which ``RAW_CONTROL``, ``RAW_WORD`` and
+       ``CONTROL`` must read 0. Twelve bus resets with the element bus stopped, each landing in another
+       cycle of the vector grid, across which ``VECTOR_COUNT0`` must not change. Then 24 chip resets
+       of 2 ns in test mode, each one core cycle later in beam 2's symbol pattern, after each of which
+       beam 2's ``DROP_COUNT`` must read 0.
 
 How the checks work
 -------------------
@@ -257,13 +273,19 @@ Verilator, one thread) on a machine with a load of 9; the same runs took 10.5 s 
      - 65,376
      - pass
 
-``signoff run signoff/dbf_chip.toml --only coverage,mutants`` on the RTL of 02:10 gave 99.6% of lines
-and 98.7% of branches, and caught 25 of 30 mutants over all modules and 16 of 20 in control logic.
-The bar over all modules is 26 of 30. Four of the five survivors there are flops that lose their reset
-but load a value from reset logic in every cycle (``upd_valid_d`` in ``dbf_beam``, the FIFO's write
-pointer synchronizer, ``raw_done_seen`` in ``regfile``, and the clock gate held open in reset), so no
-stimulus at the pins tells them apart while the core clock runs. The fifth forces a bit of
-``beam_sum``'s rounding adder that never carries into the result.
+``signoff run signoff/dbf_chip.toml --only bench,coverage,mutants -j 4`` on 22 December 2026, on
+commit ``6c55c20`` with the ``reset_phases`` run added, gave 99.63% of lines and 99.35% of branches,
+and caught 28 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar 14). The
+``reset_phases`` run catches three that the other runs miss. Two are flops that lose their reset
+(``upd_valid_d`` in beam 2 and ``raw_done_seen`` in ``regfile``), which show only under a reset with
+no clock edge inside it, as a test-mode reset is. The third is the FIFO's write-pointer synchronizer
+without its reset, which passes a zero vector to the beams when the bus reset lands in the last
+cycle of a grid slot. Two survivors are left. Bit 3 of ``beam_sum``'s rounding adder held at 1
+changes no output, which ``make mutant-proofs`` proves on ``beam_sum`` (and the same proof refuses
+bit 7). The clock gate of lane 1's active error in beam 0, held open outside reset, reloads the error
+from the same queue entry, which no push can overwrite during an update because the queue never
+holds three waiting errors. The equivalence tool gave no answer on ``dbf_beam`` in 20 minutes, so
+that one is argued, not proved.
 
 The bench does not cover scan shift, BIST on a faulty memory (the kit's memory model cannot be made
 faulty from the pins), a full framer FIFO (the output bus is faster than the four beams together),

@@ -352,11 +352,13 @@ module dbf_chip_tb;
     case (test_name)
       "workload": run_workload();
       "capacity": run_capacity();
+      "peak": run_peak();
       "tracking": run_tracking();
       "resets": run_resets();
       "spi": run_spi();
       "bist": run_bist();
       "slip": run_slip();
+      "reset_phases": run_reset_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

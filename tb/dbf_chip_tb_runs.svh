@@ -586,6 +586,99 @@
     check_frames(10);
   endtask
 
+  // Peak run
+
+  task automatic run_peak();
+    logic [15:0] first_count [BEAMS];
+    logic [15:0] last_count [BEAMS];
+    realtime first_time [BEAMS];
+    realtime last_time [BEAMS];
+    logic [15:0] vectors [BEAMS];
+    logic [15:0] symbols [BEAMS];
+    logic [15:0] updates [BEAMS];
+    logic [15:0] discarded [BEAMS];
+    int first_dropped;
+    int dropped;
+    real cycles;
+    real slowest;
+    real value;
+    watchdog_ns = 400000.0;
+
+    // The bus runs 1.8% above the lanes' full rate, so that samples always wait. +bus_period_ns
+    // lets a bad case run it slower.
+    bus_period_ns = 19.0;
+    if ($value$plusargs("bus_period_ns=%f", value)) begin
+      bus_period_ns = value;
+    end
+
+    chip_reset();
+    watch_output_bus();
+    calibrate_slip(31, 1'b1);
+
+    // Fill the bus FIFO, so that every beam finds a vector at each slot of its grid
+    step($sformatf("four beams on random samples with the bus at %0.1f MHz", 1000.0 / bus_period_ns));
+    u_bus.source = u_bus.SOURCE_RANDOM;
+    wait_words(4);
+    reg_write(REG_BEAM_ENABLE, 16'h000F);
+    wait_words(400);
+    read_drop_count(first_dropped);
+    if (first_dropped == 0) begin
+      fail("no vector dropped before the window, so the bus FIFO never filled");
+    end
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(REG_VECTOR_COUNT0 + 15'(b), first_count[b]);
+      first_time[b] = u_spi.request_time;
+    end
+
+    // The window holds no register access
+    $display("FIGURE power_from_ns %0.0f", $realtime);
+    wait_words(1200);
+    $display("FIGURE power_to_ns %0.0f", $realtime);
+
+    // Core cycles a combined sample across the window
+    slowest = 0.0;
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(REG_VECTOR_COUNT0 + 15'(b), last_count[b]);
+      last_time[b] = u_spi.request_time;
+      cycles = (last_time[b] - first_time[b]) / core_period_ns / real'(16'(last_count[b] - first_count[b]));
+      step($sformatf("beam %0d: %0d vectors in %0.0f ns, %0.3f cycles a vector", b, 16'(last_count[b] - first_count[b]),
+        last_time[b] - first_time[b], cycles));
+      slowest = (cycles > slowest) ? cycles : slowest;
+    end
+    $display("FIGURE sample_cycles %0.2f", slowest);
+    if (slowest > 12.05) begin
+      fail($sformatf("the slowest beam took %0.3f core cycles a vector, not the lanes' full rate", slowest));
+    end
+
+    // Stop the beams and check that every symbol gave an update
+    reg_write(REG_BEAM_ENABLE, 16'h0000);
+    wait_cycles(200);
+    read_drop_count(dropped);
+    step($sformatf("%0d vectors dropped by the bus FIFO, %0d of them after the window opened", dropped, dropped - first_dropped));
+    if (dropped <= first_dropped) begin
+      fail("the bus FIFO dropped no vector in the window");
+    end
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_address(b, BEAM_VECTOR_COUNT), vectors[b]);
+      reg_read(beam_address(b, BEAM_SYMBOL_COUNT), symbols[b]);
+      reg_read(beam_address(b, BEAM_UPDATE_COUNT), updates[b]);
+      reg_read(beam_address(b, BEAM_ERROR_DROPS), discarded[b]);
+      reg_check(REG_VECTOR_COUNT0 + 15'(b), vectors[b], $sformatf("VECTOR_COUNT%0d against the beam's own count", b));
+      step($sformatf("beam %0d: %0d vectors, %0d symbols, %0d updates, %0d errors discarded, %0d symbols received",
+        b, vectors[b], symbols[b], updates[b], discarded[b], u_obus.symbol_count[b]));
+      if (int'(symbols[b]) - int'(updates[b]) < 0 || int'(symbols[b]) - int'(updates[b]) > 2 || discarded[b] != 0) begin
+        fail($sformatf("beam %0d: %0d updates for %0d symbols, %0d discarded", b, updates[b], symbols[b], discarded[b]));
+      end
+      if (2 * int'(symbols[b]) < int'(vectors[b]) * 9 / 10 || 2 * int'(symbols[b]) > int'(vectors[b]) * 11 / 10) begin
+        fail($sformatf("beam %0d: %0d symbols from %0d vectors", b, symbols[b], vectors[b]));
+      end
+      if (u_obus.symbol_count[b] > int'(symbols[b]) || u_obus.symbol_count[b] < int'(symbols[b]) - 32) begin
+        fail($sformatf("beam %0d: %0d symbols on the output bus for %0d made", b, u_obus.symbol_count[b], symbols[b]));
+      end
+    end
+    check_frames(20);
+  endtask
+
   // Tracking run
   logic [15:0] track_setup [256];
   logic [7:0] track_expected [131072];
@@ -1176,5 +1269,106 @@
     follow_fixed_beam(0, first[0], u_obus.symbol_count[0], -1, -1, -1, -1, -1, gap_after[0], resumed_at[0]);
     if (u_obus.symbol_count[0] - first[0] < 48) begin
       fail($sformatf("beam 0 sent %0d symbols after the chip reset", u_obus.symbol_count[0] - first[0]));
+    end
+  endtask
+
+  // Reset phases run
+
+  // Pulse rst_n for 2 ns in test mode, one core edge after test_mode rises, and restart the
+  // output bus checks
+  task automatic test_mode_reset();
+    @(posedge clk_core);
+    u_obus.timing_check = 1'b0;
+    #(1.0);
+    test_mode = 1'b1;
+    #(0.5);
+    rst_n = 1'b0;
+    #(2.0);
+    rst_n = 1'b1;
+    u_obus.restart();
+    wait_cycles(8);
+    #(1.0);
+    test_mode = 1'b0;
+    #(100.0);
+  endtask
+
+  // Wait for a core cycle, then 1 ns more
+  task automatic wait_core_cycle(input longint cycle);
+    if (core_cycles > cycle) begin
+      fail($sformatf("core cycle %0d has passed, now %0d", cycle, core_cycles));
+    end
+    while (core_cycles < cycle) begin
+      @(posedge clk_core);
+    end
+    #(1.0);
+  endtask
+
+  task automatic run_reset_phases();
+    logic [15:0] value;
+    logic [15:0] raw;
+    logic [15:0] vectors_before;
+    logic [15:0] vectors_after;
+    longint reset_cycle;
+    int grid;
+    watchdog_ns = 600000.0;
+
+    chip_reset();
+    watch_output_bus();
+    reg_read(REG_ID, value);
+    lanes = int'(value[3:0]);
+    grid = 48 / lanes;
+
+    // A chip reset in test mode clears the raw capture and the control register
+    step("raw capture, then a chip reset of 2 ns in test mode");
+    for (int e = 0; e < 48; e++) begin
+      u_bus.known_word[e] = KNOWN_WORD;
+    end
+    u_bus.source = u_bus.SOURCE_WORD;
+    wait_words(4);
+    raw_capture(9, raw);
+    test_mode_reset();
+    watch_output_bus();
+    reg_check(REG_RAW_CONTROL, 16'h0000, "RAW_CONTROL after a chip reset in test mode");
+    reg_check(REG_RAW_WORD, 16'h0000, "RAW_WORD after a chip reset in test mode");
+    reg_check(REG_CONTROL, 16'h0000, "CONTROL after a chip reset in test mode");
+
+    // Land a bus reset in each cycle of the vector grid with the bus stopped. Beam 0 must take no
+    // vector across it.
+    step($sformatf("bus resets landing in each of the %0d cycles of the vector grid, bus stopped", grid));
+    reg_write(REG_BEAM_ENABLE, 16'h0001);
+    for (int phase = 0; phase < grid; phase++) begin
+      bus_clock_on = 1'b1;
+      wait_words(5);
+      @(negedge ebus_clk);
+      bus_clock_on = 1'b0;
+      wait_cycles(100);
+      reg_read(REG_VECTOR_COUNT0, vectors_before);
+      wait_core_cycle(core_cycles + longint'((phase - core_cycles % grid + grid) % grid));
+      reg_write(REG_CONTROL, BUS_RESET);
+      reg_write(REG_CONTROL, 16'h0000);
+      reg_read(REG_VECTOR_COUNT0, vectors_after);
+      if (vectors_after !== vectors_before) begin
+        fail($sformatf("beam 0 took %0d vectors across a bus reset started in grid cycle %0d with the bus stopped",
+          16'(vectors_after - vectors_before), phase));
+      end
+    end
+    bus_clock_on = 1'b1;
+    reg_check(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after the bus resets");
+
+    // Chip resets in test mode in each cycle of a symbol of beam 2, which must leave its error
+    // drop count at 0
+    step($sformatf("chip resets of 2 ns in test mode in each of the %0d cycles of a symbol of beam 2", 2 * grid));
+    bus_period_ns = 18.0;
+    u_bus.source = u_bus.SOURCE_ZERO;
+    test_mode_reset();
+    reset_cycle = core_cycles;
+    for (int offset = 0; offset < 2 * grid; offset++) begin
+      wait_core_cycle(reset_cycle + 700);
+      reg_write(REG_BEAM_ENABLE, 16'h0004);
+      wait_core_cycle(reset_cycle + 1500 + offset);
+      test_mode_reset();
+      reset_cycle = core_cycles;
+      reg_check(beam_address(2, BEAM_ERROR_DROPS), 16'h0000,
+        $sformatf("beam 2 DROP_COUNT after a chip reset at cycle %0d of the pattern", offset));
     end
   endtask
