@@ -104,17 +104,30 @@ def placed(transform, box):
     return (min(x0, x1) + dx, min(y0, y1) + dy, max(x0, x1) + dx, max(y0, y1) + dy)
 
 
-def export_shapes(layout, nets, out):
+def export_shapes(layout, lefs, nets, out):
     import odb
 
     database = odb.dbDatabase.create()
-    odb.read_db(database, layout)
+    if layout.endswith(".def"):
+        for lef in lefs:
+            odb.read_lef(database, lef)
+        odb.read_def(database.getTech(), layout)
+    else:
+        odb.read_db(database, layout)
     block = database.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
     array = 0
     with open(out, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(SHAPE_HEADER)
+
+        # take the outlines of hardened blocks
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() and inst.isPlaced():
+                box = inst.getBBox()
+                writer.writerow(["*", "block", inst.getMaster().getName(), inst.getName()] +
+                                [f"{value / unit:.4f}" for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())])
+
         for name in nets:
             net = block.findNet(name)
             if net is None:
@@ -165,9 +178,14 @@ def export_shapes(layout, nets, out):
                             put("wire", box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def make_shapes(layout, work):
+def make_shapes(layout, lefs, work):
     if not layout.is_file():
         raise CheckError(f"no layout at {layout}")
+    if layout.suffix == ".def" and not lefs:
+        raise CheckError(f"{layout} needs its LEF files (--layout-lef)")
+    for lef in lefs:
+        if not lef.is_file():
+            raise CheckError(f"no LEF file {lef}")
     work.mkdir(parents=True, exist_ok=True)
     shapes = work / "shapes.csv"
     stamp = work / "shapes.source"
@@ -177,7 +195,8 @@ def make_shapes(layout, work):
         say(f"supply shapes of {layout} from {shapes}")
         return shapes
     say(f"writing the supply shapes of {layout} to {shapes}")
-    environment = dict(os.environ, EM_LAYOUT=str(layout), EM_SHAPES=str(shapes), EM_NETS=",".join(NETS))
+    environment = dict(os.environ, EM_LAYOUT=str(layout), EM_SHAPES=str(shapes), EM_NETS=",".join(NETS),
+                       EM_LEFS=",".join(str(lef) for lef in lefs))
     command = ["openroad", "-python", "-no_splash", "-no_init", "-threads", "1", str(Path(__file__).resolve())]
     log = work / "shapes.log"
     with log.open("w") as stream:
@@ -225,6 +244,7 @@ def distance(box, x, y):
 def read_shapes(path, net):
     wires = defaultdict(lambda: Grid(5.0))
     arrays = {}
+    blocks = []
     with path.open(newline="") as stream:
         rows = csv.reader(stream)
         if next(rows, None) != SHAPE_HEADER:
@@ -232,13 +252,15 @@ def read_shapes(path, net):
         for number, row in enumerate(rows, start=2):
             if len(row) != len(SHAPE_HEADER):
                 raise CheckError(f"{path}:{number}: cannot read '{','.join(row)}'")
-            if row[0] != net:
+            if row[0] != net and row[1] != "block":
                 continue
             try:
                 box = tuple(float(value) for value in row[4:8])
             except ValueError:
                 raise CheckError(f"{path}:{number}: cannot read '{','.join(row)}'")
-            if row[1] == "wire":
+            if row[1] == "block":
+                blocks.append(box)
+            elif row[1] == "wire":
                 wires[row[2]].add(box, box)
             elif row[1] == "cut":
                 key = (row[2], row[3])
@@ -253,7 +275,7 @@ def read_shapes(path, net):
     cuts = defaultdict(lambda: Grid(VIA_REACH))
     for array in arrays.values():
         cuts[array["layer"]].add(array["box"], array)
-    return wires, cuts, list(arrays.values())
+    return wires, cuts, list(arrays.values()), blocks
 
 
 # find the width of a segment
@@ -310,12 +332,13 @@ def read_currents(path):
     return rows
 
 
-def check_net(net, rows, shapes, order, limits):
-    wires, cuts, arrays = read_shapes(shapes, net)
+def check_net(net, rows, shapes, order, limits, scale):
+    wires, cuts, arrays, blocks = read_shapes(shapes, net)
     worst = {}
     missing = []
     segments = 0
     vias = 0
+    links = 0
 
     def keep(layer, kind, share, text):
         if (layer, kind) not in worst or share > worst[(layer, kind)][0]:
@@ -332,7 +355,7 @@ def check_net(net, rows, shapes, order, limits):
         if width is None:
             missing.append(f"{layer0} ({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f})")
             continue
-        milliamps = amperes * 1000.0 * SCALE
+        milliamps = amperes * 1000.0 * scale
         share = milliamps / (limits[layer0] * width)
         keep(layer0, "wire", share,
              f"{milliamps:.4f} mA in {width:.3f} um at ({x0:.2f}, {y0:.2f})-({x1:.2f}, {y1:.2f})")
@@ -344,6 +367,12 @@ def check_net(net, rows, shapes, order, limits):
         if layer0 == layer1:
             continue
         cut = cut_between(order, layer0, layer1)
+
+        # A solver may join a block's pins inside its outline, where the layout has no via.
+        inside = any(contains(block, x0, y0) and contains(block, x1, y1) for block in blocks)
+        if cut is None and inside:
+            links += 1
+            continue
         if cut is None:
             raise CheckError(f"{net}: no single cut layer joins {layer0} and {layer1}")
         if cut not in limits:
@@ -359,6 +388,9 @@ def check_net(net, rows, shapes, order, limits):
             centre = math.hypot((array["box"][0] + array["box"][2]) / 2.0 - x, (array["box"][1] + array["box"][3]) / 2.0 - y)
             if nearest is None or (gap, centre) < nearest[0]:
                 nearest = ((gap, centre), array)
+        if nearest is None and inside:
+            links += 1
+            continue
         if nearest is None:
             missing.append(f"{cut} ({x0:.3f}, {y0:.3f})-({x1:.3f}, {y1:.3f})")
             continue
@@ -368,7 +400,7 @@ def check_net(net, rows, shapes, order, limits):
     for array in arrays:
         if array["layer"] not in limits:
             raise CheckError(f"{net}: {array['layer']} has no DCCURRENTDENSITY in the technology LEF")
-        milliamps = array["current"] * 1000.0 * SCALE
+        milliamps = array["current"] * 1000.0 * scale
         share = milliamps / (limits[array["layer"]] * array["cuts"])
         box = array["box"]
         keep(array["layer"], "via", share,
@@ -376,14 +408,17 @@ def check_net(net, rows, shapes, order, limits):
 
     if missing:
         raise CheckError(f"{net}: {len(missing)} segments lie on no supply shape of the layout, first {missing[0]}")
-    say(f"{net}: {len(rows)} rows, {segments} wire segments, {vias} via rows in {len(arrays)} via arrays")
+    say(f"{net}: {len(rows)} rows, {segments} wire segments, {vias} via rows in {len(arrays)} via arrays"
+        + (f", {links} links inside hardened blocks left out" if links else ""))
     return worst
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds every supply wire and via under its share of the DC current limit.")
-    parser.add_argument("run", type=Path, help="sign-off output folder with ir/NET.current.csv")
-    parser.add_argument("--layout", type=Path, help="database the IR check solved (default RUN/layout/final.odb)")
+    parser.add_argument("run", type=Path, help="sign-off output folder with ir/NET.current.csv, or with --peak a folder with NET.current.csv")
+    parser.add_argument("--layout", type=Path, help="database or DEF the IR check solved (default RUN/layout/final.odb)")
+    parser.add_argument("--layout-lef", type=Path, action="append", default=[], help="LEF file of a DEF layout, technology first")
+    parser.add_argument("--peak", action="store_true", help="the run's currents are at 1.25 x peak already")
     parser.add_argument("--shapes", type=Path, help="table of supply shapes, in place of the layout")
     parser.add_argument("--lef", type=Path, default=Path(os.path.expandvars(TECH_LEF)))
     parser.add_argument("--work", type=Path, help="folder for the shape table (default build/power/em/RUN)")
@@ -394,9 +429,15 @@ def main():
         order, limits = read_tech(args.lef)
         say("limits: " + ", ".join(f"{name} {limits[name]:g} mA/{'cut' if kind == 'CUT' else 'um'}"
                                    for name, kind in order if name in limits))
-        say(f"currents x {SCALE:.4f} ({TARGET_MARGIN} x peak, peak {WORKLOAD_TO_PEAK} x workload), bar {BAR:.0%} of the limit")
+        scale = 1.0 if args.peak else SCALE
+        if args.peak:
+            say(f"currents as given, at {TARGET_MARGIN} x peak; bar {BAR:.0%} of the limit")
+        else:
+            say(f"currents x {SCALE:.4f} ({TARGET_MARGIN} x peak, peak {WORKLOAD_TO_PEAK} x workload), bar {BAR:.0%} of the limit")
 
-        currents = {net: args.run / "ir" / f"{net}.current.csv" for net in NETS}
+        # A sign-off run keeps its current files in ir/, an analysis of its own in its folder
+        folder = args.run / "ir" if not args.peak else args.run
+        currents = {net: folder / f"{net}.current.csv" for net in NETS}
         rows = {net: read_currents(path) for net, path in currents.items()}
 
         if args.shapes:
@@ -405,11 +446,11 @@ def main():
             shapes = args.shapes
         else:
             work = args.work or Path("build/power/em") / str(args.run).strip("/").replace("/", "_")
-            shapes = make_shapes(args.layout or args.run / "layout" / "final.odb", work)
+            shapes = make_shapes(args.layout or args.run / "layout" / "final.odb", args.layout_lef, work)
 
         results = []
         for net in NETS:
-            worst = check_net(net, rows[net], shapes, order, limits)
+            worst = check_net(net, rows[net], shapes, order, limits, scale)
             for (layer, kind), (share, text) in sorted(worst.items(), key=lambda item: [name for name, _ in order].index(item[0][0])):
                 print(f"{net:4} {layer:10} {kind:4} {share:7.1%}  {text}")
                 results.append((share, net, layer, kind))
@@ -428,6 +469,7 @@ def main():
 
 if __name__ == "__main__":
     if os.environ.get("EM_SHAPES"):
-        export_shapes(os.environ["EM_LAYOUT"], os.environ["EM_NETS"].split(","), os.environ["EM_SHAPES"])
+        export_shapes(os.environ["EM_LAYOUT"], [lef for lef in os.environ["EM_LEFS"].split(",") if lef],
+                      os.environ["EM_NETS"].split(","), os.environ["EM_SHAPES"])
     else:
         sys.exit(main())

@@ -18,6 +18,7 @@ NETS = ("VDD", "VSS")
 BLOCK = "dbf_beam"
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+LOAD_HEADER = ["item", "name", "watts"]
 
 # The top's run must load its beams with at least this share of the beam's own power, or
 # the drop it gives at the beam pins leaves them out. The abstract's Liberty carries no
@@ -50,18 +51,106 @@ def read_table(path, header, delimiter):
     return rows
 
 
-def read_drops(run, net):
-    path = run / "ir" / f"{net}.voltage.csv"
+def read_drops(folder, net, where=None):
+    """Each instance's worst drop; where, if given, gets each instance's worst place."""
+    path = folder / f"{net}.voltage.csv"
     drops = {}
     for number, row in read_table(path, VOLTAGE_HEADER, ","):
         try:
             volts = float(row[5])
+            place = (row[2], float(row[3]), float(row[4]))
         except ValueError:
             raise CheckError(f"{path}:{number}: cannot read '{','.join(row)}'")
         drop = SUPPLY - volts if net == "VDD" else volts
         instance = row[0].replace("\\", "")
-        drops[instance] = max(drop, drops.get(instance, drop))
+        if instance not in drops or drop > drops[instance]:
+            drops[instance] = drop
+            if where is not None:
+                where[instance] = place
     return drops
+
+
+def read_load(folder):
+    """Total watts and each block's watts that a peak analysis was solved for."""
+    path = folder / "load.tsv"
+    total = None
+    blocks = {}
+    for number, row in read_table(path, LOAD_HEADER, "\t"):
+        try:
+            watts = float(row[2])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read '{' '.join(row)}'")
+        if row[0] == "total":
+            total = watts
+        elif row[0] == "block":
+            blocks[row[1]] = watts
+        else:
+            raise CheckError(f"{path}:{number}: unknown item '{row[0]}'")
+    if total is None:
+        raise CheckError(f"{path} gives no total")
+    return total, blocks
+
+
+def place_text(instance, place):
+    layer, x, y = place
+    return f"{instance} ({x:.1f}, {y:.1f}) {layer}"
+
+
+def peak(args):
+    """Drops of analyses that were solved at 1.25 x peak already. The first chip analysis gives the
+    drop at the beams, and every chip analysis its top cells. The worst of each counts."""
+    limit = TOTAL_PCT / 100.0 * SUPPLY * 1000.0
+    failures = []
+    say(f"chip {', '.join(map(str, args.top + args.top_cells))}, beam {', '.join(map(str, args.beam))}")
+    say(f"drops as solved, at {TARGET_MARGIN} x peak; total at most {limit:.1f} mV")
+
+    # check the beam load in the chip's analyses
+    beam_w = max(read_load(folder)[0] for folder in args.beam)
+    for folder in args.top + args.top_cells:
+        _, blocks = read_load(folder)
+        if not blocks:
+            raise CheckError(f"{folder} loads no {BLOCK}")
+        for name, watts in sorted(blocks.items()):
+            if watts < BEAM_LOAD_SHARE * beam_w:
+                failures.append(f"{folder} loads {name} with {watts * 1e3:.2f} mW, below {BEAM_LOAD_SHARE:.0%} of the beam's {beam_w * 1e3:.2f} mW")
+        say(f"{folder}: {', '.join(f'{name} {watts * 1e3:.2f} mW' for name, watts in sorted(blocks.items()))}; beam's own {beam_w * 1e3:.2f} mW")
+    beams = sorted(read_load(args.top[0])[1])
+
+    for net in NETS:
+        # top cells, worst over the chip analyses
+        cells = []
+        for folder in args.top + args.top_cells:
+            where = {}
+            drops = read_drops(folder, net, where)
+            missing = [name for name in beams if name not in drops]
+            if missing:
+                raise CheckError(f"{folder}/{net}.voltage.csv has no row for {', '.join(missing)}")
+            name = max((name for name in drops if name not in beams), key=drops.get)
+            cells.append((drops[name] * 1000.0, name, where[name], folder))
+            if folder == args.top[0]:
+                at_beam, worst_beam = max((drops[name] * 1000.0, name) for name in beams)
+                beam_place = where[worst_beam]
+        top_worst = max(cells, key=lambda cell: cell[0])
+
+        # the beam's own worst, over the beam analyses
+        own = []
+        for folder in args.beam:
+            where = {}
+            drops = read_drops(folder, net, where)
+            name = max(drops, key=drops.get)
+            own.append((drops[name] * 1000.0, name, where[name], folder))
+        beam_worst = max(own, key=lambda cell: cell[0])
+
+        total = max(top_worst[0], at_beam + beam_worst[0])
+        for value, name, place, folder in cells:
+            print(f"{net} top cells   {value:7.3f} mV at {place_text(name, place)} in {folder}")
+        print(f"{net} at the beam {at_beam:7.3f} mV at {place_text(worst_beam, beam_place)} in {args.top[0]}")
+        for value, name, place, folder in own:
+            print(f"{net} beam's own  {value:7.3f} mV at {place_text(name, place)} in {folder}")
+        print(f"{net} total       {total:7.3f} mV = max({top_worst[0]:.3f}, {at_beam:.3f} + {beam_worst[0]:.3f}), limit {limit:.1f} mV")
+        if total > limit:
+            failures.append(f"{net}: {total:.3f} mV at {TARGET_MARGIN} x peak, above {limit:.1f} mV")
+    return failures
 
 
 def read_blocks(run):
@@ -81,9 +170,31 @@ def read_figure(run, name):
 
 def main():
     parser = argparse.ArgumentParser(description="Adds the chip's drop at each beam to the beam's own and holds both levels to their shares.")
-    parser.add_argument("--top", type=Path, required=True, help="sign-off output folder of dbf_chip")
-    parser.add_argument("--beam", type=Path, required=True, help="sign-off output folder of dbf_beam")
+    parser.add_argument("--top", type=Path, required=True, action="append", help="sign-off output folder of dbf_chip")
+    parser.add_argument("--beam", type=Path, required=True, action="append", help="sign-off output folder of dbf_beam")
+    parser.add_argument("--peak", action="store_true",
+                        help="the folders hold analyses at 1.25 x peak (NET.voltage.csv, load.tsv); --top and --beam may repeat")
+    parser.add_argument("--top-cells", type=Path, action="append", default=[],
+                        help="with --peak, another analysis of dbf_chip of which only the top cells count")
     args = parser.parse_args()
+
+    if args.peak:
+        try:
+            failures = peak(args)
+        except CheckError as error:
+            print(f"IR SPLIT FAIL: {error}")
+            return 1
+        for failure in failures:
+            print(f"IR SPLIT FAIL: {failure}")
+        if failures:
+            return 1
+        print(f"IR SPLIT PASS: total within {TOTAL_PCT / 100.0 * SUPPLY * 1000.0:.1f} mV at {TARGET_MARGIN} x peak")
+        return 0
+    if len(args.top) > 1 or len(args.beam) > 1 or args.top_cells:
+        print("IR SPLIT FAIL: only --peak takes more than one folder of a level")
+        return 1
+    args.top = args.top[0]
+    args.beam = args.beam[0]
 
     limits = {
         "top": TOP_PCT / 100.0 * SUPPLY * 1000.0,
@@ -109,8 +220,8 @@ def main():
         # add the drops of both levels
         print(f"{'net':4} {'top worst':>10} {'top at beam':>18} {'beam own':>9} {'total':>8} {'at target':>10}")
         for net in NETS:
-            top = read_drops(args.top, net)
-            beam = read_drops(args.beam, net)
+            top = read_drops(args.top / "ir", net)
+            beam = read_drops(args.beam / "ir", net)
             missing = [name for name in beams if name not in top]
             if missing:
                 raise CheckError(f"{args.top}/ir/{net}.voltage.csv has no row for {', '.join(missing)}")
