@@ -65,8 +65,13 @@ export CHIP_SDC = $(PROJECT_DIR)/constraints/dbf_chip_func.sdc
 export CHIP_SHIFT_SDC = $(PROJECT_DIR)/constraints/dbf_chip_shift.sdc
 
 # repair margin over the 0.05 ns hold uncertainty
-# At 0.1 ns, one scan link in the hub still missed hold at sign-off's fast corner by 0.3 ps.
-export HOLD_SLACK_MARGIN = 0.15
+# At 0.1 ns, one scan link in the hub still missed hold at sign-off's fast corner by 0.3 ps, and at
+# 0.15 ns a link of the bus clock's chain ended at +0.035 ns on the outline of the frozen netlist.
+export HOLD_SLACK_MARGIN = 0.2
+
+# Repair setup to 0.4 ns of slack on the estimates. Repaired to zero, the broadcast words kept
+# single-strength buffers on their long nets into the array power sums and ended at +0.40 ns.
+export SETUP_SLACK_MARGIN = 0.4
 
 # global route
 # Signals stay on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the grid and the pad

@@ -55,6 +55,19 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 puts "floorplan: keep-out $keepout_box"
 
+# keep cells off the rows whose rails no strap reaches
+# The TopMetal1 straps stop short of the beams and 12 um short of the keep-out, so the rail of the
+# south strip's top row under the beams and the rails just under the keep-out took no via and were
+# fed from their far ends alone, through up to 1,000 um of Metal1.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set top_rail [expr {$core_y0 + floor(($south_y - $core_y0) / $row_height) * $row_height}]
+if {$south_y - $top_rail < 3.0} {
+  create_blockage -region [list $west_x [expr {$top_rail - $row_height + 0.01}] $column_x $south_y]
+}
+set guard 12.0
+create_blockage -region [list [expr {[lindex $keepout_box 0] - $guard}] \
+  [expr {[lindex $keepout_box 1] - $guard - $row_height}] $core_x1 [lindex $keepout_box 1]]
+
 # keep global placement out of the channels
 # Repair buffers on the south bit-pair lines may still be legalized there.
 create_blockage -region [list $channel_x $south_y [expr {$channel_x + $channel}] $spine_y0] -soft
