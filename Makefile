@@ -10,8 +10,10 @@ include flow/dbf_chip/Makefile.inc
 include flow/netlist/Makefile.inc
 include flow/power/Makefile.inc
 include flow/signoff/Makefile.inc
+include flow/mutants/Makefile.inc
+include flow/handoff/Makefile.inc
 
-.PHONY: all ci lock bench unit-tests error-path place views early check-floorplan images netlist-synth-sims \
+.PHONY: all ci lock bench bench-beam bench-chip unit-tests error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
 
 all: place
@@ -21,8 +23,12 @@ lock:
 	$(SIGNOFF) lock
 
 # design description, testbench, coverage and mutants on the RTL, both levels
-bench:
+bench: bench-beam bench-chip
+
+bench-beam:
 	$(SIGNOFF) run signoff/dbf_beam.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_ci/dbf_beam_bench
+
+bench-chip:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_ci/dbf_chip_bench
 
 # unit benches against the reference models
@@ -45,8 +51,9 @@ check-floorplan: chip-check-floorplan chip-check-floorplan-cases
 
 images: beam-image chip-image
 
-# clock tree, routing, fill and GDS of both levels, with the beam's routed views for the top
-route: beam-final beam-routed-views chip-gds
+# clock tree, routing and final layout of both levels, with the beam's routed views for the top
+# The chip's fill, which takes most of the time after routing, is left to make signoff.
+route: beam-final beam-routed-views chip-final
 
 # The command's layout and timing checks on each level's final layout. Anything that fails here
 # and is not in signoff/pending stops CI: unconstrained endpoints, constraints matching nothing,
@@ -57,13 +64,16 @@ layout-checks:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only $(LAYOUT_CHECKS) -j $(JOBS) --out build/signoff_ci/dbf_chip_layout
 
 # the project's own checks on the routed levels, each with its bad inputs
-own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases netlist-sims power-cases
+own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases netlist-sims power-cases \
+            handoff-cases mutant-proofs
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 signoff: place route
 	$(MAKE) beam-signoff
 	$(MAKE) chip-signoff
 	$(MAKE) own-checks em-check ir-split unit-tests check-floorplan
+	$(MAKE) peak-power
+	$(MAKE) handoff
 
 # what CI runs
 ci: lock bench unit-tests place early check-floorplan route layout-checks own-checks
