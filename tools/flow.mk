@@ -47,7 +47,9 @@ run_flow = mkdir -p $(call flow_results,$(2),$(3)) && \
 # A picture of a DEF: $(call draw_layout,SCRIPT,LOG) with the drawing tool's Qt offscreen
 draw_layout = QT_QPA_PLATFORM=offscreen $(DRAWING_TOOL) -exit -no_init $(1) > $(2) 2>&1
 
-# The sign-off command
+# The sign-off command; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from a whole run, and
+# SIGNOFF_OPTIONS=--release judges the release bars
 SIGNOFF := signoff
+SIGNOFF_OPTIONS ?=
 
 endif
