@@ -53,7 +53,7 @@ its vias to the TopMetal1 straps outside the block, where they reach into the to
 3.78 um band under the pin row holds only the pins and their wires. Scan cells raise the
 utilization to 66.7% before global placement (a scan flop is 14.5 um2 larger than its plain twin),
 placement buffering to 70.0%, and the clock tree and its repairs to 72.1% (``make beam-final`` of
-22 December 2026, ``runs/dbf_beam_outline_freeze.rst``). The placement target density is therefore
+22 December 2026, ``runs/outline_freeze.rst``). The placement target density is therefore
 0.78. If the RTL changes after freeze, you must derive the height again from the synthesis area and
 set ``DIE_AREA`` and ``CORE_AREA`` (one row lower) in ``flow/dbf_beam/config.mk``.
 
