@@ -68,7 +68,11 @@ own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-tim
             handoff-cases mutant-proofs
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
-signoff: place route
+# Place and route run as makes of their own, as in CI, so that the chip is built again from
+# synthesis on the beam's routed views once they exist.
+signoff:
+	$(MAKE) place
+	$(MAKE) route
 	$(MAKE) beam-signoff
 	$(MAKE) chip-signoff
 	$(MAKE) own-checks em-check ir-split unit-tests check-floorplan
