@@ -316,10 +316,20 @@ the beams' TopMetal1 pins and to the top cells. ``flow/dbf_chip/power_grid.tcl``
      - ring width by the gap, 10 wide links at pitch 40
      - east pad straps to a core strap, north VSS ring side to the top VSS strap
 
+The core straps are placed from the core's top edge down: the grid script sets their offset from
+the core height so that the top VSS strap lies 4 um under the core's top edge, where its VDD partner
+no longer fits. On the 3562 um die the offset from the bottom had put a VDD strap between the top
+VSS strap and the north VSS ring side, and no tie could cross it (``runs/outline_freeze.rst``).
+
+The TopMetal1 straps stop short of the beams and 12 um short of the keep-out, so the rail of the
+south strip's top row under the beams and the rails of the rows just under the keep-out take no via
+and are fed only from their ends. ``flow/dbf_chip/floorplan.tcl`` puts a placement blockage on those
+rows.
+
 The VDD ring is the outer one. A strap from a VSS pad crosses it on the top layer that the ring does
 not use there and lands on the inner ring through TopVia2, so no strap touches the ring of the other
 net. Each strap is slid along its pad until it keeps 2 um from the other net's core straps, which end
-on the outer ring.
+on the outer ring, and either overlaps a core strap of its own net or keeps the same 2 um from it.
 
 A pad strap that lands only on its ring side sends the pad's whole current through the TopVia2 arrays
 between that side and the core straps, at 2.2 ohm a cut. ``flow/dbf_chip/pad_ties.tcl`` therefore
@@ -489,14 +499,18 @@ nets about half the capacitance that sign-off extracts. They also hold every edg
 that limit, the nets from the east column to the beams' pins kept single-strength drivers and missed
 setup at sign-off by up to 0.28 ns. In the shift mode the flow asks for 0.5 ns more hold on the scan
 inputs than the constraints give, which covers the long wires from the scan pads to the chains'
-first cells. These margins are the flow's own and are not in the constraints that sign-off reads.
+first cells. Setup is repaired to 0.4 ns and hold to 0.2 ns of slack on the estimates
+(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``): at zero and 0.15 ns the broadcast words kept
+single-strength buffers on their long nets and ended at +0.40 ns setup, and a bus-clock scan link at
++0.035 ns hold (``runs/outline_freeze.rst``). These margins are the flow's own and are not in the
+constraints that sign-off reads.
 
 Routing and final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on Metal2 to Metal5. TopMetal1 and TopMetal2 carry only the grid and the pad
-feed. The beam's abstract gives no antenna areas, so before global routing
-``flow/dbf_chip/global_route_setup.tcl`` puts an antenna diode beside every beam input pin and
+feed. The beam's abstract from its placement gives no antenna areas, and the chip's placement is
+built on it, so before global routing ``flow/dbf_chip/global_route_setup.tcl`` puts an antenna diode beside every beam input pin and
 beside every top gate that a beam output drives. Antennas are then repaired after global routing
 with a 30% margin below the kit's ratios. The rows are filled with plain fill cells, because the
 kit's decap cells break rule M1.b.
@@ -554,7 +568,8 @@ floorplan and scan targets:
 - The hub's utilization is within ten points of its 68% start, and the beam's within ten points of
   62%. Scan cells and repair buffers add up to ten points by placement.
 - Every beam signal pin is on the spine edge, and every memory's pins face the beam's logic.
-- Signals are routed up to ``MAX_ROUTING_LAYER``, which must equal the limits' top layer (Metal5).
+- Signals are routed up to ``MAX_ROUTING_LAYER``, which must be Metal5, the layer plan, and no higher
+  than the limits' top layer (Metal5 for the beam, TopMetal2 for the chip, whose ports are the bond pads).
   The setting is read through the stock flow's make, so included files and the platform's default
   count as the flow sees them. The supply grid tops out on TopMetal1 in the beam and on TopMetal2 in
   the chip.
@@ -565,8 +580,9 @@ floorplan and scan targets:
 
 ``make chip-check-floorplan`` runs it on the placed chip and beam. ``make chip-check-routed`` runs it
 with ``--routed`` on the final chip DEF, where it checks only the keep-out and that every signal wire
-lies on Metal5 or below. The chip's signal ports end on the kit's bond pads on TopMetal2, which
-sign-off's own layer check counts as signal wires, so this check stands in for it.
+lies on Metal5 or below. The chip's signal ports end on the kit's bond pads on TopMetal2, which the
+limits' top layer allows as the pad feed, so this check holds the routed signal wires to the layer
+plan on its own.
 ``make chip-check-floorplan-cases`` runs the script on the small floorplans in ``tests/cases/floorplan``:
 the good one must pass, and each bad one must fail on the check that its second line names. A case
 with a line ``# config: FILE`` is checked with that settings file in place of ``config.mk``, and one
