@@ -165,8 +165,9 @@ the same way, and each is covered by a run.
      - ``dbf_beam`` whole sign-off run (slack), ``tests/error_path``
    * - C2
      - The beam synthesized to 46,843 cells (1.6 times the estimate), so the partition grew to
-       1000.32 x 1345.68 um and the die to 3101 x 3638 um. The taller beams lengthen the spine's
-       reach and the capture strips, and the channels could widen past 40 um.
+       1000.32 x 1307.88 um at 62% of the frozen netlist and the die to 3101 x 3562 um. The taller
+       beams lengthen the spine's reach and the capture strips, and the channels could widen past
+       40 um.
      - minor
      - Channels stay at 39.84 um, the keep-out stays clear, and the bus reset gets one buffer for
        each branch so that its half-cycle recovery is met.

@@ -2,11 +2,6 @@
 Jaipur-DBF 1.0 release note
 ===========================
 
-.. note::
-
-   This is a draft. The figures of the open rows are filled from the final ``make signoff`` run, and
-   the commit is filled in at release.
-
 Jaipur-DBF 1.0 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
 shared top logic and four copies of the hardened beam partition ``dbf_beam``, at 155 MHz. The RTL is
 the frozen one (``doc/spec.rst``, RTL freeze). Everything below is built from a clean checkout of the
@@ -61,22 +56,47 @@ Deliverables
 the project's own checks that read its reports. ``make handoff`` then collects the views. It takes the
 final databases that ``make signoff`` left and rebuilds nothing that is up to date.
 
-Open rows
----------
+Sign-off
+--------
 
-The release is complete when sign-off passes at every level. Until the final run is recorded, the
-README's Status section and ``signoff/pending`` hold the latest figures and the open items.
+Version 1.0 is commit ``2bf1408``, tagged ``v1.0``. ``make signoff SIGNOFF_OPTIONS=--record`` on a
+clean checkout of ``70ac592`` gave ``SIGNOFF PASS`` at ``dbf_beam`` and at ``dbf_chip``, and the
+project's own checks passed (``runs/signoff_final.rst``). ``2bf1408`` adds only that run's recorded
+figures. ``signoff run --release`` at both levels on a clean checkout of ``2bf1408`` is recorded in
+``runs/release.rst``.
 
-.. admonition:: Placeholder, to be filled from the final run
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-   - Commit of the release: *filled in at release*
-   - Date and command of the final run: *to be filled*
-   - Sign-off verdict, ``dbf_beam``: *to be filled*
-   - Sign-off verdict, ``dbf_chip``: *to be filled*
-   - Rows of ``signoff/pending`` at release, each with its figure and cause: *to be filled*
-   - Worst setup and hold slack of each level: *to be filled*
-   - Static IR drop of each level and in total at 1.25 times peak: *to be filled*
-   - Electromigration, worst supply wire or via against 70% of its DC limit: *to be filled*
-   - DRC with density and LVS of each level: *to be filled*
-   - Netlist simulations of reset, BIST and scan on the final netlists: *to be filled*
-   - Run records in ``runs/`` that hold these figures: *to be filled*
+   * - Figure
+     - ``dbf_beam``
+     - ``dbf_chip``
+   * - Die area (um2)
+     - 1,308,299
+     - 11,045,762
+   * - Setup and hold slack (ns)
+     - +0.521, +0.078
+     - +0.989, +0.132
+   * - Static IR drop, worst net
+     - 0.080%
+     - 0.706%
+   * - DRC with density, LVS
+     - clean
+     - clean
+
+The peak-workload IR drop and electromigration reports are in ``runs/power_peak.rst``, and the
+netlist simulations of reset, BIST and scan on the final netlists in ``runs/netlist_sims.rst``.
+
+Open items
+----------
+
+``signoff/pending`` has no row. These weaknesses are known and listed where they are measured:
+
+- One mutant survivor of ``dbf_chip`` (a clock gate of the error queue held open outside reset) is
+  argued harmless but not proved, because the equivalence tool gave no answer on ``dbf_beam``
+  (``doc/verification.rst``).
+- The chip's global route reports thousands of edges over their adjusted capacity in the spine and
+  beside it, all with free tracks (``runs/outline_freeze.rst``).
+- The peak-workload analysis solves the two levels apart and adds their drops
+  (``runs/power_peak.rst``).

@@ -140,6 +140,63 @@ such edge has free tracks, so no route failed. These global routes were clean in
 Run 3 gave setup +0.840 ns and hold +0.092 ns at the chip's layout checks
 (``signoff run --only`` of the CI's layout checks, 13 of 13 passed).
 
+Chip supply ties and repair margins
+-----------------------------------
+
+The whole chip run on the layout of run 3 passed IR, but the VSS drop had risen to 0.857% against
+0.9% (0.689% on the old die). The final stage's log showed why:
+
+.. code-block:: text
+
+   pad ties: 2 east pad straps bridged to a core strap
+   pad ties: 0 links from the north VSS ring to the top core strap
+
+The TopMetal2 core straps were offset from the core's bottom edge, so on the shorter die a VDD strap
+came to lie between the top VSS strap and the north VSS ring side, and every link was refused for
+crossing it. The grid now takes the offset from the core height, so that the top VSS strap lies 4 um
+under the core's top edge, and the ties stop with an error if no link is made (commit ``d4622fe``).
+All 59 links and three bridges came back.
+
+A make of the chip alone after that change also rebuilt the beam, because the beam's floorplan
+hooks had changed, and it wrote the beam's views from its placement again. The chip built on those
+views had negative slack (setup -0.167 ns, hold -0.123 ns) and 11 pF on its clock leaves into the
+beams' ``clk_core``, which the placed views load with the whole clock net. The chip's clock tree
+stage now stops unless the views come from the final beam (commit ``6c55c20``).
+
+The runs that followed, all from the beam's routed views, with the command's slack check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Chip run
+     - Setup (ns)
+     - Hold (ns)
+     - Worst path
+   * - 5, strap offset set, hold margin 0.15 ns
+     - +0.819
+     - +0.035
+     - hold: bus-clock scan link ``u_deser.history`` to ``u_fifo`` entry
+   * - 6, hold margin 0.2 ns
+     - +0.401
+     - +0.123
+     - setup: ``bc_data[2]`` through two single-strength buffers into the array power sums
+   * - 7, setup margin 0.4 ns
+     - +1.050
+     - +0.106
+     -
+   * - 8, rows without strap reach blocked
+     - +0.989
+     - +0.132
+     -
+
+Run 8 is the layout of the final sign-off (``runs/signoff_final.rst``). Its blocked rows follow from
+the peak-workload analysis, which found the rail of the south strip's top row under the beams without
+a via over 1,064 um and 55.7 mV of VSS drop on the capture flops there in one solver
+(``runs/power_peak.rst``). A scan of every Metal1 rail of the chip for stretches over 150 um without
+a via found that rail and the three rails just under the keep-out; the beam had none. The rows of
+those rails now hold no cell. All eight chip routes of these runs were clean in global routing.
+
 Not checked
 -----------
 

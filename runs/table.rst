@@ -192,3 +192,57 @@ named in the last column, in this folder.
      - 0
      - 432,150
      - ``dbf_chip_signoff_second.rst``
+   * - dbf_beam
+     - routed, new outline, repair to zero
+     - +0.250
+     - 0
+     - +0.078
+     - 1 edge, tracks free
+     - 0
+     - -
+     - ``outline_freeze.rst``
+   * - dbf_beam
+     - sign-off, clean checkout of ``70ac592``
+     - +0.521
+     - 0
+     - +0.078
+     - -
+     - 0
+     - 845,235
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - routed, pad strap notch (run 1)
+     - -
+     - -
+     - -
+     - 10,223 edges, tracks free
+     - 1
+     - -
+     - ``outline_freeze.rst``
+   * - dbf_chip
+     - routed, strap offset set, hold margin 0.15 ns
+     - +0.819
+     - 0
+     - +0.035
+     - 9,437 edges, tracks free
+     - 0
+     - -
+     - ``outline_freeze.rst``
+   * - dbf_chip
+     - routed, hold margin 0.2 ns, setup margin 0
+     - +0.401
+     - 0
+     - +0.123
+     - 11,410 edges, tracks free
+     - 0
+     - -
+     - ``outline_freeze.rst``
+   * - dbf_chip
+     - sign-off, clean checkout of ``70ac592``
+     - +0.989
+     - 0
+     - +0.132
+     - 13,197 edges, tracks free
+     - 0
+     - 465,470
+     - ``signoff_final.rst``

@@ -1,0 +1,45 @@
+CI wall time with the benches beside the flow
+=============================================
+
+CI ran its steps one after another and took 51 to 60 minutes, most of it in the two levels'
+benches (1,286 s) and in the chip's fill (about 10 minutes of the route step). ``.ci/run`` now starts
+the benches of both levels (four threads each) and the unit tests in the background after the lock
+check, runs the layout flow at four threads beside them, and then prints the background logs and
+counts their steps. The route step ends at the chip's final layout, and the fill moved to
+``make signoff``, which builds it before the chip's whole sign-off run.
+
+A trial of ``bash .ci/run`` on a clean clone of commit ``3e480df`` on 22 December 2026, with an empty
+build folder and while a whole sign-off run of another checkout shared the machine:
+
+.. code-block:: text
+
+   ci: lock passed in 1 s
+   ci: place passed in 88 s
+   ci: early passed in 58 s
+   ci: check-floorplan passed in 13 s
+   ci: route passed in 214 s
+   ci: layout-checks passed in 454 s
+   ci: own-checks passed in 273 s
+   ci: bench-beam passed in 519 s
+   ci: bench-chip passed in 828 s
+   ci: unit-tests passed in 354 s
+   ci: wall time 1101 s
+   10 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Trial
+     - Wall time
+     - Steps
+   * - clean clone of ``3be1319``, steps in turn
+     - about 51 min
+     - 9 of 9
+   * - clean clone of ``3e480df``, benches beside the flow
+     - 18.4 min
+     - 10 of 10
+
+The layout flow (place to own checks) took 1,101 s and the chip's bench 828 s of it in the
+background, so the flow now sets the wall time. The lock check printed ``LOCK N/A`` in this trial,
+because the clone had no locked copy beside it to compare with.

@@ -1,0 +1,102 @@
+Whole sign-off of both levels from a clean checkout
+===================================================
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``70ac592``
+with an empty build folder on 22 December 2026, from 19:50 to about 21:30 UTC. It built both levels
+from the RTL on the outlines of the frozen netlist (``runs/outline_freeze.rst``), filled the chip,
+ran a whole sign-off of each level, and then the project's own checks. Both levels gave
+``SIGNOFF PASS``, and the recorded figures are ``runs/signoff.csv`` (commit ``2bf1408``).
+
+The clone stood in a folder with no locked copy beside it, so the command printed ``N/A`` for
+``lock`` at both levels. The same layouts came out bit for bit in the main checkout, whose DEFs had
+the same checksums, and its whole beam run there compared the lock and passed it. The release runs
+(``runs/release.rst``) compare the lock again.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - ``dbf_beam``
+     - ``dbf_chip``
+   * - Die area (um2)
+     - goal 1,312,000 / 11,050,000
+     - 1,308,299
+     - 11,045,762
+   * - Setup slack, slow corner (ns)
+     - 0
+     - +0.521
+     - +0.989
+   * - Hold slack (ns)
+     - 0
+     - +0.078
+     - +0.132
+   * - Static IR drop, VDD / VSS
+     - 0.6% / 0.9%
+     - 0.059% / 0.080%
+     - 0.706% / 0.643%
+   * - Power, workload, typical corner (mW)
+     - -
+     - 47.22
+     - 217.6
+   * - Mutants caught
+     - 85%
+     - passed
+     - 28 of 30 (93.3%), control 16 of 20
+   * - DRC with density, LVS
+     - clean
+     - clean
+     - clean, 96,181 instances compared
+
+Both levels kept their setup and hold margins at or above the last signed-off runs (beam +0.332 /
++0.063 ns, chip +0.748 / +0.086 ns). The chip's worst drop moved from VSS (0.86% before the strap
+offset and the row blockages) to VDD at 8.47 mV, at a hold buffer in the west strip (366.0, 918.2).
+
+The kit's density deck on the filled chip, from the command's DRC log:
+
+.. code-block:: text
+
+   Activ      Density % = 36.46%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 15.37%  [Min = 15.00%]
+   Metal2     Density % = 39.44%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal2  Density % = 49.24%  [Min = 25.00%,  Max = 70.00%]
+
+The fill log gave Metal2 39.4% of the die, with windows of 28.8% to 49.5%. The two mutant survivors
+are bit 3 of the beam's rounding adder, which ``make mutant-proofs`` proves equal, and a clock gate
+of the error queue held open outside reset, which is argued in ``doc/verification.rst`` and not
+proved.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the same layouts:
+
+.. code-block:: text
+
+   PASS chip signal wires: 301721 shapes on Metal2, Metal3, Metal4, Metal5, above Metal5: none
+   equivalence: dbf_beam: PASS
+   equivalence: dbf_chip: PASS
+   flat timing: func slow: setup +0.472 ns, hold +0.349 ns
+   flat timing: func fast: setup +3.262 ns, hold +0.097 ns
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   EM PASS: worst 51.7% of the DC limit (VSS Metal1 wire), bar 70%
+   net   top worst        top at beam  beam own    total  at target
+   VDD    8.474 mV   8.468 mV u_beam0  0.707 mV  9.17 mV   11.86 mV
+   VSS    7.713 mV   7.713 mV u_beam0  0.957 mV  8.67 mV   11.21 mV
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   ERROR PATH PASS 10 cycles (limit 16)
+
+Every bad-input case of the equivalence, flat timing, power, hand-off and mutant-proof checks was
+refused on its expected message. The peak-workload reports of the same run are in
+``runs/power_peak.rst``.
