@@ -1,5 +1,5 @@
 Both levels on the outlines of the frozen netlist
-================================================
+=================================================
 
 These runs took both levels from an empty build folder to routed layouts on the outlines that the
 starting utilizations give for the frozen RTL, on 22 December 2026. The limits' goals are at most

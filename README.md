@@ -11,35 +11,36 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-The RTL is frozen (`doc/spec.rst`, RTL freeze). Both levels reach GDS, rebuilt from an empty build
-folder on 22 December 2026. `dbf_beam` is signed off on the frozen RTL: its whole run of the sign-off
-command gave `SIGNOFF PASS` (commit `69149c9`). `dbf_chip` is **not signed off**: its whole runs (the last `SIGNOFF OPEN`, figures recorded) on the
-filled GDS passed DRC with density, LVS, timing, IR, gate simulation and the levels check, and two
-items stay open in `signoff/pending` with their figures and causes: mutants (25 of 30 caught against
-85%) and the routing check's count of the bond pads on TopMetal2, a fault of the command that
-`make chip-check-routed` stands in for (`runs/dbf_chip_signoff_second.rst`).
+Both levels are signed off. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
+`70ac592` (22 December 2026) built both levels from the RTL on the outlines of the frozen netlist and
+gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip`, and the project's own checks that follow passed
+(`runs/signoff_final.rst`). `signoff/pending` is empty and has been removed. The figures below come
+from that run unless the last column names another; `runs/signoff.csv` holds its recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/dbf_beam_signoff_first.rst` (run on the frozen RTL) |
-| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | not signed off: mutants and routing open (see Status) | `runs/dbf_chip_signoff_second.rst` |
-| Setup, slow corner, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.332 ns | same |
-| Hold, `dbf_beam` | no negative slack | +0.063 ns | same |
-| Setup and hold, `dbf_chip` final layout | no negative slack | +0.748 ns, +0.086 ns | `runs/dbf_chip_signoff_second.rst` (whole run) |
-| Flat timing across the hierarchy (func) | no negative slack | setup +0.336 ns, hold +0.099 ns | `runs/flat_timing_first.rst` |
-| Placed setup, slow corner, scan and clock gates in | >= -0.32 ns | beam +0.621 ns, chip +0.468 ns | `runs/dbf_beam_floorplan_pin_registers.rst`, `runs/dbf_chip_route_first.rst` |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `runs/signoff_final.rst` |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | same |
+| Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | same |
+| Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
+| Setup, slow corner, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.521 ns | same |
+| Hold, `dbf_beam` | no negative slack | +0.078 ns | same |
+| Setup and hold, `dbf_chip` | no negative slack | +0.989 ns, +0.132 ns | same |
+| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.472 ns (slow), hold +0.097 ns (fast) | same (`make flat-timing`) |
 | Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `tests/error_path/run.py` |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
-| Static IR drop, `dbf_beam` | 0.6% | 0.077% | `runs/dbf_beam_signoff_first.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.73%, VSS 0.69% | `runs/dbf_chip_signoff_second.rst` (whole run) |
-| Total drop at 1.25 times peak (both levels) | 24 mV | VDD 12.49 mV, VSS 11.28 mV | `runs/dbf_chip_signoff_first.rst` (`make ir-split`) |
-| Electromigration at 1.25 x 1.034 times the workload | 70% of the DC limit | beam 24.4%, chip 58.7% | `runs/power_first.rst` |
-| DRC and LVS, `dbf_beam` | clean | clean | `runs/dbf_beam_signoff_first.rst` |
-| DRC with density and LVS, `dbf_chip` | clean | clean, Metal2 35.62% of the die (at least 35%) | `runs/dbf_chip_signoff_second.rst` |
-| Power, `dbf_chip` workload, typical corner | - | 218.3 mW | `runs/dbf_chip_signoff_second.rst` |
+| Static IR drop, `dbf_beam` | 0.6% | VDD 0.059%, VSS 0.080% | `runs/signoff_final.rst` |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.71% (8.47 mV), VSS 0.64% (7.71 mV) | same |
+| Total static drop at 1.25 times peak (both levels) | 24 mV (2%) | VDD 13.7 mV, VSS 12.6 mV | `runs/power_peak.rst` |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 17.0%, chip 49.9% | same |
+| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.022 | same |
+| DRC with density, LVS, both levels | clean | clean; Metal2 39.44% of the die (at least 35%) | `runs/signoff_final.rst` |
+| Mutants caught, `dbf_chip` | 85% | 28 of 30 (93%); one survivor proved equal | same, `doc/verification.rst` |
+| Power, `dbf_chip` workload, typical corner | - | 217.6 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
-| Coverage of the testbench | 90% lines and branches | 99.6% lines, 98.7% branches (chip) | bench at RTL freeze |
+| Coverage of the testbench | 90% lines and branches | 99.6% lines, 99.4% branches (chip) | `doc/verification.rst` |
+| CI wall time | aim 30 min | 18.4 min | `runs/ci_wall_time.rst` |
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
 save only a sixth of its area while missing the throughput goals, so `LANES` stays at 4
@@ -53,10 +54,9 @@ equivalence tools is in `tools/`.
 
 The project's sign-off is the installed `signoff` command, which the project needs but does not
 contain. Its configurations are `signoff/dbf_chip.toml` and `signoff/dbf_beam.toml`, and each
-includes the locked limits of its level. Only its `SIGNOFF PASS` counts as signed off. Open items
-stand in `signoff/pending`, one row each with its figure and reason. Where the command itself cannot
-judge an item, the row's reason starts with `tool:` and names the project's own check that stands
-in.
+includes the locked limits of its level. Only its `SIGNOFF PASS` counts as signed off. An item that
+fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason;
+there is none at present, so the file is absent.
 
 The test command, which CI runs on a clean checkout, is:
 
@@ -64,22 +64,26 @@ The test command, which CI runs on a clean checkout, is:
 bash .ci/run
 ```
 
-It runs these make targets in turn and prints a count of passed and failed steps:
+It runs these make targets and prints a count of passed and failed steps. The two benches and the
+unit tests run in the background beside the layout flow:
 
 | Target | What it does |
 |---|---|
 | `make lock` | compares the locked limits |
-| `make bench` | the command's design, testbench, coverage and mutant checks at both levels |
+| `make bench-beam`, `make bench-chip` | the command's design, testbench, coverage and mutant checks at each level |
 | `make unit-tests` | unit benches of each unit against the reference models, and the error-path measurement |
 | `make place` | synthesis, floorplan and placement of `dbf_beam` and its views, then of `dbf_chip` |
 | `make early` | `signoff run --early` on each level's placed DEF |
 | `make check-floorplan` | holds the placed DEFs to the floorplan and scan targets, and shows that bad floorplans are refused |
-| `make route` | clock trees, routing, fill and GDS of both levels |
+| `make route` | clock trees, routing and final layout of both levels, without the chip's fill |
 | `make layout-checks` | the command's layout and timing checks on each final layout |
-| `make own-checks` | equivalence with the RTL, flat timing, netlist simulations of reset, BIST and scan, power-check cases |
+| `make own-checks` | equivalence with the RTL, flat timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks |
 
-`make signoff` builds both levels from a clean checkout, runs a whole sign-off of each, and then
-the project's own checks that read those reports (electromigration and the IR split).
+`make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
+each level, then the project's own checks, electromigration and the IR split, the reports at the
+peak workload (`make peak-power`) and the hand-off views (`make handoff`, into `build/handoff`).
+`make signoff SIGNOFF_OPTIONS=--record` also renews `runs/signoff.csv`. `doc/integration.rst` tells
+chip assembly and the board what they need, and `doc/release.rst` lists the deliverables.
 
 ## Layout of the repository
 
@@ -92,8 +96,8 @@ the project's own checks that read those reports (electromigration and the IR sp
 | `constraints/` | SDC of each level and mode |
 | `flow/` | floorplan, pad ring, grid, scan, clock tree, routing and fill scripts of each level |
 | `scripts/` | the project's own floorplan, power and flat-timing checks |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | description (`spec.rst`), interface (`interface.rst`), design review, verification |
+| `doc/` | description (`spec.rst`), interface (`interface.rst`), physical design, pad and pin tables, integration notes, design review, verification, release note |
 | `runs/` | run table and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
