@@ -333,7 +333,7 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-The README's Status section says which levels are signed off, and ``signoff/pending`` lists every
-open item with its figure and cause. Read both before you take the views, because the figures of the
-final run are recorded there and in the run records in ``runs/``, not here. Besides those items, the
-connection of the sensor macro and the scan capture patterns are left to chip assembly and test.
+Both levels are signed off, and the README's Status section gives the figures of that run and its
+commit; ``doc/release.rst`` lists the known weaknesses. An item that is not closed would stand in
+``signoff/pending`` with its figure and cause, and there is none in version 1.0. The connection of
+the sensor macro and the scan capture patterns are left to chip assembly and test.
