@@ -244,6 +244,12 @@ Results
 ``make netlist-sims`` took 1 min 21 s and ended with ``NETLIST RESET PASS``, ``NETLIST BIST PASS``
 and ``NETLIST SCAN PASS``.
 
+The same three targets ran again inside ``make signoff`` on the clean checkout of ``70ac592``
+(``runs/signoff_final.rst``), on the final netlists of the signed-off layouts, and ended with
+``NETLIST RESET PASS``, ``NETLIST BIST PASS`` and ``NETLIST SCAN PASS``. The chains counted the same
+lengths (6,273 cells each for chains 0 to 3, then 2,172, 2,160 and 91), and every bad input failed as
+it must.
+
 Not checked
 ~~~~~~~~~~~
 
