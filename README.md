@@ -14,7 +14,9 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 Both levels are signed off. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
 `70ac592` (22 December 2026) built both levels from the RTL on the outlines of the frozen netlist and
 gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip`, and the project's own checks that follow passed
-(`runs/signoff_final.rst`). `signoff/pending` is empty and has been removed. The figures below come
+(`runs/signoff_final.rst`). `signoff run --release` then passed at both levels on a clean checkout
+of commit `2bf1408`, which adds that run's recorded figures and is tagged `v1.0` (`runs/release.rst`,
+`doc/release.rst`). `signoff/pending` is empty and has been removed. The figures below come
 from that run unless the last column names another; `runs/signoff.csv` holds its recorded figures.
 
 | Target | Limit | Measured | Run |
