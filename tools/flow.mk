@@ -52,4 +52,9 @@ draw_layout = QT_QPA_PLATFORM=offscreen $(DRAWING_TOOL) -exit -no_init $(1) > $(
 SIGNOFF := signoff
 SIGNOFF_OPTIONS ?=
 
+# Sign-off's SDC procedures, which the beam's budgets source in synthesis, the flow and sign-off
+SIGNOFF_HOME ?= /opt/signoff
+SIGNOFF_SDC_PROCS := $(SIGNOFF_HOME)/sdc.tcl
+export SIGNOFF_SDC_PROCS
+
 endif

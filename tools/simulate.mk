@@ -7,3 +7,9 @@
 ifndef SIMULATOR
 SIMULATOR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/simulate.sh
 endif
+
+# The unit benches build their binaries through this command, with Verilator's options:
+#   $(BENCH_SIMULATOR) --binary --timing ... --top-module TOP -Mdir DIR FILES
+ifndef BENCH_SIMULATOR
+BENCH_SIMULATOR := poppy verilate
+endif

@@ -50,8 +50,16 @@ set gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synthesis: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# keep both tie cells of every revision bit, the unloaded one too
+set ties [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+puts "synthesis: [llength $ties] revision ties kept"
+if {[llength $ties]} { set_dont_touch $ties }
+
 # read the constraints
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {![info exists ::env(SIGNOFF_SDC_PROCS)] || ![file readable $::env(SIGNOFF_SDC_PROCS)]} {
+  error "synthesis: SIGNOFF_SDC_PROCS does not name a readable file; tools/flow.mk exports it"
+}
+read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_PROCS)] $::env(SYNTH_SDC)
 
 # synthesize
 synthesize
