@@ -32,15 +32,16 @@ bench-chip:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_ci/dbf_chip_bench
 
 # unit benches against the reference models
+BENCH_RUN = BENCH_SIMULATOR="$(BENCH_SIMULATOR)"
 unit-tests: error-path
-	$(PYTHON) tests/beam_loop/run.py
-	$(PYTHON) tests/beam/run.py
-	bash tests/top_control/run.sh
-	bash tests/top_bus/run
+	$(BENCH_RUN) $(PYTHON) tests/beam_loop/run.py
+	$(BENCH_RUN) $(PYTHON) tests/beam/run.py
+	$(BENCH_RUN) bash tests/top_control/run.sh
+	$(BENCH_RUN) bash tests/top_bus/run
 
 # error path: y(m) leaving the combiner to e(m) at the lanes
 error-path:
-	$(PYTHON) tests/error_path/run.py
+	$(BENCH_RUN) $(PYTHON) tests/error_path/run.py
 
 # full-size flow through placement, both levels
 place: beam-place beam-views chip-place
@@ -49,7 +50,7 @@ early: beam-early chip-early
 
 check-floorplan: chip-check-floorplan chip-check-floorplan-cases
 
-images: beam-image chip-image
+images: beam-image chip-image beam-routed-image chip-routed-image
 
 # clock tree, routing and final layout of both levels, with the beam's routed views for the top
 # The chip's fill, which takes most of the time after routing, is left to make signoff.

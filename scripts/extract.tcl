@@ -14,19 +14,18 @@ proc fail {message} {
   exit 1
 }
 
-# Scale the wires' resistance and capacitance 11% up for the slow corner and 11% down for
-# the fast one, the spread that sign-off takes for IHP, because the platform gives a single,
-# nominal set of rules. Via resistance comes from the technology LEF and stays the same at
-# every corner.
-set scales {slow 1.11 typ 1.0 fast 0.89}
+# Scale the wires' capacitance 12% up for the slow corner and 12% down for the fast one, and
+# keep their resistance nominal, as sign-off does for IHP, because the platform gives a single,
+# nominal set of rules. Via resistance comes from the technology LEF at every corner.
+set scales {slow 1.12 typ 1.0 fast 0.88}
 if {![dict exists $scales $corner]} {
   fail "no scale for the corner $corner"
 }
 set scale [dict get $scales $corner]
 
 # write the corner's rules beside the SPEF
-# A resistance table holds neighbour distances in its middle columns, so only its last
-# column is scaled. The other tables hold coupling, fringe and resistance after the distance.
+# A resistance table holds neighbour distances in its middle columns and is left as it is. The
+# other tables hold coupling and fringe capacitance after the distance.
 file mkdir [file dirname $spef]
 set corner_rules [file rootname $spef].rules
 set input [open $rules]
@@ -47,17 +46,16 @@ while {[gets $input line] >= 0} {
   if {$table ne "RESOVER"} {
     set coupling [format %.6g [expr {$coupling * $scale}]]
     set fringe [format %.6g [expr {$fringe * $scale}]]
+    incr scaled
   }
-  set resistance [format %.6g [expr {$resistance * $scale}]]
   puts $output "$distance $coupling $fringe $resistance"
-  incr scaled
 }
 close $input
 close $output
 if {$scaled == 0} {
-  fail "found no table rows in $rules"
+  fail "found no capacitance rows in $rules"
 }
-say "$corner corner, $scaled rows of $rules scaled by $scale"
+say "$corner corner, $scaled capacitance rows of $rules scaled by $scale"
 
 # extract the routed layout
 # Read the database without Liberty views. With the pad cells' views loaded, the router puts

@@ -43,6 +43,10 @@ export POST_DETAIL_PLACE_TCL = $(BEAM_FLOW_DIR)/placement.tcl
 
 # one scan chain through every flop, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(BEAM_FLOW_DIR)/global_placed.tcl
+
+# spare cell groups within reach of every register, for metal-only changes
+export SPARE_RADIUS = 150
+export SPARE_CLOCK = clk_core
 export SCAN_CHAINS = {scan_in scan_out clk_core}
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 

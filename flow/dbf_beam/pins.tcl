@@ -4,10 +4,12 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# In R0 the spine edge is north and the hub corner north-east. Pins stand on Metal4
-# tracks, three tracks apart, starting 10 um in from the corner.
-set layer Metal4
-set pitch 1.44
+# In R0 the spine edge is north and the hub corner north-east. Pins alternate between
+# Metal4 and Metal2, four tracks apart, starting 10 um in from the corner. Each layer then
+# carries a pin every eight tracks, which leaves the chip's router room to reach them
+# in the spine.
+set layers {Metal4 Metal2}
+set pitch 1.92
 set corner_x [expr {[$die xMax] / double($dbu) - 10.08}]
 set edge_y [expr {[$die yMax] / double($dbu)}]
 
@@ -44,7 +46,7 @@ set pins [lsort -integer -index 0 $pins]
 set slot 0
 foreach pin $pins {
   set x [expr {$corner_x - $slot * $pitch}]
-  place_pin -pin_name [lindex $pin 3] -layer $layer -location [list $x $edge_y] \
+  place_pin -pin_name [lindex $pin 3] -layer [lindex $layers [expr {$slot % 2}]] -location [list $x $edge_y] \
     -pin_size {0.2 1.0} -force_to_die_boundary
   incr slot
 }

@@ -18,13 +18,13 @@ read_liberty ${sram}_$memory_corner.lib
 read_db $::env(BEAM_RESULTS)/$stage.odb
 
 # Read the constraints with the placed block's ideal clock, or with the routed block's
-# tree and extracted wires, so that the port budgets follow the tree.
+# tree and this corner's extraction, so that the port budgets follow the tree.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $views/dbf_beam_views.sdc
   set_propagated_clock [all_clocks]
-  read_spef $::env(BEAM_RESULTS)/6_final.spef
+  read_spef $views/dbf_beam_$corner.spef
 } else {
   read_sdc $views/dbf_beam_views.sdc
   estimate_parasitics -placement

@@ -4,6 +4,7 @@ export CHIP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(CHIP_FLOW_DIR)/../..)
 export COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
 CHIP_BEAM_VIEWS ?= $(PROJECT_DIR)/build/beam_flow/views
+CHIP_BEAM_LAYOUT ?= $(PROJECT_DIR)/build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds
 
 # design
 export DESIGN_NAME = dbf_chip
@@ -13,7 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/dbf_chip_func.sdc
 
 # hardened beam, placed four times
 export ADDITIONAL_LEFS = $(CHIP_BEAM_VIEWS)/dbf_beam.lef
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds
+export ADDITIONAL_GDS = $(CHIP_BEAM_LAYOUT)
 
 # corners, with the pads' and the beam's own views
 IO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_io
@@ -31,6 +32,7 @@ export DIE_AREA = 0 0 3101 3562
 export CORE_AREA = 360 362.88 2740.8 3201.66
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(CHIP_FLOW_DIR)/revision_ties.tcl
 export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW_DIR)/scan_cells.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW_DIR)/floorplan.tcl
@@ -53,6 +55,10 @@ export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/global_placed.tcl
 export SCAN_CHAINS = {u_pad_scan_in_4/p2c u_pad_scan_out_4/c2p clk_core} \
                      {u_pad_scan_in_5/p2c u_pad_scan_out_5/c2p ebus_clk} \
                      {u_pad_scan_in_6/p2c u_pad_scan_out_6/c2p spi_sck}
+
+# spare cell groups within reach of every register, for metal-only changes
+export SPARE_RADIUS = 150
+export SPARE_CLOCK = u_pad_clk_core/p2c
 
 # clock trees
 # IHP's fanout limit of 8 binds the leaf clusters. The skew bound keeps the bus clock's capture
@@ -84,9 +90,11 @@ export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # detailed route
+export PRE_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/decaps.tcl
 export POST_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/detail_route.tcl
 
-# Plain fill cells only, because the kit's decap cells break rule M1.b.
+# Plain fill cells after routing, where decap cells would break rule M1.b. The decaps go in
+# before detailed routing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # metal fill to the kit's densities, kept out of the keep-out, and the seal ring that the chip's

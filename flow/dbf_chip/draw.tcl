@@ -1,4 +1,4 @@
-# Placed chip picture
+# Chip picture
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

@@ -50,7 +50,8 @@ module regfile
   input  logic [3:0]       vector_taken
 );
 
-  localparam logic [15:0] ID_VALUE = {8'hDB, 4'h1, 4'(LANES)};
+  logic [3:0]  revision;
+  logic [15:0] id_value;
   localparam int READ_WAIT = 6;
 
   // register indices
@@ -307,6 +308,10 @@ module regfile
     end
   end
 
+  // device code, metal-programmable revision and lane count
+  dbf_revision u_revision (.revision(revision));
+  assign id_value = {8'hDB, revision, 4'(LANES)};
+
   // assemble status words
   assign control_value = {8'h00, beam_reset, 2'b00, framer_reset, bus_reset};
   assign raw_control_value = {13'h0000, raw_done, raw_busy, 1'b0};
@@ -317,7 +322,7 @@ module regfile
   always_comb begin
     read_mux = 16'h0000;
     case (op_index)
-      REG_ID: read_mux = ID_VALUE;
+      REG_ID: read_mux = id_value;
       REG_CONTROL: read_mux = control_value;
       REG_BEAM_ENABLE: read_mux = {12'h000, beam_enable};
       REG_SLIP: read_mux = {13'h0000, slip_written};

@@ -1,3 +1,3 @@
 # Mark a copy of the slow beam SPEF as extracted for the fast corner.
 # expect: is extracted for the fast corner
-/^\*DESIGN_FLOW /s/"RC_CORNER slow [^"]*"/"RC_CORNER fast 0.89"/
+/^\*DESIGN_FLOW /s/"RC_CORNER slow [^"]*"/"RC_CORNER fast 0.88"/
