@@ -10,9 +10,18 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+
+def environment_path(name):
+    value = os.environ.get(name)
+    if not value:
+        sys.exit(f"FAIL floorplan check: {name} is not set; make exports it from tools/flow.mk")
+    return Path(value)
+
+
+FLOW_HOME = environment_path("FLOW_HOME")
 PLATFORM_LEF = FLOW_HOME / "platforms/ihp-sg13g2/lef"
-SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+SRAM_LEF = environment_path("PDK_ROOT") / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Signals of both levels are routed on Metal1 to Metal5. The chip's ports are the bond pads on
@@ -22,9 +31,11 @@ CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 BEAM_ORIENTS = {"u_beam0": "N", "u_beam1": "FN", "u_beam2": "FS", "u_beam3": "S"}
 KEEPOUT = 300.0
 CHANNEL = 40.0
-# Start utilization of each level; scan cells and repair buffers may add up to ten points by placement.
-START = {"hub": 0.68, "beam": 0.62}
-GROWTH = 0.10
+# Start utilization of each level and the growth that placement may add (doc/physical_chip.rst)
+START = {"chip": 0.68, "beam": 0.62}
+START_TOLERANCE = 0.01
+GROWTH = 0.13
+FENCES = ("hub", "east_column")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_\d$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
 
@@ -79,7 +90,11 @@ def read_def(path):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
         return [entry.strip() for entry in found.group(1).split(";")] if found else []
 
+    design["masters"] = {}
     for entry in section("COMPONENTS"):
+        named = re.match(r"- (\S+) (\S+)", entry)
+        if named:
+            design["masters"][named.group(1).replace("\\", "")] = named.group(2)
         found = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
         if found:
             name, master, x, y, orient = found.groups()
@@ -313,7 +328,48 @@ def check_routed(design, macros, settings, limits, tech_vias):
     check_signal_wires("chip", design)
 
 
-def check_chip(design, macros, settings, limits, tech_vias):
+def fence_share(design, name, macros):
+    """Cell area of a fence's group over the fence, placed or not; None if the DEF has no such fence."""
+    if name not in design["regions"] or name not in design["groups"]:
+        return None
+    used = 0.0
+    for member in design["groups"][name][1]:
+        master = design["masters"].get(member)
+        if master in macros:
+            width, height = macros[master]["size"]
+            used += width * height
+    return used / area(design["regions"][name])
+
+
+def check_growth(level, name, start, placed):
+    """Start utilization within a point of the plan, and placement's growth under its bound."""
+    target = START[level]
+    if start is None:
+        report(False, f"{level} {name} start utilization", "no floorplan or synthesized netlist to read it from")
+    else:
+        report(abs(start - target) <= START_TOLERANCE + 1e-9, f"{level} {name} start utilization",
+               f"{100 * start:.1f}%, planned {100 * target:.0f}% within {100 * START_TOLERANCE:.0f} point")
+    if placed is None:
+        report(False, f"{level} {name} growth by placement", "no placed cells to read it from")
+    elif start is not None:
+        growth = placed - start
+        report(growth <= GROWTH + 1e-9, f"{level} {name} growth by placement",
+               f"{100 * placed:.1f}% placed, {100 * growth:+.1f} points on the start (at most {100 * GROWTH:.0f})")
+
+
+def netlist_area(path, macros):
+    """Area and count of the cells and macros that a flat netlist instantiates."""
+    used = 0.0
+    count = 0
+    for master in re.findall(r"^\s*(\w+)\s+\S+\s*\(", Path(path).read_text(errors="replace"), re.M):
+        if master in macros:
+            width, height = macros[master]["size"]
+            used += width * height
+            count += 1
+    return used, count
+
+
+def check_chip(design, macros, settings, limits, tech_vias, floorplan=None):
     print("chip: floorplan", flush=True)
     die = tuple(float(value) for value in settings["DIE_AREA"].split())
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
@@ -336,33 +392,34 @@ def check_chip(design, macros, settings, limits, tech_vias):
     # keep-out below TopMetal2
     check_keepout(design, macros, core, tech_vias)
 
-    # hub utilization
-    if "hub" not in design["regions"] or "hub" not in design["groups"]:
-        report(False, "chip hub utilization", "no hub region or group in the DEF")
-    else:
-        box = design["regions"]["hub"]
-        members = design["groups"]["hub"][1]
-        used = sum(area(outline(components[name], macros)) for name in members if name in components)
-        share = used / area(box)
-        bounds = (START["hub"] - GROWTH, START["hub"] + GROWTH)
-        report(bounds[0] <= share <= bounds[1], "chip hub utilization",
-               f"{100 * share:.1f}% of the spine's hub ({len(members)} cells), start {100 * START['hub']:.0f}%")
+    # start utilization of the fences and growth by placement
+    for name in FENCES:
+        if name != "hub" and name not in design["regions"]:
+            print(f"info chip {name}: no fence in this DEF", flush=True)
+            continue
+        placed = fence_share(design, name, macros)
+        start = fence_share(floorplan, name, macros) if floorplan else None
+        check_growth("chip", name, start, placed)
     for name, box in design["regions"].items():
-        if name != "hub" and name in design["groups"]:
+        if name not in FENCES and name in design["groups"]:
             used = sum(area(outline(components[member], macros)) for member in design["groups"][name][1] if member in components)
             print(f"info chip {name}: {100 * used / area(box):.1f}% utilization", flush=True)
 
 
-def check_beam(design, macros):
+def check_beam(design, macros, settings, netlist=None):
     print("beam: floorplan", flush=True)
     die = design["die"]
     components = design["components"]
 
-    # utilization of the whole block
+    # start utilization from the synthesized netlist, growth from the placed cells, both over the core
+    core = area(tuple(float(value) for value in settings["CORE_AREA"].split()))
     used = sum(area(outline(component, macros)) for component in components.values() if component[0] in macros)
-    share = used / area(die)
-    bounds = (START["beam"] - GROWTH, START["beam"] + GROWTH)
-    report(bounds[0] <= share <= bounds[1], "beam utilization", f"{100 * share:.1f}%, start {100 * START['beam']:.0f}%")
+    start = None
+    if netlist and Path(netlist).is_file():
+        synthesized, count = netlist_area(netlist, macros)
+        print(f"info beam synthesized: {count} cells and macros, {synthesized:.0f} um2", flush=True)
+        start = synthesized / core if count else None
+    check_growth("beam", "core", start, used / core)
 
     # every signal pin on the spine (north) edge
     off = [name for name, (x, y) in design["pins"].items() if abs(y - die[3]) > 1.0]
@@ -387,6 +444,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chip", help="placed dbf_chip DEF")
     parser.add_argument("--beam", help="placed dbf_beam DEF")
+    parser.add_argument("--chip-floorplan", help="dbf_chip DEF after the floorplan, for the fences' start utilization")
+    parser.add_argument("--beam-netlist", help="synthesized dbf_beam netlist, for the start utilization")
     parser.add_argument("--chip-config", default=ROOT / "flow/dbf_chip/config.mk")
     parser.add_argument("--beam-config", default=ROOT / "flow/dbf_beam/config.mk")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (the beam's abstract)")
@@ -417,7 +476,7 @@ def main():
         if unknown:
             report(False, f"{level} views", f"no LEF for {', '.join(unknown[:5])}")
             continue
-        names = ["MAX_ROUTING_LAYER", "SCAN_CHAINS"] + (["DIE_AREA", "CORE_AREA"] if level == "chip" else [])
+        names = ["MAX_ROUTING_LAYER", "SCAN_CHAINS", "CORE_AREA"] + (["DIE_AREA"] if level == "chip" else [])
         settings = read_settings(level, config, names)
         if settings is None:
             continue
@@ -427,9 +486,10 @@ def main():
             check_routed(design, macros, settings, limits, tech_vias)
             continue
         if level == "chip":
-            check_chip(design, macros, settings, limits, tech_vias)
+            floorplan = read_def(args.chip_floorplan) if args.chip_floorplan and Path(args.chip_floorplan).is_file() else None
+            check_chip(design, macros, settings, limits, tech_vias, floorplan)
         else:
-            check_beam(design, macros)
+            check_beam(design, macros, settings, args.beam_netlist)
         check_layers(level, design, settings, limits, tech_vias)
         check_scan(level, design, chains)
 

@@ -6,6 +6,8 @@ set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 
 # remove the grid's temporary obstructions
+# No command removes an obstruction or draws one strap or via array of a given size, so those steps
+# work on the database.
 foreach obstruction $::grid_guards {
   odb::dbObstruction_destroy $obstruction
 }
@@ -190,23 +192,19 @@ proc free_window {net layer band low high vertical} {
 # The VDD ring is the outer one. VDD pads join it on TopMetal2 and VSS pads cross it on the other
 # top layer, so no strap touches the ring of the other net.
 set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
-  set box [$inst getBBox]
-  set side [expr {[$box yMin] >= [$core yMax] ? "north" : "east"}]
-  set pin [expr {$master eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]
+set pads [get_cells -filter "ref_name == sg13g2_IOPadVdd || ref_name == sg13g2_IOPadVss"]
+foreach name [lsort [lmap pad $pads { get_full_name $pad }]] {
+  set inst [$block findInst $name]
+  set side [expr {[[$inst getBBox] yMin] >= [$core yMax] ? "north" : "east"}]
+  set pin [expr {[get_property [get_cells $name] ref_name] eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]
   set net [[$inst findITerm $pin] getNet]
   set swire [odb::dbSWire_create $net ROUTED]
+
+  # north pads: a vertical strap down to the TopMetal2 ring side
   if {$side eq "north"} {
     set ring [ring_side $net $tm2 north]
-    if {$pin eq "vdd"} {
-      set layer $tm2
-      set target [pad_pin $inst vdd $tm2 north]
-    } else {
-      set layer $tm1
-      set target [pad_pin $inst vss $tm1 north]
-    }
+    set layer [expr {$pin eq "vdd" ? $tm2 : $tm1}]
+    set target [pad_pin $inst $pin $layer north]
     set band [list [lindex $ring 1] [lindex $target 3]]
     lassign [free_window $net $layer $band [lindex $target 0] [lindex $target 2] 1] x0 x1
     set strap [list $x0 [lindex $band 0] $x1 [lindex $band 1]]
@@ -214,19 +212,22 @@ foreach inst [$block getInsts] {
     if {$layer ne $tm2} {
       join_boxes $swire $strap $ring
     }
-  } else {
-    set ring [ring_side $net $tm1 east]
-    set target [pad_pin $inst $pin [expr {$pin eq "vdd" ? $tm2 : $tm1}] east]
-    set band [list [lindex $ring 0] [lindex $target 2]]
-    lassign [free_window $net $tm2 $band [lindex $target 1] [lindex $target 3] 0] y0 y1
-    set strap [list [lindex $band 0] $y0 [lindex $band 1] $y1]
-    odb::dbSBox_create $swire $tm2 {*}$strap STRIPE
-    join_boxes $swire $strap $ring
-    if {$pin eq "vss"} {
-      join_boxes $swire $strap $target
-    }
+    puts "pad straps: $name joined to the north ring"
+    continue
   }
-  puts "pad straps: [$inst getName] joined to the $side ring"
+
+  # east pads: a horizontal TopMetal2 strap to the TopMetal1 ring side
+  set ring [ring_side $net $tm1 east]
+  set target [pad_pin $inst $pin [expr {$pin eq "vdd" ? $tm2 : $tm1}] east]
+  set band [list [lindex $ring 0] [lindex $target 2]]
+  lassign [free_window $net $tm2 $band [lindex $target 1] [lindex $target 3] 0] y0 y1
+  set strap [list [lindex $band 0] $y0 [lindex $band 1] $y1]
+  odb::dbSBox_create $swire $tm2 {*}$strap STRIPE
+  join_boxes $swire $strap $ring
+  if {$pin eq "vss"} {
+    join_boxes $swire $strap $target
+  }
+  puts "pad straps: $name joined to the east ring"
 }
 
 # save the floorplan as DEF

@@ -8,10 +8,9 @@
 # estimate wires from the extraction rules, with the repairs' slew limit
 source $::env(CHIP_FLOW_DIR)/repair_setup.tcl
 
+# find the places from the beams
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# find the places from the beams
 lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 set beam0 [[$block findInst u_beam0] getBBox]
 set beam1 [[$block findInst u_beam1] getBBox]
@@ -24,140 +23,155 @@ set corner [list $strip_x $strip_y]
 set spine_west [list $strip_x $spine_y]
 set spine_east [list $column_x $spine_y]
 
-set ::reset_buffers {}
-
-# find the cell that drives a pin, through buffers
-proc root_driver {inst pin} {
-  set net [[[[ord::get_db_block] findInst $inst] findITerm $pin] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error "resets: the net at $inst/$pin has no driving cell" }
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return $driver }
-    set net [[$cell findITerm A] getNet]
-  }
+proc driver_of {net} {
+  return [get_pins -of_objects $net -filter "direction == output"]
 }
 
-# take the buffers of global placement off a driver's net, so it drives every load again
+proc is_buffer {pin} {
+  return [string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+# follow a pin back through buffers to the cell that drives it
+proc root_driver {name} {
+  set driver [driver_of [get_nets -of_objects [get_pins $name]]]
+  if {$driver eq ""} { error "resets: the net at $name has no driving cell" }
+  while {[is_buffer $driver]} {
+    set input [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    set driver [driver_of [get_nets -of_objects $input]]
+  }
+  return $driver
+}
+
+# List loads in the database's order, in which the released placement was built. The timer's order
+# gives the same branches with the tiles under other names, and a different repair after them.
+proc loads {net} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findNet [get_full_name $net]] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+# take global placement's buffers off a driver's net, so that it drives every load again
 proc unbuffer {driver} {
   set buffers {}
-  set nets [list [$driver getNet]]
+  set nets [list [get_nets -of_objects $driver]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      set cell [$load getInst]
-      if {[$load isOutputSignal] || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
-      lappend buffers [$cell getName]
-      lappend nets [[$cell findITerm X] getNet]
+    foreach load [loads $net] {
+      if {![is_buffer $load]} continue
+      set buffer [get_full_name [get_cells -of_objects $load]]
+      lappend buffers $buffer
+      lappend nets [get_nets -of_objects [get_pins $buffer/X]]
     }
   }
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
   }
-  set net [$driver getNet]
-  puts "resets: [[$driver getInst] getName] drives [llength [$net getITerms]] pins, [llength $buffers] buffers taken off"
+  set net [get_nets -of_objects $driver]
+  puts "resets: [get_full_name [get_cells -of_objects $driver]] drives [llength [get_pins -of_objects $net]] pins, [llength $buffers] buffers taken off"
   return $net
 }
 
-# list a net's loads
-proc loads {net} {
-  set iterms {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend iterms $iterm }
-  }
-  return $iterms
+# Fences and places are kept only in the database, so the group and location of a cell come from there.
+proc group_of {pin} {
+  set group [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getGroup]
+  return [expr {$group eq "NULL" ? "free" : [$group getName]}]
 }
 
-# sort a net's loads by the group of their cell
+proc location_of {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 proc loads_by_group {net} {
   set groups {}
-  foreach iterm [loads $net] {
-    set group [[$iterm getInst] getGroup]
-    dict lappend groups [expr {$group eq "NULL" ? "free" : [$group getName]}] $iterm
+  foreach pin [loads $net] {
+    dict lappend groups [group_of $pin] $pin
   }
   return $groups
 }
 
 # move loads behind a new buffer at a place in um
-proc branch {name iterms location} {
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
+set ::reset_buffers {}
+proc branch {name pins location} {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
     -buffer_name $name -net_name $name]
   lappend ::reset_buffers $buffer
-  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+  return $buffer
 }
 
 # give each square tile of a branch's loads its own buffer at their centre
 proc tile {branch_buffer {size 300.0}} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name [get_full_name $branch_buffer]
   set tiles {}
-  foreach iterm [loads [[$branch_buffer findITerm X] getNet]] {
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend tiles [expr {int($x / $dbu / $size)}],[expr {int($y / $dbu / $size)}] $iterm
+  foreach pin [loads [get_nets -of_objects [get_pins $name/X]]] {
+    lassign [location_of [get_cells -of_objects $pin]] x y
+    dict lappend tiles [expr {int($x / $size)}],[expr {int($y / $size)}] $pin
   }
-  dict for {key iterms} $tiles {
+  dict for {key pins} $tiles {
     set x 0.0
     set y 0.0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + double($load_x) / $dbu / [llength $iterms]}]
-      set y [expr {$y + double($load_y) / $dbu / [llength $iterms]}]
+    foreach pin $pins {
+      lassign [location_of [get_cells -of_objects $pin]] load_x load_y
+      set x [expr {$x + $load_x / [llength $pins]}]
+      set y [expr {$y + $load_y / [llength $pins]}]
     }
-    branch [$branch_buffer getName]_tile $iterms [list $x $y]
+    branch ${name}_tile $pins [list $x $y]
   }
-  puts "resets: [$branch_buffer getName] drives [dict size $tiles] tiles"
+  puts "resets: $name drives [dict size $tiles] tiles"
 }
 
-# report a branch
-proc report_branch {inst} {
-  lassign [$inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
-  puts [format "resets: %s at (%.0f, %.0f) drives %d pins" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $loads]
+proc report_branch {buffer} {
+  set name [get_full_name $buffer]
+  lassign [location_of $buffer] x y
+  set count [llength [loads [get_nets -of_objects [get_pins $name/X]]]]
+  puts [format "resets: %s at (%.0f, %.0f) drives %d pins" $name $x $y $count]
 }
 
 # bus reset: one branch up each strip and one along the spine to the hub
-set loads [loads_by_group [unbuffer [root_driver u_core.u_resets.u_ebus_sync.u_bypass X]]]
+set loads [loads_by_group [unbuffer [root_driver u_core.u_resets.u_ebus_sync.u_bypass/X]]]
 report_branch [branch bus_reset_west [dict get $loads capture_west] $corner]
 report_branch [branch bus_reset_south [dict get $loads capture_south] $corner]
 set rest {}
-dict for {group iterms} $loads {
-  if {$group ni {capture_west capture_south}} { lappend rest {*}$iterms }
+dict for {group pins} $loads {
+  if {$group ni {capture_west capture_south}} { lappend rest {*}$pins }
 }
 set spine [branch bus_reset_hub $rest $spine_west]
 report_branch $spine
 tile $spine
 
 # chip reset of the bus domain: along the west strip to the hub
-set spine [branch bus_chip_reset_hub [loads [unbuffer [root_driver u_core.u_resets.u_ebus_chip_sync.u_bypass X]]] $spine_west]
+set spine [branch bus_chip_reset_hub [loads [unbuffer [root_driver u_core.u_resets.u_ebus_chip_sync.u_bypass/X]]] $spine_west]
 report_branch $spine
 tile $spine
 
 # bus soft reset: along the spine past the hub, then down the west strip to the corner
 # Synthesis drives the synchronizer's flops and its bypass from separate gates.
 set drivers {}
-foreach inst [[$block findGroup bus_reset] getInsts] {
-  if {[string match *u_ebus_sync.stage1* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
-    lappend drivers [root_driver [$inst getName] RESET_B]
+foreach flop [get_cells -quiet *u_ebus_sync.stage1*] {
+  set reset [get_pins -quiet [get_full_name $flop]/RESET_B]
+  if {$reset ne "" && [group_of $reset] eq "bus_reset"} {
+    lappend drivers [get_full_name [root_driver [get_full_name $reset]]]
   }
 }
-lappend drivers [root_driver u_core.u_resets.u_ebus_sync.u_bypass A1]
+lappend drivers [get_full_name [root_driver u_core.u_resets.u_ebus_sync.u_bypass/A1]]
 foreach driver [lsort -unique $drivers] {
-  set loads [loads_by_group [unbuffer $driver]]
+  set loads [loads_by_group [unbuffer [get_pins $driver]]]
   set west [branch bus_soft_reset_west [dict get $loads bus_reset] $spine_west]
-  set rest [list [$west findITerm A]]
-  dict for {group iterms} $loads {
-    if {$group ne "bus_reset"} { lappend rest {*}$iterms }
+  set rest [list [get_pins [get_full_name $west]/A]]
+  dict for {group pins} $loads {
+    if {$group ne "bus_reset"} { lappend rest {*}$pins }
   }
   report_branch [branch bus_soft_reset_east $rest $spine_east]
   report_branch $west
 }
 
 # core reset: the hub and the east column apart
-set loads [loads_by_group [unbuffer [root_driver u_core.u_resets.u_core_sync.u_bypass X]]]
+set loads [loads_by_group [unbuffer [root_driver u_core.u_resets.u_core_sync.u_bypass/X]]]
 foreach group {hub east_column} {
   set part [branch core_reset_[string map {_column {}} $group] [dict get $loads $group] $spine_east]
   report_branch $part
@@ -165,10 +179,9 @@ foreach group {hub east_column} {
 }
 
 # FIFO read-side reset, inside the hub
-set driver [root_driver u_core.u_resets.u_fifo_read_sync.u_bypass X]
+set driver [root_driver u_core.u_resets.u_fifo_read_sync.u_bypass/X]
 set net [unbuffer $driver]
-lassign [[$driver getInst] getLocation] x y
-set hub [branch fifo_read_reset_hub [loads $net] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+set hub [branch fifo_read_reset_hub [loads $net] [location_of [get_cells -of_objects $driver]]]
 report_branch $hub
 tile $hub
 

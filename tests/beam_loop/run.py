@@ -3,6 +3,7 @@
 
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -14,6 +15,13 @@ RTL = ["rtl/beam/beam_coef.sv", "rtl/beam/beam_trig.sv",
        "rtl/beam/beam_slicer.sv", "rtl/beam/beam_error.sv"]
 UNITS = ["beam_sum", "beam_interp", "beam_derot", "beam_slicer", "beam_error"]
 BAD_CASES = {"bad_update"}
+
+
+def bench_simulator():
+    command = shlex.split(os.environ.get("BENCH_SIMULATOR", ""))
+    if not command:
+        sys.exit("BEAM LOOP BENCHES FAIL: BENCH_SIMULATOR is not set (make sets it from tools/simulate.mk)")
+    return command
 
 
 def package_for(lanes):
@@ -36,7 +44,7 @@ def package_for(lanes):
 def lint(package, lanes):
     failures = 0
     for unit in UNITS:
-        command = ["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "-Wno-DECLFILENAME",
+        command = bench_simulator() + ["--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "-Wno-DECLFILENAME",
                    "--top-module", unit, package] + RTL
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
         status = "clean" if result.returncode == 0 else "WARNINGS"
@@ -50,7 +58,7 @@ def lint(package, lanes):
 def build(package, lanes):
     folder = os.path.join(BUILD, f"sim{lanes}")
     os.makedirs(folder, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "1", "--threads", "1",
+    command = bench_simulator() + ["--binary", "--timing", "-j", "1", "--threads", "1",
                "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Wno-DECLFILENAME",
                "--top-module", "beam_loop_tb", "-Mdir", folder, package] + RTL + \
               ["tests/beam_loop/beam_loop_tb.sv"]

@@ -4,6 +4,7 @@
 import json
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -18,8 +19,17 @@ RUNS = [
 ]
 
 
+def bench_simulator():
+    command = shlex.split(os.environ.get("BENCH_SIMULATOR", ""))
+    if not command:
+        sys.exit("ERROR PATH FAIL: BENCH_SIMULATOR is not set (make sets it from tools/simulate.mk)")
+    return command
+
+
 def kit_models():
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    if not os.environ.get("PDK_ROOT"):
+        sys.exit("ERROR PATH FAIL: PDK_ROOT is not set; make exports it from tools/flow.mk")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     models = [
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
@@ -67,7 +77,7 @@ def prepare_sources(name, lanes, patch=None):
 def build(name, files):
     folder = os.path.join(BUILD, name, "obj")
     os.makedirs(folder, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "1", "--threads", "1", "-Wno-fatal",
+    command = bench_simulator() + ["--binary", "--timing", "-j", "1", "--threads", "1", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--top-module", "error_path_tb",
                "-Mdir", folder] + files + [os.path.join(ROOT, "tests", "error_path", "error_path_tb.sv")] + \

@@ -1,6 +1,10 @@
 #!/bin/bash
-# Build and run the top-control unit benches in Verilator, one thread.
+# Top-control unit benches
 set -u
+if [ -z "${BENCH_SIMULATOR:-}" ]; then
+  echo "top_control: FAIL, BENCH_SIMULATOR is not set (make sets it from tools/simulate.mk)"
+  exit 1
+fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/top_control/sim
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -8,18 +12,18 @@ mkdir -p "$out"
 cd "$root"
 
 echo "building control_tb"
-verilator --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -DFUNCTIONAL --top-module control_tb -Mdir "$out/control_tb" -o control_tb \
   rtl/common/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_clock_gate.sv \
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-  rtl/top/reset_ctrl.sv rtl/top/spi_slave.sv rtl/top/regfile.sv rtl/top/mbist.sv \
+  rtl/top/reset_ctrl.sv rtl/top/spi_slave.sv rtl/top/dbf_revision.sv rtl/top/regfile.sv rtl/top/mbist.sv \
   rtl/top/vector_gate.sv rtl/top/framer.sv \
   -Itests/top_control tests/top_control/beam_port_model.sv tests/top_control/control_tb.sv \
   > "$out/control_tb.build.log" 2>&1 || { echo "build failed, see $out/control_tb.build.log"; tail -20 "$out/control_tb.build.log"; exit 1; }
 
 echo "building chip_tb"
-verilator --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -DFUNCTIONAL --top-module chip_tb -Mdir "$out/chip_tb" -o chip_tb \
   rtl/common/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_clock_gate.sv \
   tests/top_control/sg13g2_*.sv \
@@ -68,12 +72,12 @@ bad=$out/framer_late_bus
 rm -rf "$bad" && mkdir -p "$bad/rtl/top"
 cp rtl/top/framer.sv "$bad/rtl/top/"
 patch -s -p1 -d "$bad" -i "$root/tests/cases/top_control/framer_late_bus.patch"
-verilator --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+$BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -DFUNCTIONAL --top-module control_tb -Mdir "$bad/obj" -o control_tb \
   rtl/common/dbf_pkg.sv rtl/common/dbf_sync.sv rtl/common/dbf_reset_sync.sv rtl/common/dbf_clock_gate.sv \
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-  rtl/top/reset_ctrl.sv rtl/top/spi_slave.sv rtl/top/regfile.sv rtl/top/mbist.sv \
+  rtl/top/reset_ctrl.sv rtl/top/spi_slave.sv rtl/top/dbf_revision.sv rtl/top/regfile.sv rtl/top/mbist.sv \
   rtl/top/vector_gate.sv "$bad/rtl/top/framer.sv" \
   -Itests/top_control tests/top_control/beam_port_model.sv tests/top_control/control_tb.sv \
   > "$bad/build.log" 2>&1 || { echo "  FAIL: build, see $bad/build.log"; status=1; }

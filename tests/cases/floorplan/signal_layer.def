@@ -7,7 +7,7 @@ DESIGN dbf_chip ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 780000 660000 ) ;
 REGIONS 1 ;
-    - hub ( 140000 340000 ) ( 220000 347560 ) ;
+    - hub ( 140000 340000 ) ( 212000 347560 ) ;
 END REGIONS
 COMPONENTS 10 ;
     - u_beam0 dbf_beam + FIXED ( 140000 140000 ) N ;
