@@ -14,7 +14,10 @@ foreach port [all_inputs -no_clocks] {
 
 # Budgets count from the mean clock arrival at the beam's registers. Every port has a
 # register at its pin on both sides, so the cycle is shared evenly between the levels.
-source /opt/signoff/sdc.tcl
+if {![info exists ::env(SIGNOFF_SDC_PROCS)] || $::env(SIGNOFF_SDC_PROCS) eq ""} {
+  error "dbf_beam_budgets.sdc: SIGNOFF_SDC_PROCS is not set; run from make, which exports it from tools/flow.mk"
+}
+source $::env(SIGNOFF_SDC_PROCS)
 set core_arrival [at_mean_arrival clk_core]
 set_input_delay {*}$core_arrival -max 3.0 $ports_in
 set_input_delay {*}$core_arrival -min 0.1 $ports_in

@@ -277,8 +277,10 @@ Hand-off views
 ``make handoff`` collects the views of both final layouts into ``build/handoff``. It needs the
 filled chip GDS (``make chip-gds``), the beam's views written from its final layout
 (``make beam-routed-views``) and the six SPEF files of ``make extract``, and builds whichever is
-missing or out of date. It also regenerates the pin tables (``make pin-tables``). Nothing it writes is
-committed.
+missing or out of date. It also regenerates the pin tables (``make pin-tables``) and writes plain SDC
+(``make handoff-sdc``). The reports of ``make peak-power``, ``make em-check``, ``make netlist-sims``
+and both sign-off runs must already exist, and a missing one stops it with an error, as does a SPEF
+whose recorded capacitance scale differs from the one given below. Nothing it writes is committed.
 
 .. list-table::
    :header-rows: 1
@@ -300,18 +302,46 @@ committed.
        ``clk_core`` pin
    * - ``spef/dbf_beam_*.spef``, ``spef/dbf_chip_*.spef``
      - parasitics of each level at the slow, typical and fast corners
-   * - ``constraints/*.sdc``
-     - the SDC of each level and mode, as in ``constraints/``
+   * - ``constraints/dbf_chip_func.sdc``, ``dbf_chip_shift.sdc``
+     - the chip's SDC of each mode
+   * - ``constraints/dbf_beam_MODE_CORNER.sdc``
+     - the beam's SDC of each mode (``func``, ``shift``) and corner, with the port budgets as numbers
+   * - ``reports/peak_*.txt``, ``reports/peak_power.json``
+     - power, static IR drop and electromigration at 1.25 times the peak workload (``make peak-power``)
+   * - ``reports/em_dbf_beam.txt``, ``reports/em_dbf_chip.txt``
+     - electromigration of each level on its sign-off run (``make em-check``)
+   * - ``logs/netlist/reset.txt``, ``bist.txt``, ``scan.txt`` and the folders beside them
+     - the netlist simulations of reset, memory BIST and scan shift, with the simulator's log of
+       each run on the final netlists (``make netlist-sims``)
+   * - ``signoff/dbf_beam_report.json``, ``signoff/dbf_chip_report.json``
+     - the sign-off report of each level, with its verdict (``make beam-signoff``, ``make chip-signoff``)
    * - ``tables/pads.csv``, ``tables/beam_pins.csv`` and their ``.rst``
      - the pad table and the partition pin table
    * - ``MANIFEST``
-     - every file above with its size and the file or script it came from
+     - every file above with its size and the file or script it came from, and how they were made
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) for the
-standard cells (``flow/dbf_beam/views.tcl``). The beam's SDC files source
-``constraints/dbf_beam_budgets.sdc`` by that relative path and use ``at_mean_arrival`` from the
-sign-off command's SDC procedures, so you read them from ``build/handoff`` with the sign-off command
-installed.
+standard cells (``flow/dbf_beam/views.tcl``).
+
+Each SPEF is extracted by ``scripts/extract.tcl`` from the level's final database with the kit's
+nominal extraction rules. Wire capacitance is scaled by 1.12 for the slow corner and by 0.88 for the
+fast corner, wire resistance stays nominal, and via resistance comes from the technology LEF. The
+``*DESIGN_FLOW`` line of each SPEF records its corner and scale (``RC_CORNER slow 1.12``), and the
+MANIFEST repeats it.
+
+The SDC files in the hand-off are plain SDC, with no ``source`` and no procedures, so any timer
+reads them. ``flow/handoff/plain_sdc.tcl`` writes them. The chip's files are the project's
+constraints unchanged. The beam's budgets count from the mean clock arrival at its registers, which
+the project's constraints take from the sign-off command's ``at_mean_arrival``. The script reads
+the beam's final database with each corner's SPEF and Liberty views, asks ``at_mean_arrival`` for
+the register nearest the mean and writes the budget moved by that register's clock arrival. An
+input adds the late arrival to ``-max`` and the early one to ``-min``, which gives the same input
+slack as sign-off. An output subtracts the early arrival from ``-max`` and the late one from
+``-min``, which is pessimistic by half the spread between them (45 ps at the slow corner). The
+header of each file names its database, its SPEF and the arrival. Use the file of the corner that
+you time. The script stops on a database whose clock port still drives registers directly, which
+has no clock tree, and on a missing SPEF or one extracted for another corner, as
+``make handoff-cases`` shows.
 
 The abstract takes its antenna areas from the routed beam. An abstract written from the placed block
 (``make beam-views``) has none, because its nets are not yet wired to the pins. For that reason the

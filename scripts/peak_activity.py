@@ -11,7 +11,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+if not os.environ.get("PDK_ROOT"):
+    sys.exit("peak activity: FAIL, PDK_ROOT is not set; make exports it from tools/flow.mk")
+KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 BENCH_TOP = "dbf_chip_tb"
 SCOPE = "dbf_chip_tb/dut"
 BEAMS = ("u_beam0", "u_beam1", "u_beam2", "u_beam3")
