@@ -76,9 +76,14 @@ foreach {name summary} $::env(POWER_BLOCKS) {
 }
 close $load
 
-# Feed each supply net at its pins on their highest layer only. A block's lower pins are short
-# stubs at its edge, and as ideal sources they would hold the rails at the supply.
-foreach name {VDD VSS} {
+# Feed each supply net at its pins on their highest layer only, unless POWER_SOURCES gives the
+# feed. A block's lower pins are short stubs at its edge, and as ideal sources they would hold
+# the rails at the supply.
+set fed_at_pins {VDD VSS}
+if {[info exists ::env(POWER_SOURCES)] && $::env(POWER_SOURCES) ne ""} {
+  set fed_at_pins {}
+}
+foreach name $fed_at_pins {
   set net [$block findNet $name]
   set top 0
   foreach bterm [$net getBTerms] {
@@ -115,10 +120,27 @@ foreach name {VDD VSS} {
   puts "ir: $name is fed at its pins on routing level $top, $dropped lower pin shapes left out"
 }
 
-# Solve each net
+# Solve each net, fed at its pins or, where POWER_SOURCES names a folder, only at the points
+# of NET.vsrc there. An empty source file is refused here, because the solver blames the
+# supply voltage for it.
 set_pdnsim_net_voltage -net VDD -voltage $::env(POWER_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach name {VDD VSS} {
+  set feed {}
+  if {[info exists ::env(POWER_SOURCES)] && $::env(POWER_SOURCES) ne ""} {
+    set sources $::env(POWER_SOURCES)/$name.vsrc
+    if {![file exists $sources]} {
+      error "no source file $sources"
+    }
+    set file [open $sources]
+    set count [llength [regexp -all -inline -line {^\s*[-0-9.]+\s*,} [read $file]]]
+    close $file
+    if {$count == 0} {
+      error "$sources holds no source"
+    }
+    puts "ir: $name is fed at $count sources of $sources"
+    set feed [list -vsrc $sources]
+  }
   analyze_power_grid -net $name -voltage_file $::env(POWER_OUT)/$name.voltage.csv \
-    -enable_em -em_outfile $::env(POWER_OUT)/$name.current.csv
+    -enable_em -em_outfile $::env(POWER_OUT)/$name.current.csv {*}$feed
 }

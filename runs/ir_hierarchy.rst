@@ -1,0 +1,154 @@
+IR drop of the south-west beam fed at the chip's crossings
+==========================================================
+
+Each ``dbf_beam`` carries its supply on vertical TopMetal1 straps (6 um wide, 40 um pitch per net,
+full height). In the chip, the horizontal TopMetal2 core straps (10 um wide, 60 um pitch) cross
+them and land on them through TopVia2 arrays. The beam's own solve feeds every TopMetal1 strap along
+its whole length, and the chip's solve sees the beam only through its abstract, so the drop along
+TopMetal1 between two crossings was checked at neither level. This run solves ``u_beam0``, the
+copy at the end of the longest grid path, fed only where the chip's straps cross it, and adds the
+chip's drop at those crossings.
+
+The figures come from ``make peak-ir-hier`` on 23 December 2026, on commit ``b16ef64`` with the
+files of this change not yet committed:
+
+.. code-block:: sh
+
+   make peak-ir-hier POWER_BUILD=build/ir11 IR_HIER_POWER=build/ir11/inputs/power \
+     IR_HIER_BEAM_ODB=build/ir11/inputs/dbf_beam.odb IR_HIER_BEAM_DEF=build/ir11/inputs/dbf_beam.def \
+     IR_HIER_CHIP_ODB=build/ir11/inputs/dbf_chip.odb IR_HIER_MANIFEST=build/ir11/inputs/manifest.txt
+
+The inputs are those of ``runs/power_peak.rst``: the layouts of release 1.0, their manifest and the
+peak powers that ``make peak-power`` took from them, copied into ``build/ir11/inputs``. The target
+holds each layout to its checksum in the manifest. The chip's database and DEF also have the
+checksums of ``6_final.odb`` and ``6_final.def`` in ``build/chip_flow``. The beam's final results
+in ``build/beam_flow`` were being rebuilt at the time, so the target was pointed at the copy
+instead of its defaults. The run took 3 minutes on three threads.
+
+Method
+------
+
+``u_beam0`` is placed R0 at (400.32, 402.88) um, in the south-west corner of the core.
+
+1. ``flow/power/ir_crossings.tcl`` loads the chip in the router as ``flow/power/ir.tcl`` does, at
+   1.25 times the peak power (61.14 mW a beam, 261.6 mW in all), and solves both nets. It lists
+   every TopMetal2 to TopMetal1 via inside the beam's outline, 550 a net (22 TopMetal2 straps over
+   25 TopMetal1 straps), with 15 cuts each except 12 in the top row. Each via's centre is mapped
+   into the beam's coordinates and written as a source. The router's network is written as a SPICE
+   deck.
+2. The router reports voltages only at instance pins, so ``scripts/crossing_drops.py`` solves the
+   deck again in ngspice and reads the drop at each crossing, on the TopMetal1 side of the via. It
+   first holds every pin with a single node to the router's own voltage within 2 uV.
+3. ``flow/power/ir.tcl`` with ``POWER_SOURCES`` solves the beam at 1.25 times its peak power, each
+   net fed only at its 550 crossings, in the router on the database and in OpenROAD on the DEF.
+   An empty source file stops the solve.
+4. ``scripts/check_ir_hier.py`` adds the worst crossing's drop to the beam's worst drop of either
+   solver and holds the sum to 24 mV. The sum is conservative, because the two worst points do not
+   lie at the same place.
+
+Results
+-------
+
+.. code-block:: text
+
+   crossing_drops: VDD: 23197 pins compared with the router's voltages, largest difference 1.1 uV
+   crossing_drops: VDD: 7632 TopMetal1 nodes over u_beam0, worst 13.329 mV at (470.3, 891.5)
+   crossing_drops: VSS: 7757 TopMetal1 nodes over u_beam0, worst 12.670 mV at (530.3, 645.9)
+   VDD beam fed at crossings   2.025 mV at clkbuf_2_1__f_clk_core (405.4, 933.2) Metal1 in build/ir11/ir_hier/beam_router
+   VDD chip at crossings    13.328 mV at (70.0, 464.8) of u_beam0, least 11.758 mV, in build/ir11/ir_hier/chip
+   VDD total                15.353 mV = 13.328 + 2.025, limit 24.0 mV
+   VSS beam fed at crossings   2.055 mV at g_lane[0].u_lane.g_queue[0].entry_i[10]$_DFF_PN0_ (909.2, 431.2) Metal1 in build/ir11/ir_hier/beam_router
+   VSS chip at crossings    12.669 mV at (130.0, 269.8) of u_beam0, least 10.960 mV, in build/ir11/ir_hier/chip
+   VSS total                14.724 mV = 12.669 + 2.055, limit 24.0 mV
+   IR HIER PASS: u_beam0 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 24 16 12 12
+
+   * - Net
+     - Chip at the worst crossing
+     - Beam fed at the crossings (router, OpenROAD)
+     - Total
+     - Limit
+     - Spare
+   * - VDD
+     - 13.33 mV
+     - 2.03 mV, 0.88 mV
+     - 15.35 mV
+     - 24.0 mV
+     - 8.6 mV
+   * - VSS
+     - 12.67 mV
+     - 2.06 mV, 1.24 mV
+     - 14.72 mV
+     - 24.0 mV
+     - 9.3 mV
+
+The chip's worst crossings lie in the west of the beam, next to the west strip. On VDD it is the
+TopMetal1 strap at x = 70 um of the beam (470.3 um in the chip) under the TopMetal2 strap at
+y = 867.7 um. On VSS it is the strap at x = 130 um (530.3 um) under the strap at y = 672.7 um. The
+beam's own worst points are a clock buffer on VDD, 19.3 um from the crossing at (390.0, 944.8) of
+the beam, and a lane register on VSS, 26.7 um from the crossing at (890.0, 449.8). Those crossings
+drop 13.08 mV and 11.83 mV, so the drop at those cells is about 15.1 mV and 13.9 mV.
+
+The feed at the crossings alone adds nothing measurable. Fed along its whole straps, the beam
+dropped 2.023 and 2.054 mV in the router (0.874 and 1.239 mV in OpenROAD) in
+``runs/power_peak.rst``, against 2.025 and 2.055 mV here. No point of a strap lies more than 45 um
+from a crossing along it. In the chip's network, which holds the beam's TopMetal1 straps from its
+abstract, the worst TopMetal1 node over the beam is within 0.01 mV of the worst crossing.
+
+Figures compared
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Figure
+     - VDD (mV)
+     - VSS (mV)
+     - Source and use
+   * - This run
+     - 15.35
+     - 14.72
+     - the router's chip network read at each crossing, plus the beam fed there; this is the
+       figure to use
+   * - Total in the README (``runs/power_peak.rst``)
+     - 13.7
+     - 12.6
+     - the larger of the router's worst top cell and OpenROAD's drop at the beam (10.83 and
+       9.84 mV) plus the beam fed along its whole straps; set aside for the beam, because OpenROAD
+       joins all of a beam's pins into one node and puts it below every crossing of the router's
+       solve (11.76 to 13.33 mV on VDD)
+   * - Router's chip solve at the beams
+     - 37.4 to 41.7
+     - 34.2 to 38.7
+     - the router's voltage for a beam instance, which is its worst pin node; set aside, see below
+
+The router does not draw a beam's current at one point. Its deck draws the 50.95 mA of ``u_beam0``
+from 6,905 nodes of the beam's pin shapes, 6,525 of them on TopMetal1. The abstract's supply pins
+also hold 0.16 um Metal1 and 0.2 um Metal5 stubs at the beam's east and west edges, which no wire
+joins. The router chains the Metal1 stubs along each edge with links of about 61 ohm where the
+layout has no metal. The worst pin node is the top of such a chain, at (400.4, 1707.0) on VDD and
+(1400.6, 1703.2) on VSS, and on VDD it draws 18 nA. Its 41.7 and 38.7 mV are therefore no drop of
+the grid. The same solution puts every TopMetal1 node over the beam at 13.33 mV or less.
+
+The total holds the 24 mV limit with 8.6 mV to spare, so no change of the grid is needed.
+
+Not checked
+-----------
+
+- Only ``u_beam0`` was solved with its crossings. Read from the same solved decks, the worst
+  TopMetal1 node over each of the other copies drops less (VDD 11.98, 11.96 and 10.71 mV, VSS
+  11.45, 8.99 and 7.92 mV for ``u_beam1`` to ``u_beam3``) than over ``u_beam0`` (13.33 and
+  12.67 mV).
+- The chip's deck draws a beam's current evenly from its pin nodes. A flat solve, in which each cell
+  of the beam draws its own current through the beam's grid, was not run.
+- The crossing drops come from the router's network alone. OpenROAD's chip model cannot give them,
+  since it joins the beam's pins.
+- The beam's solve takes each crossing as an ideal source at the full supply, so the chip's spread
+  between crossings does not move current inside the beam. Adding the worst crossing to the beam's
+  worst point covers this.
+- The inputs are the 1.0 layouts. The target must run again once ``make peak-power`` has run on a
+  new layout.
