@@ -65,8 +65,8 @@ layout-checks:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only $(LAYOUT_CHECKS) -j $(JOBS) --out build/signoff_ci/dbf_chip_layout
 
 # the project's own checks on the routed levels, each with its bad inputs
-own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases netlist-sims power-cases \
-            handoff-cases mutant-proofs
+own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
+            interface-timing-cases netlist-sims power-cases handoff-cases mutant-proofs
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Place and route run as makes of their own, as in CI, so that the chip is built again from
@@ -78,6 +78,7 @@ signoff:
 	$(MAKE) chip-signoff
 	$(MAKE) own-checks em-check ir-split unit-tests check-floorplan
 	$(MAKE) peak-power
+	$(MAKE) peak-ir-hier
 	$(MAKE) handoff
 
 # what CI runs
