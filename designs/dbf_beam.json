@@ -40,6 +40,7 @@
       "rtl/top/ebus_fifo.sv",
       "rtl/top/framer.sv",
       "rtl/top/mbist.sv",
+      "rtl/top/dbf_revision.sv",
       "rtl/top/regfile.sv",
       "rtl/top/reset_ctrl.sv",
       "rtl/top/spi_slave.sv",

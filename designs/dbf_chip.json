@@ -23,6 +23,7 @@
     "rtl/top/ebus_fifo.sv",
     "rtl/top/framer.sv",
     "rtl/top/mbist.sv",
+    "rtl/top/dbf_revision.sv",
     "rtl/top/regfile.sv",
     "rtl/top/reset_ctrl.sv",
     "rtl/top/spi_slave.sv",
@@ -76,7 +77,10 @@
       "+test=spi",
       "+test=bist",
       "+test=slip",
-      "+test=reset_phases"
+      "+test=reset_phases",
+      "+test=bist_fault +memory_fault=2,1,5,0",
+      "+test=bist_fault +memory_fault=2,1,5,1",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -301,6 +301,10 @@ simulation at L = 4.
      - 600 random full-scale vectors, 3% empty slots, nothing written, so every loop field keeps its
        reset value
      - 299 symbols and 162 register reads match
+   * - ``queue``
+     - 1500 vectors of QPSK with a symbol-rate offset of 0.8%, 30% empty slots, six resets of a
+       quarter period after a weight write, and four ``W_I`` reads during updates
+     - 749 symbols and 178 register reads match (23 December 2026, ``doc/verification.rst``)
    * - ``bad_symbol``
      - ``random`` with one expected byte changed
      - fails, as it must

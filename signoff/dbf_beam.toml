@@ -28,7 +28,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[extra_bench]]
 top = "dbf_beam_tb"
 files = ["tests/beam/dbf_beam_tb.sv"]
-plusargs = ["+case=random", "+case=tracking", "+case=bist", "+case=reset"]
+plusargs = ["+case=random", "+case=tracking", "+case=bist", "+case=reset", "+case=queue"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

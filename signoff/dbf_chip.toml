@@ -32,8 +32,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The kit's memory core behind a model that can hold one read bit stuck, for the bist_fault runs.
+# With no +memory_fault it reads as the kit's own model.
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_model.sv"]
 
 [[macro]]
 name = "dbf_beam"

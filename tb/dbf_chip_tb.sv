@@ -331,6 +331,7 @@ module dbf_chip_tb;
   endtask
 
   `include "dbf_chip_tb_runs.svh"
+  `include "beam_agreement.svh"
 
   // Run selection
   initial begin
@@ -359,6 +360,8 @@ module dbf_chip_tb;
       "bist": run_bist();
       "slip": run_slip();
       "reset_phases": run_reset_phases();
+      "bist_fault": run_bist_fault();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

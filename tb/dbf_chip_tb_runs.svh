@@ -537,6 +537,7 @@
       end
     end
     check_frames(20);
+    check_beams_agree(500);
   endtask
 
   // Capacity run
@@ -1371,4 +1372,267 @@
       reg_check(beam_address(2, BEAM_ERROR_DROPS), 16'h0000,
         $sformatf("beam 2 DROP_COUNT after a chip reset at cycle %0d of the pattern", offset));
     end
+  endtask
+
+  // BIST fault run
+
+  // BIST_PASS and BIST_FAIL that the planted fault must give
+  logic [15:0] bist_fault_words [2];
+
+  task automatic run_bist_fault();
+    string fault;
+    int beam;
+    int macro;
+    int bit_number;
+    int value;
+    int polls;
+    logic [15:0] control;
+    logic [15:0] pass_bits;
+    logic [15:0] fail_bits;
+    logic [15:0] expected_control;
+    watchdog_ns = 100000.0;
+    bist_fault_words[0] = 'x;
+    bist_fault_words[1] = 'x;
+    $readmemh({case_dir, "/bist_fault.hex"}, bist_fault_words);
+    if ($isunknown({bist_fault_words[0], bist_fault_words[1]})) begin
+      fail($sformatf("no BIST words in %s/bist_fault.hex", case_dir));
+    end
+
+    // The sample memory model reads the same plusarg and plants the fault.
+    if (!$value$plusargs("memory_fault=%s", fault)) begin
+      step("no memory fault planted");
+    end else if ($sscanf(fault, "%d,%d,%d,%d", beam, macro, bit_number, value) != 4) begin
+      fail($sformatf("cannot read +memory_fault=%s", fault));
+    end else begin
+      step($sformatf("bit %0d of macro %0d in beam %0d stuck at %0d", bit_number, macro, beam, value));
+    end
+    step($sformatf("expecting BIST_PASS 0x%04x, BIST_FAIL 0x%04x", bist_fault_words[0], bist_fault_words[1]));
+
+    // run BIST with every beam idle
+    chip_reset();
+    reg_check(REG_BIST_FAIL, 16'h0000, "BIST_FAIL before the run");
+    reg_write(REG_BIST_CONTROL, BIST_START);
+    wait_bist(polls);
+
+    // judge the words exactly
+    expected_control = BIST_DONE | ((bist_fault_words[1] == 16'h0000) ? BIST_OK : 16'h0000);
+    reg_read(REG_BIST_CONTROL, control);
+    reg_read(REG_BIST_PASS, pass_bits);
+    reg_read(REG_BIST_FAIL, fail_bits);
+    step($sformatf("BIST_CONTROL 0x%04x, BIST_PASS 0x%04x, BIST_FAIL 0x%04x after %0d polls", control, pass_bits,
+      fail_bits, polls));
+    if (control !== expected_control) begin
+      fail($sformatf("BIST_CONTROL read 0x%04x, expected 0x%04x", control, expected_control));
+    end
+    if (pass_bits !== bist_fault_words[0]) begin
+      fail($sformatf("BIST_PASS read 0x%04x, expected 0x%04x", pass_bits, bist_fault_words[0]));
+    end
+    if (fail_bits !== bist_fault_words[1]) begin
+      fail($sformatf("BIST_FAIL read 0x%04x, expected 0x%04x", fail_bits, bist_fault_words[1]));
+    end
+  endtask
+
+  // Test mode run
+
+  // Assert rst_n while obus_clk is high, which must drop it at once, then release rst_n 1 ns after a
+  // core edge and count the core edges until obus_clk rises again
+  task automatic reset_release_edges(input logic mode, output int edges);
+    u_obus.timing_check = 1'b0;
+    wait (obus_clk === 1'b1);
+    #(0.5);
+    test_mode = mode;
+    rst_n = 1'b0;
+    #(0.5);
+    if (obus_clk !== 1'b0) begin
+      fail($sformatf("obus_clk is %b 0.5 ns after rst_n fell with test_mode %b", obus_clk, mode));
+    end
+    #(200.0);
+    @(posedge clk_core);
+    #(1.0);
+    rst_n = 1'b1;
+    edges = 0;
+    while (obus_clk !== 1'b1 && edges < 10) begin
+      @(posedge clk_core);
+      #(0.1);
+      edges++;
+    end
+    u_obus.restart();
+  endtask
+
+  // Release a chip reset 3 ns after a word starts on the bus, leave test mode, and find the slip
+  task automatic slip_after_reset(input logic mode, output int slip);
+    logic [15:0] raw;
+    u_obus.timing_check = 1'b0;
+    @(u_bus.word_start);
+    #(1.0);
+    test_mode = mode;
+    rst_n = 1'b0;
+    #(200.0);
+    @(u_bus.word_start);
+    #(3.0);
+    rst_n = 1'b1;
+    u_obus.restart();
+    wait_cycles(16);
+    #(1.0);
+    test_mode = 1'b0;
+    #(100.0);
+    raw_capture(5, raw);
+    slip = slip_of(raw, KNOWN_WORD);
+    step($sformatf("test_mode %b: raw 0x%04x, slip %0d", mode, raw, slip));
+    if (slip < 0) begin
+      fail($sformatf("raw capture gave 0x%04x, not word 0x%02x repeated", raw, KNOWN_WORD));
+    end
+  endtask
+
+  // Pulse rst_n in test mode and wait until SPI may start
+  task automatic test_mode_chip_reset();
+    u_obus.timing_check = 1'b0;
+    test_mode = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    u_obus.restart();
+    #(100.0);
+  endtask
+
+  function automatic int all_frames();
+    return u_obus.frame_count[0] + u_obus.frame_count[1] + u_obus.frame_count[2] + u_obus.frame_count[3];
+  endfunction
+
+  task automatic run_test_mode();
+    logic [15:0] id;
+    logic [15:0] vectors_before;
+    logic [15:0] vectors_after;
+    int edges_functional;
+    int edges_test;
+    int slip_functional;
+    int slip_test;
+    int frames_mark [BEAMS];
+    int frames_before;
+    watchdog_ns = 300000.0;
+
+    chip_reset();
+    watch_output_bus();
+    reg_read(REG_ID, id);
+    for (int e = 0; e < 48; e++) begin
+      u_bus.known_word[e] = KNOWN_WORD;
+    end
+    u_bus.source = u_bus.SOURCE_WORD;
+
+    // The core reset leaves the synchronizer out in test mode, so obus_clk starts two edges earlier.
+    step("core reset released with test_mode low, then high");
+    reset_release_edges(1'b0, edges_functional);
+    reset_release_edges(1'b1, edges_test);
+    step($sformatf("obus_clk rose at core edge %0d after rst_n rose, %0d in test mode", edges_functional, edges_test));
+    if (edges_test != 1) begin
+      fail($sformatf("obus_clk rose at core edge %0d after rst_n rose in test mode, expected 1", edges_test));
+    end
+    if (edges_functional != edges_test + 2) begin
+      fail($sformatf("obus_clk rose at core edge %0d after rst_n rose, expected %0d", edges_functional, edges_test + 2));
+    end
+    wait_cycles(16);
+    #(1.0);
+    test_mode = 1'b0;
+    #(100.0);
+    watch_output_bus();
+    reg_check(REG_ID, id, "ID after leaving test mode");
+
+    // The bus domain leaves the synchronizer out too, so the bit counter starts two bus cycles
+    // (four bits) earlier and the slip moves by half a word.
+    step("bus reset released at the same point of the words, test_mode low, then high");
+    slip_after_reset(1'b0, slip_functional);
+    slip_after_reset(1'b1, slip_test);
+    if ((slip_functional - slip_test + 8) % 8 != 4) begin
+      fail($sformatf("slip %0d after a test-mode reset and %0d after a functional one, expected 4 apart", slip_test,
+        slip_functional));
+    end
+    watch_output_bus();
+
+    // spi_csn no longer resets the shift logic in test mode, so only the first frame after rst_n
+    // is decoded. The edge counter stops at the end of that frame.
+    step("SPI frames in test mode");
+    test_mode_chip_reset();
+    reg_check(REG_ID, id, "ID in the first frame after a chip reset in test mode");
+    reg_check(REG_ID, 16'h0000, "ID in a second frame in test mode");
+    test_mode_chip_reset();
+    reg_check(REG_ID, id, "ID in the first frame after a second chip reset in test mode");
+    @(posedge clk_core);
+    #(1.0);
+    test_mode = 1'b0;
+    #(100.0);
+    watch_output_bus();
+    reg_check(REG_ID, id, "ID in the first frame after leaving test mode");
+    reg_check(REG_ID, id, "ID in the second frame after leaving test mode");
+
+    // Both soft resets hold the bus and the framer until test mode takes them out of the paths.
+    step("bus and framer resets set with all beams taking the known word");
+    reg_write(REG_BEAM_ENABLE, 16'h000F);
+    wait_symbols(0, u_obus.symbol_count[0] + 32);
+    u_obus.framer_in_reset = 1'b1;
+    reg_write(REG_CONTROL, BUS_RESET | FRAMER_RESET);
+    #(2000.0);
+    reg_read(REG_VECTOR_COUNT0, vectors_before);
+    frames_before = all_frames();
+    #(10000.0);
+    reg_read(REG_VECTOR_COUNT0, vectors_after);
+    if (vectors_after !== vectors_before) begin
+      fail($sformatf("beam 0 took %0d vectors during the bus reset", 16'(vectors_after - vectors_before)));
+    end
+    if (all_frames() != frames_before) begin
+      fail("frames sent during the framer reset");
+    end
+
+    step("test mode with both soft resets set");
+    u_obus.timing_check = 1'b0;
+    @(posedge clk_core);
+    #(1.0);
+    test_mode = 1'b1;
+    u_obus.restart();
+    u_obus.framer_in_reset = 1'b0;
+    for (int b = 0; b < BEAMS; b++) begin
+      frames_mark[b] = u_obus.frame_count[b];
+    end
+    watch_output_bus();
+    #(20000.0);
+    reg_read(REG_VECTOR_COUNT0, vectors_after);
+    step($sformatf("beam 0 took %0d vectors, beams sent %0d, %0d, %0d and %0d frames",
+      16'(vectors_after - vectors_before), u_obus.frame_count[0] - frames_mark[0], u_obus.frame_count[1] - frames_mark[1],
+      u_obus.frame_count[2] - frames_mark[2], u_obus.frame_count[3] - frames_mark[3]));
+    if (16'(vectors_after - vectors_before) < 16'd100) begin
+      fail($sformatf("beam 0 took %0d vectors in test mode with BUS_RESET set", 16'(vectors_after - vectors_before)));
+    end
+    for (int b = 0; b < BEAMS; b++) begin
+      if (u_obus.frame_count[b] - frames_mark[b] < 2) begin
+        fail($sformatf("beam %0d sent %0d frames in test mode with FRAMER_RESET set", b,
+          u_obus.frame_count[b] - frames_mark[b]));
+      end
+    end
+
+    step("test mode off with both soft resets still set");
+    u_obus.framer_in_reset = 1'b1;
+    u_obus.timing_check = 1'b0;
+    @(posedge clk_core);
+    #(1.0);
+    test_mode = 1'b0;
+    #(2000.0);
+    frames_before = all_frames();
+    reg_read(REG_VECTOR_COUNT0, vectors_before);
+    #(10000.0);
+    reg_read(REG_VECTOR_COUNT0, vectors_after);
+    if (vectors_after !== vectors_before) begin
+      fail($sformatf("beam 0 took %0d vectors after test mode ended with BUS_RESET set",
+        16'(vectors_after - vectors_before)));
+    end
+    if (all_frames() != frames_before) begin
+      fail("frames sent after test mode ended with FRAMER_RESET set");
+    end
+
+    step("soft resets cleared");
+    reg_write(REG_CONTROL, 16'h0000);
+    u_obus.restart();
+    u_obus.framer_in_reset = 1'b0;
+    watch_output_bus();
+    wait_symbols(0, u_obus.symbol_count[0] + 32);
+    check_frames(1);
   endtask

@@ -25,15 +25,20 @@ module dbf_beam_tb;
   localparam int COUNT_SECOND_SYMBOLS = 7;
   localparam int COUNT_MID_OPS = 8;
   localparam int COUNT_LOCK = 9;
+  localparam int COUNT_PULSES = 10;
   localparam int SLOT_EMPTY = 0;
   localparam int SLOT_VECTOR = 1;
   localparam int SLOT_BIST = 2;
   localparam int SLOT_RESET = 3;
   localparam int SLOT_WEIGHT_WRITE = 4;
   localparam int SLOT_OFF_GRID = 5;
+  localparam int SLOT_WEIGHT_READ = 6;
+  localparam int READ_GROUP = 4;
   localparam int WRITE_OPS = 4;
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
+  localparam int ADDR_W_I = 'h09;
+  localparam int ADDR_W_Q = 'h0A;
 
   logic                     clk_core;
   logic                     rst_n;
@@ -217,6 +222,47 @@ module dbf_beam_tb;
     end
   endtask
 
+  // Send a vector that selects a weight, then an empty slot that reads it while the update writes weights.
+  task automatic send_update_read(input int vector, input int op_base);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int group = 0; group < E; group++) begin
+        bc_valid = slot == 0;
+        bc_first = slot == 0 && group == 0;
+        bc_norm = slot == 0 ? norms[vector] : '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          bc_data[8*lane +: 8] = slot == 0 ? vectors[vector][8*(lane*E + group) +: 8] : 8'(group);
+        end
+        if (slot == 0 && group == 1) begin
+          run_op(mid_ops[op_base]);
+        end else if (slot == 1 && group == READ_GROUP) begin
+          run_op(mid_ops[op_base + 1]);
+        end else begin
+          tick();
+        end
+      end
+    end
+  endtask
+
+  // A reset shorter than a clock period, landing in each cycle after a weight write, must leave the
+  // reset weight of element 0 behind it.
+  task automatic short_resets(input int count);
+    for (int trial = 0; trial < count; trial++) begin
+      run_op({4'(OP_WRITE), 12'(ADDR_W_I), 16'h1234});
+      run_op({4'(OP_WRITE), 12'(ADDR_W_Q), 16'h0567});
+      cycles(trial);
+      #(period_ns / 8.0);
+      rst_n = 1'b0;
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      cycles(2);
+      run_op({4'(OP_READ), 12'(ADDR_W_I), 16'h4000});
+      cycles(OP_SPACING);
+      run_op({4'(OP_READ), 12'(ADDR_W_Q), 16'h0000});
+      cycles(OP_SPACING);
+    end
+    $display("%0d short resets after a weight write at %0t ns", count, $time / 1000.0);
+  endtask
+
   // run one March C- element
   task automatic bist_element(input bit up, input bit do_read, input logic [15:0] read_value, input bit do_write, input logic [15:0] write_value);
     logic [15:0] expected_next;
@@ -382,6 +428,7 @@ module dbf_beam_tb;
     cycles(5);
     rst_n = 1'b1;
     cycles(3);
+    short_resets(counts[COUNT_PULSES]);
     run_ops(start_ops, counts[COUNT_START_OPS], OP_SPACING);
     cycles(OP_SPACING);
     $display("configuration written, %0d operations", counts[COUNT_START_OPS]);
@@ -403,6 +450,12 @@ module dbf_beam_tb;
           send_slot(1'b1, vector, -1, -1, mid_op, -1);
           vector++;
           mid_op += WRITE_OPS;
+        end
+        SLOT_WEIGHT_READ: begin
+          send_update_read(vector, mid_op);
+          vector++;
+          mid_op += 2;
+          slot++;
         end
         SLOT_OFF_GRID: begin
           send_slot(1'b0, 0, -1, -1, -1, 3);

@@ -21,9 +21,11 @@ SLOT_BIST = 2
 SLOT_RESET = 3
 SLOT_WEIGHT_WRITE = 4
 SLOT_OFF_GRID = 5
+SLOT_WEIGHT_READ = 6
 OP_WRITE = 1
 OP_READ = 2
-CASES = ("random", "tracking", "bist", "reset", "defaults")
+CASES = ("random", "tracking", "bist", "reset", "defaults", "queue")
+RESET_PULSES = 6
 
 
 def write_op(address, value):
@@ -157,6 +159,42 @@ def place_weight_writes(rng, slots, vectors, norms, start_writes, count=2):
     return placed, late_writes, mid_ops
 
 
+def place_update_reads(rng, slots, vectors, norms, start_writes, count=4):
+    """Read W_I while the update of a vector writes the weights, which must show the weight before it.
+
+    Each read goes to a weight with bit 7 set that the update changes, so a read that keeps a wrong bit
+    or lands after the update fails. The slot after each such vector is empty and carries the read.
+    """
+    trace = []
+    beam.simulate(vectors, norms, start_writes, trace=trace)
+    candidates = [n for n in range(60, len(vectors) - 20) if trace[n]["updated"]]
+    reads = {}
+    while len(reads) < count:
+        vector = rng.choice(candidates)
+        if vector in reads or vector - 1 in reads or vector + 1 in reads:
+            continue
+        _, _, (before_i, _) = beam.simulate(vectors[:vector], norms[:vector], start_writes)
+        _, _, (after_i, _) = beam.simulate(vectors[:vector + 1], norms[:vector + 1], start_writes)
+        chosen = [index for index in range(ELEMENTS)
+                  if (before_i[index] >> 7) & 1 and (before_i[index] >> 2) != (after_i[index] >> 2)]
+        if chosen:
+            index = rng.choice(chosen)
+            reads[vector] = [write_op(beam.W_INDEX, index), read_op(beam.W_I, (before_i[index] & 0x3FFFF) >> 2)]
+    read_ops = []
+    for vector in sorted(reads):
+        read_ops += reads[vector]
+    placed = []
+    vector = 0
+    for code in slots:
+        if code == SLOT_VECTOR and vector in reads:
+            placed += [SLOT_WEIGHT_READ, SLOT_EMPTY]
+        else:
+            placed.append(code)
+        if code == SLOT_VECTOR:
+            vector += 1
+    return placed, read_ops
+
+
 def build(name, rng):
     """Return the files of one case as a dictionary of line lists."""
     start_writes = []
@@ -165,6 +203,7 @@ def build(name, rng):
     late_writes = None
     mid_ops = []
     first_minimum = None
+    pulses = 0
     if name == "random":
         vectors = random_vectors(rng, 360)
         slots = grid(rng, len(vectors), 0.05)
@@ -188,6 +227,14 @@ def build(name, rng):
         slots = grid(rng, 300, 0.03) + [SLOT_RESET] + grid(rng, 300, 0.03)
         start_writes = start_configuration(rng, 24)
         reset_writes = [(beam.STEP, 20)] + list(beam.weight_writes(3, -2500, 1800))
+    elif name == "queue":
+        # The symbol instant moves often, so errors come one vector apart, and many empty slots hold
+        # each update back while the next error arrives. Short resets and reads during updates follow.
+        vectors = signal_vectors(rng, 1500, rate_offset=8e-3, carrier=3e-4)
+        start_writes = [(beam.STEP, 24)]
+        slots = grid(rng, len(vectors), 0.3)
+        slots, mid_ops = place_update_reads(rng, slots, vectors, norm_words(vectors), start_writes)
+        pulses = RESET_PULSES
     elif name == "defaults":
         # Full-scale random data on the reset configuration, so every loop field runs at its reset value.
         vectors = random_vectors(rng, 600)
@@ -221,7 +268,7 @@ def build(name, rng):
         end_ops = status_reads(status, weights, start_writes)
 
     counts = [len(slots), len(vectors), len(start_ops), len(reset_ops), len(end_ops),
-              first_count, first_minimum, second_count, len(mid_ops), status[beam.STATUS] & 1]
+              first_count, first_minimum, second_count, len(mid_ops), status[beam.STATUS] & 1, pulses]
     files = {
         "counts.hex": [f"{value:08x}" for value in counts],
         "slots.hex": [f"{value:x}" for value in slots],

@@ -4,19 +4,29 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BUILD = os.path.join(ROOT, "build", "beam_lanes", "bench")
-CASES = ["random", "tracking", "bist", "reset", "defaults"]
+CASES = ["random", "tracking", "bist", "reset", "defaults", "queue"]
 BAD_CASES = ["bad_symbol"]
 LANE_COUNTS = [4, 3, 2]
 
 
+def bench_simulator():
+    command = shlex.split(os.environ.get("BENCH_SIMULATOR", ""))
+    if not command:
+        sys.exit("BEAM BENCH FAIL: BENCH_SIMULATOR is not set (make sets it from tools/simulate.mk)")
+    return command
+
+
 def kit_models():
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    if not os.environ.get("PDK_ROOT"):
+        sys.exit("BEAM BENCH FAIL: PDK_ROOT is not set; make exports it from tools/flow.mk")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     models = [
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
         os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
@@ -50,7 +60,7 @@ def package_for(lanes):
 
 def lint(package, lanes, models):
     design = [path for path in sources() if path.startswith("rtl/") and not path.endswith("dbf_pkg.sv")]
-    command = ["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
+    command = bench_simulator() + ["--lint-only", "-Wall", "--timescale", "1ns/1ps", "-DFUNCTIONAL",
                "--top-module", "dbf_beam", package] + design + models
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     # The kit's models and the package's top-level constants are outside this check.
@@ -66,8 +76,9 @@ def lint(package, lanes, models):
 
 def build(package, lanes, models):
     folder = os.path.join(BUILD, f"lanes{lanes}", "sim")
-    files = [path for path in sources() if not path.endswith("dbf_pkg.sv")]
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "1", "--threads", "1",
+    # The queue checker looks inside the beam, which sign-off's bench may not, so only this runner binds it.
+    files = [path for path in sources() if not path.endswith("dbf_pkg.sv")] + ["tests/beam/error_queue_checks.sv"]
+    command = bench_simulator() + ["--binary", "--timing", "--assert", "-j", "1", "--threads", "1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--top-module", "dbf_beam_tb",
                "-Mdir", folder, "-o", "dbf_beam_tb", package] + files + models

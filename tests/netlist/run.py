@@ -18,7 +18,9 @@ ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "netlist_sims"
 CASES = ROOT / "tests" / "cases" / "netlist"
 BENCH = ROOT / "tests" / "netlist"
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+if not os.environ.get("PDK_ROOT"):
+    sys.exit("netlist sims: FAIL, PDK_ROOT is not set; make exports it from tools/flow.mk")
+KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
 
 # kit models: cells, the sample memory and the pads
 KIT_MODELS = [
@@ -38,10 +40,10 @@ def log(message):
 
 
 class Runner:
-    def __init__(self, name, seed):
+    def __init__(self, name, arguments):
         self.name = name
-        self.seed = seed
-        self.work = BUILD / name
+        self.seed = arguments.seed
+        self.work = arguments.out / name
         self.failures = []
         self.simulator = shlex.split(os.environ.get("SIMULATOR", ""))
         if not self.simulator:
@@ -160,7 +162,7 @@ def netlist_sets(runner, arguments):
 
 
 def reset(arguments):
-    runner = Runner("reset", arguments.seed)
+    runner = Runner("reset", arguments)
     bench = [BENCH / "spi_host.sv", BENCH / "reset_tb.sv"]
     sets = netlist_sets(runner, arguments)
     netlists = [path for _, files in sets for path in files]
@@ -185,18 +187,23 @@ def reset(arguments):
 
 
 def plant(beam, macro, bit, value):
+    """Plusargs of a stuck DOUT bit; a beam below 0 plants nothing."""
+    if beam < 0:
+        return []
     return [f"+fault_beam={beam}", f"+fault_macro={macro}", f"+fault_bit={bit}", f"+fault_value={value}"]
 
 
 def bist(arguments):
-    runner = Runner("bist", arguments.seed)
+    runner = Runner("bist", arguments)
     bench = [BENCH / "spi_host.sv", BENCH / "bist_tb.sv"]
     faults_file = CASES / "memory_faults.txt"
+    bad_file = CASES / "memory_faults_bad.txt"
     sets = netlist_sets(runner, arguments)
     netlists = [path for _, files in sets for path in files]
-    if not runner.require(netlists + KIT_MODELS + bench + [faults_file]):
+    if not runner.require(netlists + KIT_MODELS + bench + [faults_file, bad_file]):
         return runner.finish()
     faults = read_table(faults_file)
+    bad_cases = read_table(bad_file)
     results = [r"^\S+ ns BIST_CONTROL \w{4}$", r"^\S+ ns BIST_PASS \w{4} BIST_FAIL"]
 
     for label, netlist_files in sets:
@@ -212,15 +219,17 @@ def bist(arguments):
                                plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"],
                                results=results)
 
-        # The same fault with good memories expected must fail the bench.
-        beam, macro, bit, value = faults[0]
-        runner.expect_fail(f"{label}_beam{beam}_macro{macro}_unexpected", files, "bist_tb",
-                           plant(beam, macro, bit, value), results=results)
+        # Each bad case expects another outcome than its fault gives, so it must fail the bench.
+        for beam, macro, bit, value, expected_macro in bad_cases:
+            expected = 0 if expected_macro < 0 else 1 << expected_macro
+            planted = f"beam{beam}_macro{macro}_bit{bit}_stuck{value}" if beam >= 0 else "no_fault"
+            runner.expect_fail(f"{label}_{planted}_expect{expected:04x}", files, "bist_tb",
+                               plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"], results=results)
     return runner.finish()
 
 
 def scan(arguments):
-    runner = Runner("scan", arguments.seed)
+    runner = Runner("scan", arguments)
     bench = [BENCH / "scan_tb.sv"]
     edits = {"cut": CASES / "scan_cut.txt", "bypass": CASES / "scan_bypass.txt"}
     sets = netlist_sets(runner, arguments)
@@ -276,9 +285,11 @@ def main():
     parser.add_argument("--netlists", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
                         help="a name and the dbf_chip and dbf_beam netlists, once for each set")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", type=Path, default=BUILD, help="folder for logs and copies (default %(default)s)")
     arguments = parser.parse_args()
     arguments.netlists = [(label, Path(chip).absolute(), Path(beam).absolute())
                           for label, chip, beam in arguments.netlists]
+    arguments.out = arguments.out.absolute()
     return {"reset": reset, "bist": bist, "scan": scan}[arguments.check](arguments)
 
 
