@@ -66,7 +66,8 @@ layout-checks:
 
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
-            interface-timing-cases netlist-sims power-cases handoff-cases mutant-proofs
+            interface-timing-cases netlist-sims power-cases handoff-cases mutant-proofs bench-mutants \
+            bench-mutants-bad
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Place and route run as makes of their own, as in CI, so that the chip is built again from

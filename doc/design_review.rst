@@ -131,7 +131,8 @@ Second review
        normal strength while the gradient noise stayed.
      - serious
      - The error is applied with the stored vector nearest the symbol instant: x(m) when the
-       fraction is at least one half, else x(m-1). The weight of the chosen sample is at least 0.56.
+       fraction is at least one half, else x(m-1). The weight of the chosen sample is at least 0.33
+       (the row just above one half, with x(m)), as ``doc/spec_beam_loop.rst`` derives.
      - ``model/convergence.py`` (every fixed phase), ``test=tracking``
    * - R17
      - Raw capture could start in any of the four bus cycles of a word, so two captures of one known
@@ -172,3 +173,107 @@ the same way, and each is covered by a run.
      - Channels stay at 39.84 um, the keep-out stays clear, and the bus reset gets one buffer for
        each branch so that its half-cycle recovery is met.
      - ``scripts/check_floorplan.py``, ``runs/dbf_chip_place_resets.rst``
+
+Hand-off findings after release 1.0
+-----------------------------------
+
+Release 1.0 was read as chip integration reads a hand-off. Each finding below is fixed in release
+1.1, or stays open with its figure and cause in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - H1
+     - The beam's three timing views were written from one nominal SPEF, so the chip was timed
+       through the beams with nominal wires at the slow and fast corners.
+     - serious
+     - Each view is written from its own corner's extraction.
+     - ``make beam-routed-views``, ``make interface-timing`` (``runs/interface_timing.rst``)
+   * - H2
+     - The project's slow and fast SPEFs scaled R and C by 11%, while sign-off scales the
+       capacitance by 1.12 and 0.88 and keeps the resistance nominal.
+     - minor
+     - ``scripts/extract.tcl`` takes sign-off's definition, for the views, flat timing and the
+       hand-off.
+     - ``make extract``, ``make flat-timing``, MANIFEST notes
+   * - H3
+     - The beam's drop was solved with its TopMetal1 straps fed along their whole length, while the
+       chip feeds them only at the TopMetal2 crossings.
+     - serious
+     - The beam is solved with its supply fed at the chip's real crossings over the worst copy,
+       and the chip's drop there is added.
+     - ``make peak-ir-hier`` (``runs/ir_hierarchy.rst``)
+   * - H4
+     - The layout held no decoupling capacitance.
+     - minor
+     - The chip's free rows are filled with the kit's decap cells before detailed routing.
+     - ``flow/dbf_chip/decaps.tcl``, sign-off ``drc`` and ``lvs``
+   * - H5
+     - A mutant that holds the clock gate of beam 0's error queue open survived, argued but not
+       tested, and the beam's own run left seven survivors.
+     - minor
+     - A bench assertion on the queue's occupancy, a case with two errors one vector apart, and a
+       better test or a bounded proof for each survivor.
+     - sign-off ``mutants``, ``make mutant-proofs``, ``doc/verification.rst``
+   * - H6
+     - The memory BIST had not been shown to find a fault, and the test-mode side of the reset
+       multiplexers was not run.
+     - serious
+     - Stuck-at-0 and stuck-at-1 on one read-data bit must fail exactly that macro, in the RTL bench
+       and on the final netlists, and a run checks the resets in test mode.
+     - ``test=bist_fault``, ``test=test_mode``, ``make netlist-bist``
+   * - H7
+     - The beam's budget SDC sourced the sign-off command's SDC procedures from a machine path, and some
+       scripts fell back to machine paths.
+     - minor
+     - Their location comes from make's environment, and ``make handoff`` writes plain SDC
+       with the budgets as numbers.
+     - ``make handoff``, ``make handoff-cases``
+   * - H8
+     - The MANIFEST lacked the peak IR and EM reports, the netlist simulation logs and the sign-off
+       reports.
+     - minor
+     - All are collected, and a missing one stops ``make handoff``.
+     - ``make handoff``
+   * - H9
+     - Neither level held spare cells, and the revision code could not be changed in metal alone.
+     - serious
+     - Spare groups within 150 um of every register at both levels, and a revision wrapper with a
+       tie-high and a tie-low cell a bit.
+     - ``flow/common/spares.tcl``, ``doc/physical_chip.rst``, sign-off ``structure`` and ``equiv``
+   * - H10
+     - Every chip global route left 9,000 to 13,000 edges over their adjusted capacity in the spine.
+     - minor
+     - Beam pins over Metal4 and Metal2 on a longer stretch; the over-capacity fell by 11% and is
+       still open.
+     - ``runs/pin_plan.rst``
+   * - H11
+     - The floorplan check passed a utilization within ten points of its start figure.
+     - minor
+     - Start utilization within a point of 62% and 68%, growth by placement checked apart.
+     - ``make chip-check-floorplan-cases``
+   * - H12
+     - The pad-strap and reset scripts were dense database code, and the unit benches called an
+       open simulator by name.
+     - minor
+     - Both scripts use plain commands where one exists, with an identical layout; the benches run
+       on the team's simulator through ``tools/``.
+     - ``make unit-tests``, DEF comparison in ``doc/physical_chip.rst``
+   * - H13
+     - No picture of the routed chip was committed.
+     - minor
+     - ``doc/images/dbf_chip_routed.png`` from ``make chip-routed-image``.
+     - ``make images``
+   * - H14
+     - Figures in ``doc/`` came from before the last changes, and row R16 gave the weight of the
+       chosen sample as 0.56.
+     - minor
+     - Figures are taken from the 1.1 record. The weight is 0.33, the x(m) tap of the row just
+       above one half, as ``doc/spec_beam_loop.rst`` derives.
+     - ``runs/signoff_final.rst``, ``model/convergence.py``

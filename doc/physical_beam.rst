@@ -100,9 +100,12 @@ script ``flow/dbf_beam/macros.tcl`` finds the memories by their master and sorts
 Pins
 ~~~~
 
-All signal pins are on the spine edge, on Metal4, 1.44 um (three tracks) apart. The clock, broadcast
-and symbol pins stand at the hub corner, so that in all four copies they lie within about 85 um of
-the corner that faces the hub. The script ``flow/dbf_beam/pins.tcl`` orders the pins by group, then
+All signal pins are on the spine edge, 1.92 um (four tracks) apart, and alternate between Metal4 and
+Metal2, starting with the clock on Metal4. Each layer then holds a pin every 3.84 um. In release 1.0
+every pin was on Metal4 at 1.44 um, and the chip's global route put most of its over-capacity edges
+on the vertical layers in the spine, where the four copies' pin rows meet the hub (see
+``runs/pin_plan.rst``). The clock, broadcast and symbol pins stand at the hub corner, so that in all
+four copies they lie within about 110 um of the corner that faces the hub. The script ``flow/dbf_beam/pins.tcl`` orders the pins by group, then
 by bus name and bit.
 
 .. list-table::
@@ -117,7 +120,7 @@ by bus name and bit.
      - 990.24
    * - 2
      - ``bc_valid``, ``bc_first``, ``bc_norm[11:0]``, ``bc_data[8L-1:0]``
-     - 988.80 westward
+     - 988.32 westward
    * - 3
      - ``sym_valid``, ``sym_lock``, ``sym_data[7:0]``
      - after the broadcast pins
@@ -125,7 +128,7 @@ by bus name and bit.
      - ``rst_n``, ``cfg_*``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - westward from there
 
-At L = 4 the 135 pins reach from x = 990.24 um to x = 797.28 um. The bus width changes with L, and
+At L = 4 the 135 pins reach from x = 990.24 um to x = 732.96 um. The bus width changes with L, and
 the script places whatever ports the netlist has.
 
 The registers at the pins are held beside them. ``flow/dbf_beam/pin_registers.tcl`` finds every
@@ -273,6 +276,17 @@ margin below the limits, so that the detailed routes seldom need another round. 
 routing the rows are filled with the kit's plain fill cells. The decap cells are left out because
 they break rule M1.b.
 
+Spare cells
+~~~~~~~~~~~
+
+After the scan chain is stitched on the first global placement, ``flow/common/spares.tcl`` adds 38
+groups of spare cells (532 cells, 8,070 um2) so that every one of the 6,273 registers is within
+149.1 um of a group (``make place``, 23 December 2026). A group holds two NAND2, two NOR2, two
+inverters, an XOR2, a 2:1 multiplexer, a buffer, two flops with reset on ``clk_core`` and the three
+tie-low cells that hold their inputs. The method and the mix are described in
+``doc/physical_chip.rst`` (Spare cells and the revision code). The groups fit in release 1.0's
+outline, and the start utilization stays that of the frozen netlist.
+
 Views for the top
 ~~~~~~~~~~~~~~~~~
 
@@ -282,7 +296,10 @@ Views for the top
 libraries loaded, because a session with several corners gives every view the slow corner's
 clock-to-output. The constraints are the functional ones without their driving cells, which would
 otherwise be counted into every arc. The clock is propagated through the tree and the wires are
-read from the extracted parasitics. Before the block is routed, ``make beam-views`` writes the same
+read from that corner's own extraction, ``dbf_beam_CORNER.spef`` in the same folder, which
+``scripts/extract.tcl`` writes with the kit's nominal rules and the capacitance scaled by 1.12 (slow),
+1.0 (typical) or 0.88 (fast), the resistance kept nominal. Sign-off takes its slow and fast corners
+the same way, and the hand-off's SPEFs and flat timing come from the same script. Before the block is routed, ``make beam-views`` writes the same
 files from the placed block with an ideal clock.
 
 The GDS and the DEF of the final block are

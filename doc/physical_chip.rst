@@ -272,12 +272,24 @@ their loads:
 
 Repair then adds repeaters along each branch. See ``runs/dbf_chip_place_resets.rst``.
 
+The script finds each reset's source by following the load pin back through buffers, takes the
+buffers off with ``remove_buffers``, sorts the loads by the fence of their cell and moves each branch
+behind a ``sg13g2_buf_16`` with ``insert_buffer`` at the place in the table. A tile buffer sits at
+the mean location of its loads. The branch buffers are then marked dont-touch. Fences and locations
+are read from the database, and the loads are listed in the database's order, because the released
+placement was built in that order. In the timer's order the same tiles are made under other names,
+and the repairs that follow place differently.
+
 Power grid
 ~~~~~~~~~~
 
 The top grid carries the core supply from the twelve VDD and VSS pads of the north and east edges to
 the beams' TopMetal1 pins and to the top cells. ``flow/dbf_chip/power_grid.tcl`` builds it and
-``flow/dbf_chip/pad_straps.tcl`` joins the pads.
+``flow/dbf_chip/pad_straps.tcl`` joins the pads. The pad script first removes the grid's temporary
+TopMetal1 obstructions. For each supply pad in name order it then takes the pad pin shape nearest
+the core, finds the ring side of the pad's net, draws one strap between them and drops a TopVia2
+array wherever the strap must change layer. No command draws a single strap of a given length or
+removes an obstruction, so these steps work on the database.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +404,19 @@ final layout of 22 December 2026, with 47.5 mW a beam (218.3 mW in all):
      - south strip under ``u_beam1`` (2111.5, 400.5)
 
 Without the pad ties VSS dropped 11.36 mV. See ``runs/dbf_chip_signoff_first.rst``.
+
+Inside the chip a beam's TopMetal1 straps are fed only where the TopMetal2 core straps cross them,
+550 TopVia2 arrays a net over each beam, while the beam's own solve feeds the straps along their
+whole length. ``make peak-ir-hier`` checks the total across both levels at 1.25 times the peak
+workload, after ``make peak-power`` has run on the same layouts. It solves the chip in the router,
+reads the drop at each crossing over ``u_beam0`` from the router's network, solves the beam fed only
+at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV. Its run of
+23 December 2026 on the 1.0 layouts gave 15.35 mV on VDD and 14.72 mV on VSS, against 13.7 and
+12.6 mV from the split of ``runs/power_peak.rst``, which takes the chip's drop at a beam from a
+model that joins all its pins. The worst crossings lie in the beam's west part, next to the west
+strip, and the beam fed at its crossings drops no more than when fed along its whole straps. The 37
+to 42 mV that the router reports for a beam instance is the drop at unjoined pin stubs on the
+beam's edges and is not used. See ``runs/ir_hierarchy.rst``.
 
 Clocks
 ~~~~~~
@@ -512,8 +537,14 @@ Signals are routed on Metal2 to Metal5. TopMetal1 and TopMetal2 carry only the g
 feed. The beam's abstract from its placement gives no antenna areas, and the chip's placement is
 built on it, so before global routing ``flow/dbf_chip/global_route_setup.tcl`` puts an antenna diode beside every beam input pin and
 beside every top gate that a beam output drives. Antennas are then repaired after global routing
-with a 30% margin below the kit's ratios. The rows are filled with plain fill cells, because the
-kit's decap cells break rule M1.b.
+with a 30% margin below the kit's ratios.
+
+Before detailed routing, ``flow/dbf_chip/decaps.tcl`` fills every free stretch of the rows with the
+kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and the gaps under four sites with fill
+cells. The router then keeps its Metal1 clear of them. Decap cells placed after routing, in the
+flow's fill step, break the kit's rule M1.b against the wires, so that step places plain fill only.
+The build of 23 December 2026 placed 67,809 ``sg13g2_decap_8`` and 2,227 ``sg13g2_decap_4``, about
+0.88 mm2, most of it in the east column below and above its fence and along the capture strips.
 
 The flow's metal fill is taken out of the keep-out on every layer below TopMetal2 by
 ``flow/dbf_chip/final_report_setup.tcl``, because the fill step does not heed routing obstructions.
@@ -556,6 +587,77 @@ the lowest and highest 800 um window as it goes. On the rebuilt chip of 22 Decem
 density deck found no marker, with Metal2 at 35.62% of the die, the least margin of any layer
 (``runs/dbf_chip_signoff_second.rst``).
 
+Spare cells and the revision code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made by changing metal alone.
+``flow/common/spares.tcl`` adds them right after the scan chains are stitched on the first global
+placement, inside the outlines of release 1.0, so the start utilization stays that of the frozen
+netlist. It lays a grid of 212 um squares (a half-diagonal of 150 um) over the level, puts a group
+at the register nearest the centre of every square that holds registers, and adds a group beside
+any register that is still more than 150 um from one. The cells are marked dont-touch, so repair
+leaves them, and legalization puts them on the nearest free sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per group
+     - Connection
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied low
+   * - ``sg13g2_inv_2``
+     - 2
+     - input tied low
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
+     - 1 each
+     - inputs tied low
+   * - ``sg13g2_dfrbp_1`` (flop with reset)
+     - 2
+     - clock on the level's core clock, D and RESET_B tied low
+   * - ``sg13g2_tielo``
+     - 3
+     - drives at most eight spare inputs, the kit's fanout limit
+
+A group holds 14 cells and 212 um2. The spare flops hang on the core clock tree, so that a later
+state machine needs no clock route of its own. The build of 23 December 2026 (``make place``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 20 25
+
+   * - Level
+     - Groups
+     - Cells
+     - Registers
+     - Farthest register from a group
+   * - ``dbf_beam``
+     - 38
+     - 532
+     - 6,273
+     - 149.1 um
+   * - ``dbf_chip`` (top logic)
+     - 26
+     - 364
+     - 4,423
+     - 148.1 um
+
+The spares take no part in the function: their outputs are unconnected and their inputs constant.
+The scan chains leave them out. Sign-off's structure check takes their constant outputs as they
+stand. The equivalence check and sign-off's equivalence and RTL checks compare the final netlist with
+the spares in it.
+
+The ``ID`` register's revision field (bits 7:4, 0x1 in releases 1.0 and 1.1) comes from
+``rtl/top/dbf_revision.sv``. Each of its four bits has a tie-high and a tie-low cell of its own, and
+the RTL connects the bit to the one that gives the code. Synthesis keeps all eight cells. The chip's
+floorplan hook ``flow/dbf_chip/revision_ties.tcl`` marks them dont-touch before the flow removes
+unloaded cells and repairs tie fanout, and the global placement hook moves each bit's unused tie onto
+its driver, so that legalization places the two side by side. A metal-only release can then read 0x2
+by moving bit 0 to its tie-low cell and bit 1 to its tie-high cell, in Metal1 and Metal2 beside the
+cells.
+
 Checking the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -565,8 +667,10 @@ floorplan and scan targets:
 - The die matches ``DIE_AREA``, and each beam has its orientation and quadrant.
 - Both channels are at most 40 um wide.
 - No cell lies in the keep-out, and no wire or via below TopMetal2 enters it.
-- The hub's utilization is within ten points of its 68% start, and the beam's within ten points of
-  62%. Scan cells and repair buffers add up to ten points by placement.
+- The start utilization of each level is within one point of the plan: 68% for the hub and east
+  column fences (their groups' cells in the floorplan DEF over the fence) and 62% for the beam (the
+  cells and memories of its synthesized netlist over its core).
+- Placement adds at most 13 points to the start utilization of each fence and of the beam's core.
 - Every beam signal pin is on the spine edge, and every memory's pins face the beam's logic.
 - Signals are routed up to ``MAX_ROUTING_LAYER``, which must be Metal5, the layer plan, and no higher
   than the limits' top layer (Metal5 for the beam, TopMetal2 for the chip, whose ports are the bond pads).
@@ -578,7 +682,18 @@ floorplan and scan targets:
   its tail, does not end on a synchronizer's first stage, and all the chains together hold every
   scan flop of the level.
 
-``make chip-check-floorplan`` runs it on the placed chip and beam. ``make chip-check-routed`` runs it
+The growth bound follows from the beam, whose placement target density is 78%. Its start is 62%, and
+the clock tree and its repairs took a further 2.1 points after placement on the frozen netlist
+(``doc/physical_beam.rst``), so placement may add at most 78 - 62 - 2.1 = 13.9 points, rounded down
+to 13. The fences have no target density of their own and are held to the same bound. On the chip
+placed by ``make chip-place`` from commit ``b16ef64`` (23 December 2026), the hub grew from 68.0% to
+73.4% and the east column from 68.0% to 70.6%.
+
+The script reads the kit's locations from ``FLOW_HOME`` and ``PDK_ROOT`` alone and stops with an
+error naming the variable when one is not set.
+
+``make chip-check-floorplan`` runs it on the placed chip and beam, with the chip's floorplan DEF and
+the beam's synthesized netlist for the start figures. ``make chip-check-routed`` runs it
 with ``--routed`` on the final chip DEF, where it checks only the keep-out and that every signal wire
 lies on Metal5 or below. The chip's signal ports end on the kit's bond pads on TopMetal2, which the
 limits' top layer allows as the pad feed, so this check holds the routed signal wires to the layer
@@ -586,7 +701,10 @@ plan on its own.
 ``make chip-check-floorplan-cases`` runs the script on the small floorplans in ``tests/cases/floorplan``:
 the good one must pass, and each bad one must fail on the check that its second line names. A case
 with a line ``# config: FILE`` is checked with that settings file in place of ``config.mk``, and one
-with ``# args: ...`` with those options.
+with ``# args: ...`` with those options. The hub's start figure of every case comes from the
+floorplan ``start/good.def`` (67.3%). ``hub_start.def`` names ``start/low.def`` instead, whose fence
+holds one cell less (58.3%), and ``hub_growth.def`` adds two buffers to the placed hub (86.7%, 19.3
+points over its start).
 
 Parasitics and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,30 +724,32 @@ corner, into ``build/extraction``. They are also the parasitics of the hand-off.
    :widths: 14 30 56
 
    * - Corner
-     - Wire R and C
+     - Wire capacitance
      - Files
    * - slow
-     - nominal x 1.11
+     - nominal x 1.12
      - ``dbf_beam_slow.spef``, ``dbf_chip_slow.spef``
    * - typ
      - nominal
      - ``dbf_beam_typ.spef``, ``dbf_chip_typ.spef``
    * - fast
-     - nominal x 0.89
+     - nominal x 0.88
      - ``dbf_beam_fast.spef``, ``dbf_chip_fast.spef``
 
 These are the corners that sign-off times with (``signoff help timing``, under "corners,
 parasitics"): maximum RC at the slow corner, minimum RC at the fast corner and nominal RC at the
-typical corner, taken for IHP from the flow's rules at about 11% from nominal. The platform gives a
-single, nominal set of rules (``IHP_rcx_patterns.rules``), so ``scripts/extract.tcl`` writes a copy of
-it for each corner with every capacitance and wire resistance scaled, and extracts with that copy.
-Via resistance comes from the technology LEF and is the same at every corner, as in sign-off (the
-same help, and "ir" in ``signoff help layout``). The typical SPEF gives every net the capacitance of
+typical corner, taken for IHP from the flow's rules. For IHP this means the wire capacitance scaled
+by 1.12 at the slow corner and by 0.88 at the fast one, with the wire resistance nominal at every
+corner. The platform gives a single, nominal set of rules (``IHP_rcx_patterns.rules``), so
+``scripts/extract.tcl`` writes a copy of it for each corner with every coupling and fringe
+capacitance scaled and the resistance tables left as they are, and extracts with that copy. Via
+resistance comes from the technology LEF and is the same at every corner, as in sign-off (the same
+help, and "ir" in ``signoff help layout``). The typical SPEF gives every net the capacitance of
 the flow's own ``6_final.spef``, except the chip's 81 nets from the signal ports to their pads
 (``runs/flat_timing_corners.rst``).
 
 Each SPEF names its corner and scale in its header, for example
-``*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE" "RC_CORNER slow 1.11"``. Flat timing refuses a
+``*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE" "RC_CORNER slow 1.12"``. Flat timing refuses a
 file whose corner is not the session's, or that names none, such as the flow's ``6_final.spef``.
 
 ``make flat-timing`` extracts again wherever a final database is newer than its SPEFs, then runs the
@@ -638,3 +758,69 @@ sessions of one thread each, four at a time. ``make flat-timing-cases`` runs the
 at the slow corner once for each file in ``tests/cases/flat_timing``, each of which spoils a copy of
 one input, and once with the beam's SPEF missing. Every one must fail with the message that its
 case names.
+
+``make interface-timing`` compares the chip's interface paths, between a top register and a register
+inside a beam, as sign-off times them on the beam's views with how flat timing times them.
+``scripts/interface_timing.tcl`` times the chip at each corner twice, once on
+``dbf_beam_CORNER.lib`` and once flat, each with the chip's SPEF of that corner, the functional SDC
+and propagated clocks. It pairs the worst slack of each top register and beam across the two
+sessions and prints, for each direction and check, the worst slack on the views, the worst flat and
+their difference. It fails on a missing input, a SPEF or view of another corner and a loaded net
+without parasitics, and ``make interface-timing-cases`` shows each of these on a spoiled copy from
+``tests/cases/interface_timing``. On the layouts of 23 December 2026, no pair moved by more than
+4.4 ps (``runs/interface_timing.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 20 24
+
+   * - Corner and check
+     - Group
+     - On views (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - slow, setup
+     - top to beam
+     - +0.977
+     - +0.973
+     - -0.003
+   * - slow, setup
+     - beam to top
+     - +1.873
+     - +1.876
+     - +0.003
+   * - typ, setup
+     - top to beam
+     - +3.093
+     - +3.091
+     - -0.003
+   * - typ, setup
+     - beam to top
+     - +3.685
+     - +3.687
+     - +0.003
+   * - typ, hold
+     - top to beam
+     - +0.652
+     - +0.655
+     - +0.003
+   * - typ, hold
+     - beam to top
+     - +0.548
+     - +0.546
+     - -0.002
+   * - fast, hold
+     - top to beam
+     - +0.381
+     - +0.383
+     - +0.002
+   * - fast, hold
+     - beam to top
+     - +0.346
+     - +0.344
+     - -0.002
+
+Every pair of a group moves by about the same amount, and the view puts the beam's internal clock a
+few picoseconds later than flat timing does. The views are therefore slightly optimistic for setup
+into a beam and for hold out of it. Where such a path keeps less than 5 ps on the views, you need
+flat timing to decide it.

@@ -26,8 +26,9 @@ commit the files under ``tests/cases/bench``:
 
 To repeat one run, use the command that sign-off leaves beside its log
 (``bench/run.test=NAME.log.cmd`` in the sign-off output folder). ``+cases=DIR`` reads the case files
-from another folder. ``tests/cases/bench_bad`` holds an expected symbol with one wrong bit, and the
-``slip`` and ``bist`` runs must fail on it.
+from another folder. ``tests/cases/bench_bad`` holds an expected symbol with one wrong bit, on which
+the ``slip`` and ``bist`` runs must fail, and BIST words that name the wrong macro, on which the
+``bist_fault`` runs must fail.
 
 Structure
 ---------
@@ -42,6 +43,8 @@ Structure
      - clocks, chip reset, register access, raw capture and slip search, watchdog, run selection
    * - ``tb/dbf_chip_tb_runs.svh``
      - the runs and their checks
+   * - ``tb/beam_agreement.svh``
+     - the check that beams with one configuration send the same symbols
    * - ``tb/ebus_driver.sv``
      - serializes one sample word an element, MSB first, one bit after each ``ebus_clk`` edge, from a
        known word, random data or a table of vectors, and can move its word boundary by whole bits
@@ -51,6 +54,9 @@ Structure
    * - ``tb/obus_receiver.sv``
      - samples ``obus_valid`` and ``obus_data`` on the rising edge of ``obus_clk``, keeps whole frames
        as per-beam symbol streams, and checks the frame sequence numbers and the bus timing
+   * - ``tb/sram_model.sv``
+     - the sample memory as sign-off simulates it at ``dbf_chip``: the kit's behavioral core, with
+       one ``A_DOUT`` bit held stuck in the macro that ``+memory_fault`` names
    * - ``model/gen_cases.py``
      - element data and expected symbols, from ``model/beam.py``, ``model/top_bus.py`` and
        ``model/top_control.py``
@@ -76,8 +82,9 @@ Runs
      - Bus at 50 MHz, all four beams with their reset configuration (LMS and both loops on), full-scale
        random samples for 1,200 words. Prints ``FIGURE dropped_vectors`` from ``DROP_COUNT`` and fails
        on any drop. Checks each beam's vector, symbol and update counters (an update for every symbol)
-       and the symbols received. This is the power run. It prints ``FIGURE power_from_ns`` and
-       ``FIGURE power_to_ns`` around the busy part.
+       and the symbols received. The four beams share configuration and vectors, so beams 1 to 3
+       must send exactly the symbols of beam 0 (``tb/beam_agreement.svh``). This is the power run. It
+       prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` around the busy part.
    * - ``capacity``
      - Bus at 55.6 MHz, so that samples always wait and the FIFO drops vectors. Reads each beam's
        ``VECTOR_COUNT`` twice, about 1,100 vectors apart, and divides the core cycles between the two
@@ -126,6 +133,13 @@ Runs
        cycle of the vector grid, across which ``VECTOR_COUNT0`` must not change. Then 24 chip resets
        of 2 ns in test mode, each one core cycle later in beam 2's symbol pattern, after each of which
        beam 2's ``DROP_COUNT`` must read 0.
+   * - ``bist_fault``
+     - Run twice, with bit 5 of macro 1 in beam 2 stuck at 0 and at 1. One BIST run with every beam
+       idle, after which ``BIST_CONTROL``, ``BIST_PASS`` and ``BIST_FAIL`` must equal the words in
+       ``bist_fault.hex`` of the case folder exactly.
+   * - ``test_mode``
+     - The ``test_mode`` side of the reset multiplexers: the release of the core and bus resets, the
+       SPI shift reset, and the bus and framer soft resets, each compared with functional mode.
 
 How the checks work
 -------------------
@@ -175,6 +189,65 @@ The receiver checks that ``obus_clk`` has a period of four core cycles and is hi
 during the framer reset as well, so a frame cut by the reset must end at a byte boundary.
 ``obus_data`` must be 0x00 whenever ``obus_valid`` is low. After the chip reset ``obus_clk`` must rise
 within four core cycles.
+
+Memory BIST with a faulty macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's memory model cannot be made faulty from the pins, and the bench must not reach inside the
+chip, so sign-off simulates each macro of ``dbf_chip`` through ``tb/sram_model.sv`` (the ``model``
+list of its ``[[macro]]`` in ``signoff/dbf_chip.toml``). The model wraps the kit's behavioral core.
+With ``+memory_fault=BEAM,MACRO,BIT,VALUE`` the copy whose instance path holds ``u_beam<BEAM>`` and
+``g_memory[<MACRO>]`` holds that bit of ``A_DOUT`` at ``VALUE``, which matches the RTL and the
+netlists alike. Without the plusarg every macro reads as the kit's model. ``dbf_beam`` keeps the kit's
+model, and its bench runs no fault.
+
+March C- reads every word as all zeros and as all ones, so either stuck value must fail the macro.
+Macro *j* of beam *b* then appears alone in ``BIST_FAIL`` bit 4 *b* + *j*, ``BIST_PASS`` is its
+complement, and ``BIST_CONTROL`` reads ``DONE`` without ``PASS``. Bit 5 of macro 1 in beam 2 gives
+``BIST_PASS`` 0xfdff and ``BIST_FAIL`` 0x0200.
+
+The netlist simulation ``make netlist-bist`` (``tests/netlist/run.py bist``) checks the same on the
+gate netlists with the simulator, by forcing the ``A_DOUT`` pin of the macro from
+``tests/netlist/bist_tb.sv``. ``tests/cases/netlist/memory_faults.txt`` lists both stuck values on
+one bit of every macro, a different bit in each, so all 16 macros and all 16 bits are covered.
+``memory_faults_bad.txt`` holds runs that expect another outcome than their fault gives, and each
+must fail: a fault with good memories expected, a fault with the neighbouring macro expected, and no
+fault with a failing macro expected.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, every reset synchronizer passes ``rst_n`` straight through, and the soft
+reset bits and ``spi_csn`` are out of the reset paths. The ``test_mode`` run checks what this means
+at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Multiplexer
+     - Check
+   * - core reset synchronizer
+     - ``rst_n`` falling while ``obus_clk`` is high drops ``obus_clk`` within 0.5 ns in either mode.
+       After ``rst_n`` rises 1 ns after a core edge, ``obus_clk`` rises at the first core edge in test
+       mode and at the third in functional mode.
+   * - bus reset synchronizer
+     - A chip reset released 3 ns after a word starts on the bus, in each mode, then a slip search in
+       functional mode. The bit counter starts two bus cycles earlier in test mode, so the two slips
+       must lie 4 bits apart.
+   * - SPI shift reset
+     - After a chip reset in test mode, the first frame reads ``ID`` and a second frame reads 0,
+       because ``spi_csn`` no longer restarts the edge counter. A second chip reset in test mode gives
+       one good frame again, and in functional mode every frame reads ``ID``.
+   * - bus and framer soft resets
+     - With ``BUS_RESET`` and ``FRAMER_RESET`` set and all beams enabled, ``VECTOR_COUNT0`` and the
+       frames stand still. Raising ``test_mode`` must bring at least 100 vectors to beam 0 and two
+       frames from every beam in 20 us. Lowering it with both bits still set must stop both again,
+       and clearing them must restart the traffic.
+
+The ``BEAM_RESET`` multiplexer is not checked. The register file blocks beam accesses and the
+broadcast withholds vectors while a ``BEAM_RESET`` bit is set, and leaving test mode resets the beam
+again, so a beam released by test mode shows nothing at the pins.
 
 Design review coverage
 ----------------------
@@ -287,9 +360,200 @@ from the same queue entry, which no push can overwrite during an update because 
 holds three waiting errors. The equivalence tool gave no answer on ``dbf_beam`` in 20 minutes, so
 that one is argued, not proved.
 
-The bench does not cover scan shift, BIST on a faulty memory (the kit's memory model cannot be made
-faulty from the pins), a full framer FIFO (the output bus is faster than the four beams together),
-the ``test_mode`` side of the reset multiplexers, or the timing of the pads.
+The bench does not cover scan shift, a full framer FIFO (the output bus is faster than the four beams
+together), the ``test_mode`` multiplexer of the beam resets, or the timing of the pads.
 
 Every run also passed from three random start states of all flops and memories (Verilator's
 ``+verilator+rand+reset+2`` with seeds 3, 5 and 7), as gate simulation will start them.
+
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+A survivor of the mutant check is answered with a better test where an input can show it, and with a
+proof where none can. ``make mutant-proofs`` proves each edit in ``tests/cases/mutants`` on the
+smallest module that holds it, and where the edit is equal only with the logic around it, on a
+harness in the same folder that supplies that logic. ``make bench-mutants`` builds the beam bench
+on a copy of the RTL with each edit that names a bench case and requires that case to fail. Both run
+outside CI.
+
+Three additions to the benches answer the survivors below:
+
+- The beam bench case ``queue`` moves the symbol instant often (a symbol-rate offset of 0.8%) and
+  leaves 30% of the grid slots empty, so errors come one vector apart and updates are held back while
+  the next error arrives. Before its data it resets the beam for a quarter period, with no clock edge,
+  in each of the six cycles after a weight write, and element 0 must then read its reset weight. During
+  the data it reads ``W_I`` four times while an update writes the weights, and each read must give
+  the weight before that update, which has bit 7 set and which the update changes.
+- In the ``workload`` run of the chip bench the four beams share configuration and vectors, so beams
+  1 to 3 must send exactly the symbols of beam 0 (``tb/beam_agreement.svh``). A fault in one copy of
+  the beam shows there without a model. ``tests/cases/bench_bad/beam0_data_bit0.patch`` clears one
+  data bit of beam 0, and the run then fails with 239 of 608 symbols different in each beam.
+- ``tests/beam/error_queue_checks.sv`` is bound into ``beam_ctrl`` by ``tests/beam/run.py`` and
+  ``tests/beam/mutants.py``. It stops the run when three errors wait in the queue, and when an error
+  arrives outside BIST at any age of the newest combined sample but 9 cycles. Sign-off's bench may
+  not reach inside the design (its ``design`` check refused the first attempt with
+  ``bench/inside``), so only these runners compile it. In ``tests/beam/run.py`` on 23 December 2026
+  (01:24 UTC, built in ``build/mutants11/unit``) every beam case passed at L = 4, 3 and 2, so at most
+  two errors waited and every error arrived at age 9. In ``queue`` 74 of 749 errors were queued
+  behind a waiting one and 152 arrived during an update. The edit
+  ``beam_ctrl_queue_three.sed``, which holds each error six vectors longer, stops it with ``3 errors
+  wait in the queue``.
+
+The two sign-off runs below were made on 23 December 2026 on commit ``b16ef64`` with these changes
+and other uncommitted work in the working tree (the chip bench held the ``bist_fault`` and
+``test_mode`` runs). The only sign-off setting changed is ``+case=queue`` in the ``[[extra_bench]]``
+plusargs of ``signoff/dbf_beam.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Command (start, UTC)
+     - Mutants caught, all (bar 85%)
+     - Mutants caught, control (bar 70%)
+   * - ``dbf_beam``
+     - ``signoff run signoff/dbf_beam.toml --only lock,design,bench,coverage,mutants -j 4 --out
+       build/signoff_mutants11/dbf_beam_bench`` (00:35)
+     - 28 of 30 (93.3%), 3 more proved equivalent by sign-off; 86.7% by the chip bench alone
+     - 18 of 20 (90.0%), 1 more proved equivalent; 75.0% by the chip bench alone
+   * - ``dbf_chip``
+     - ``signoff run signoff/dbf_chip.toml --only lock,design,bench,coverage,mutants -j 4 --out
+       build/signoff_mutants11/dbf_chip_bench`` (00:47)
+     - 28 of 30 (93.3%), 1 more proved equivalent
+     - 16 of 20 (80.0%)
+
+Both runs passed lock, design (14 of 14), bench (10 of 10 at ``dbf_beam``, 16 of 16 at ``dbf_chip``)
+and coverage. Coverage was 100% of lines and branches at ``dbf_beam`` (99.8% and 99.7% by the chip
+bench alone) and 99.75% of lines and 99.52% of branches at ``dbf_chip``. The mutant checks took 516 s
+and 853 s. The new ``queue`` case catches three of the beam's survivors (``weight_write`` without its
+reset, ``live_i[7]`` in the hold path, and bit 3 of the ``queue_vector`` write condition), and the
+``workload`` run now catches the same queue-gate mutant in beam 1 that survived in beam 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Survivor
+     - State
+     - How
+   * - ``beam_slicer.sv:87``, ``lock_count_next[3]`` stuck at 1 in the compare with ``LOCK_CLEAR``
+     - proved equal
+     - ``beam_slicer_lock_clear_bit3.sed`` on ``beam_slicer``. ``LOCK_CLEAR`` is 64, and bit 3 never
+       moves a count across it
+   * - ``beam_interp.sv:287``, ``scaled_i[7]`` stuck at 1 in the upper saturation compare
+     - proved equal
+     - ``beam_interp_saturate_bit7.sed`` on ``beam_interp``. The bound 32767 has its low 15 bits set
+   * - ``beam_ctrl.sv:658``, ``weight_write`` never reset
+     - caught
+     - ``queue`` (short resets after a weight write)
+   * - ``beam_ctrl.sv:697``, ``live_i[7]`` stuck at 0 in the hold path
+     - caught
+     - ``queue`` (``W_I`` reads during updates)
+   * - ``beam_ctrl.sv:452``, bit 3 of the ``queue_vector`` write condition stuck at 1
+     - caught
+     - ``queue`` (errors that arrive while entry 3 waits)
+   * - ``beam_ctrl.sv:342``, ``last_delay[2]`` inverted in the ``sum_vector`` and ``sum_norm`` load
+     - proved equal
+     - ``beam_ctrl_sum_load_inverted.sed`` on ``beam_ctrl_sum`` (``beam_ctrl`` with ``beam_sum``),
+       because beam_sum takes both only with ``sum_valid``. ``beam_ctrl_sum_load_early.sed`` is
+       refused by the same harness
+   * - ``beam_ctrl.sv:393``, the previous sample's age test stuck at 0
+     - proved equal with the error path held at 9 cycles
+     - ``beam_ctrl_previous_age_low.sed`` on ``beam_ctrl_errors`` (``beam_ctrl`` and ``beam_sum``
+       with a fixed 9-cycle error path). Samples are 12 or more cycles apart, so an error always
+       names the newest. The queue checker asserts the 9 cycles in every beam case, and
+       ``beam_ctrl_newest_age_short.sed`` is refused by the harness
+   * - ``dbf_clock_gate.sv:15`` in ``u_beam0``, reported in the logic of lane 1's ``u_eps_gate``
+       (the active error held open outside reset)
+     - open
+     - Yosys shares the inverted ``rst_n`` between the gates of beam 0, and the mutant lands on lane
+       1's active error, not on the queue entry. It reloads the error from its own entry during the
+       update, which only a fourth waiting error could overwrite. No bench case shows it, at the beam
+       (all six cases) or on beam 0 of the chip (``workload``, ``tracking``, ``resets``). The queue
+       checker asserts the bound on which it rests, but the bound follows from the timing loop, which
+       no harness models. The proof on ``dbf_beam`` is described below
+   * - ``beam_sum.sv:76``, bit 3 of the rounding adder in ``u_beam0``
+     - proved equal
+     - ``beam_sum_round_bit3.sed`` on ``beam_sum`` (release 1.0)
+   * - ``framer.sv:186``, ``beam_ctrl.sv:678`` (``pending_q``), ``beam_lane.sv:142``
+       (``weight_write[2]`` inverted), ``beam_ctrl.sv:411`` (``guard_active``)
+     - open
+     - control survivors of the chip's draw outside this work, left for a later bench change; the
+       chip's control figure of 80% is above its bar
+
+``make mutant-proofs MUTANT_BUILD=build/mutants11/proofs`` ran all 13 cases in 1 min 35 s from 01:42
+UTC and printed ``mutant proofs: every case ended as expected``. ``make bench-mutants
+MUTANT_BUILD=build/mutants11/proofs`` at 01:43 UTC reported all five edits with a ``bench:`` line
+caught by ``queue`` (``beam_ctrl_queue_three.sed`` by the queue checker itself), and the equal edit
+in ``tests/cases/mutants/bench_bad`` not caught, so its own bad case was refused.
+
+The open survivor on lane 1's active error was also given to the equivalence tool on the whole of
+``dbf_beam`` (the same edit of ``beam_lane.sv`` for lane 1, run at 01:31 UTC into
+``build/mutants11/proofs_beam``). It reported a difference at ``cfg_rdata[4]`` after 386 frames, with
+``scan_en`` high and the macros' read data free, because the job holds neither the scan enable nor
+the memories' contents. Neither occurs in functional operation, so the result neither proves the
+survivor equal nor gives a test for it, and the case was not added to ``tests/cases/mutants``. The queue-gate edit applied to beam 0 alone (a scratch copy of the chip RTL in
+``build/mutants11``) made ``workload`` fail with 15 of 608 symbols different in each beam.
+
+Faulty memory and test-mode runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 23 December 2026, on commit ``b16ef64`` with the new runs and other uncommitted changes in the
+working tree, ``signoff run signoff/dbf_chip.toml --only design,bench -j 2 --out
+build/bist11/chip_bench`` passed 14 of 14 design items (``bench/inside`` among them) and 16 of 16
+bench items, with all eleven runs taking 43 s (run from 00:42 UTC). The new runs gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Run
+     - Chip time
+     - Result
+   * - ``bist_fault``, bit 5 of macro 1 in beam 2 stuck at 0
+     - 49 us
+     - pass, ``BIST_CONTROL`` 0x0004, ``BIST_PASS`` 0xfdff, ``BIST_FAIL`` 0x0200
+   * - ``bist_fault``, the same bit stuck at 1
+     - 49 us
+     - pass, the same three words
+   * - ``test_mode``
+     - 148 us
+     - pass. ``obus_clk`` rose at core edge 3 after ``rst_n`` in functional mode and at edge 1 in
+       test mode. The slips were 7 and 3. In test mode with both soft resets set, beam 0 took 269
+       vectors and the beams sent 9, 8, 8 and 8 frames.
+
+Each check was then run once on a bad input, with the bench that sign-off built (the command in
+``bench/run.test=bist_fault,memory_fault=2,1,5,0.log.cmd`` with other plusargs) or with the same
+Verilator options on a patched copy of the RTL. Every bad run ended with ``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Bad input
+     - Errors
+   * - ``+test=bist_fault +memory_fault=2,1,5,0 +cases=tests/cases/bench_bad``
+     - ``BIST_PASS read 0xfdff, expected 0xfeff``, ``BIST_FAIL read 0x0200, expected 0x0100``
+   * - ``+test=bist_fault`` with no fault planted
+     - ``BIST_CONTROL read 0x000c, expected 0x0004``, and both words
+   * - ``test_mode`` on ``reset_sync_no_bypass.patch``
+     - ``obus_clk rose at core edge 3 after rst_n rose in test mode, expected 1``, the same edge in
+       both modes, and ``slip 7 after a test-mode reset and 7 after a functional one``
+   * - ``test_mode`` on ``spi_csn_in_test_mode.patch``
+     - ``ID in a second frame in test mode (0x0000) read 0xdb14``
+   * - ``test_mode`` on ``soft_resets_in_test_mode.patch``
+     - ``beam 0 took 0 vectors in test mode with BUS_RESET set``, and no frames from any beam
+
+The check that ``obus_clk`` falls at once with ``rst_n`` holds in both modes, so no patch of a
+test-mode multiplexer can fail it, and it was not seen to fail.
+
+``make netlist-bist NETLIST_BUILD=build/bist11/netlist_sims
+NETLIST_BEAM=build/beam_flow/signoff_record/layout/final.v`` ran on 23 December 2026 from 00:38 to
+00:42 UTC and printed ``NETLIST BIST PASS``. The beam's ``6_final.v`` was being rebuilt at the time,
+so the beam's final netlist was the one that sign-off wrote from the final database of its recorded
+run (22 December, 19:40). The chip's final netlist was ``6_final.v`` of 22 December, 19:33. The
+synthesized set was the chip's of 22 December, 18:36, and the beam's of 23 December, 00:18. On both
+sets, good memories read ``BIST_PASS`` 0xffff and ``BIST_FAIL`` 0x0000, and each of the 32 faults
+failed its own macro alone, from 0x0001 (beam 0, macro 0) to 0x8000 (beam 3, macro 3). The three bad
+cases failed on both sets as they must.
