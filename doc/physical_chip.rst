@@ -645,7 +645,8 @@ state machine needs no clock route of its own. The build of 23 December 2026 (``
      - 148.1 um
 
 The spares take no part in the function: their outputs are unconnected and their inputs constant.
-The scan chains leave them out. Sign-off's structure check takes their constant outputs as they
+The scan chains leave them out, and the floorplan check counts their flops apart from the plain flops
+that it refuses. Sign-off's structure check takes their constant outputs as they
 stand. The equivalence check and sign-off's equivalence and RTL checks compare the final netlist with
 the spares in it.
 

@@ -228,10 +228,14 @@ def read_settings(level, path, names):
 
 
 def check_scan(level, design, chains):
-    masters = [component[0] for component in design["components"].values()]
+    # Spare flops stay out of the chains: their inputs are tied until a metal-only change uses them.
+    spares = {name for name in design["components"] if name.startswith("spare_")}
+    masters = [component[0] for name, component in design["components"].items() if name not in spares]
     plain = sum(bool(PLAIN_FLOP.match(master)) for master in masters)
     scan = sum(bool(SCAN_FLOP.match(master)) for master in masters)
-    report(plain == 0 and scan > 0, f"{level} scan", f"{scan} scan flops, {plain} plain flops")
+    spare_flops = sum(bool(PLAIN_FLOP.match(design["components"][name][0])) for name in spares)
+    report(plain == 0 and scan > 0, f"{level} scan",
+           f"{scan} scan flops, {plain} plain flops, {spare_flops} spare flops left out")
     if not chains:
         report(False, f"{level} chains", "SCAN_CHAINS names no chain as {head tail clock}")
         return
