@@ -43,3 +43,32 @@ build folder and while a whole sign-off run of another checkout shared the machi
 The layout flow (place to own checks) took 1,101 s and the chip's bench 828 s of it in the
 background, so the flow now sets the wall time. The lock check printed ``LOCK N/A`` in this trial,
 because the clone had no locked copy beside it to compare with.
+
+Release 1.1
+-----------
+
+A trial of ``bash .ci/run`` on a clean clone of commit ``27f6119`` on 23 December 2026, with an empty
+build folder, an empty ``HOME`` and while the recording ``make signoff`` of release 1.1 ran in another
+checkout (its beam sign-off, then the chip's fill and sign-off):
+
+.. code-block:: text
+
+   ci: lock passed in 1 s
+   ci: place passed in 77 s
+   ci: early passed in 64 s
+   ci: check-floorplan FAILED in 5 s
+   ci: route passed in 281 s
+   ci: layout-checks passed in 997 s
+   ci: own-checks passed in 664 s
+   ci: bench-beam passed in 574 s
+   ci: bench-chip passed in 886 s
+   ci: unit-tests passed in 21 s
+   ci: wall time 2089 s
+   9 passed, 1 failed
+
+The floorplan check refused the spare flops as plain flops (``chip scan: 4423 scan flops, 50 plain
+flops`` and 76 at the beam). Commit ``6126080`` counts them apart, and the check then passed on the
+same layouts. The wall time of 34.8 minutes is over the 30-minute aim: layout-checks took twice as long
+as in the 1.0 trial beside the other checkout's sign-off, and own-checks now also run interface timing,
+the hierarchical checks' cases and the bench mutants. The CI run on the landed commit is alone on the
+machine.
