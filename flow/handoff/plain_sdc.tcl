@@ -127,12 +127,20 @@ if {[dict size $arrivals] || [llength $resolved]} {
     fail "cannot read $spef: $message"
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] ||
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "cannot read the parasitic annotation report"
   }
+
+  # Spare cells' outputs drive no net, so they have nothing to annotate.
+  set spares 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s*spare_\S+/\S+\s*$} $line]} { incr spares }
+  }
+  set missing [expr {$listed - $spares}]
+  say "$spares unconnected spare outputs left out of the annotation count"
   if {$missing > 0 || $partial > 0} {
     fail "$missing drivers have no parasitics and $partial only part in $spef"
   }
