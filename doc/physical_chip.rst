@@ -383,8 +383,9 @@ and east. At the top, only the channels, the west strip, the east column and the
 current north to south on TopMetal1, so the straps there cover 20 um of every 28.
 
 Each beam is loaded with its own run's power, which ``signoff/dbf_chip.toml`` finds through the
-beam's ``report``. The chip's drop from ``signoff run signoff/dbf_chip.toml --only power,ir`` on the
-final layout of 22 December 2026, with 47.5 mW a beam (218.3 mW in all):
+beam's ``report``. The chip's drop from the whole sign-off run of release 1.1 (``make signoff
+SIGNOFF_OPTIONS=--record``, 23 December 2026, ``runs/signoff_final.rst``), with 48.5 mW a beam
+(223.6 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -395,13 +396,16 @@ final layout of 22 December 2026, with 47.5 mW a beam (218.3 mW in all):
      - Share left (mV)
      - Worst place
    * - VDD
-     - 8.78
-     - 2.02
-     - west strip at the spine (381.8, 1152.4)
+     - 8.57
+     - 2.23
+     - west strip beside ``u_beam0`` (388.6, 1424.5)
    * - VSS
-     - 8.27
-     - 2.53
-     - south strip under ``u_beam1`` (2111.5, 400.5)
+     - 7.80
+     - 3.00
+     - west strip beside ``u_beam0`` (389.0, 929.4)
+
+The worst points lie in the west strip, which carries the south-west beam's current from the north
+and east pads.
 
 Without the pad ties VSS dropped 11.36 mV. See ``runs/dbf_chip_signoff_first.rst``.
 
@@ -411,7 +415,9 @@ whole length. ``make peak-ir-hier`` checks the total across both levels at 1.25 
 workload, after ``make peak-power`` has run on the same layouts. It solves the chip in the router,
 reads the drop at each crossing over ``u_beam0`` from the router's network, solves the beam fed only
 at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV. Its run of
-23 December 2026 on the 1.0 layouts gave 15.35 mV on VDD and 14.72 mV on VSS, against 13.7 and
+23 December 2026 on the 1.0 layouts gave 15.35 mV on VDD and 14.72 mV on VSS, and on the 1.1
+layouts of the recording run 16.10 mV on VDD (13.57 mV at the crossing at (630.0, 524.8) in the
+beam plus the beam's 2.53 mV) and 15.17 mV on VSS (12.89 plus 2.28 mV). 1.0 read 13.7 and
 12.6 mV from the split of ``runs/power_peak.rst``, which takes the chip's drop at a beam from a
 model that joins all its pins. The worst crossings lie in the beam's west part, next to the west
 strip, and the beam fed at its crossings drops no more than when fed along its whole straps. The 37

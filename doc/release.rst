@@ -1,10 +1,11 @@
 ===========================
-Jaipur-DBF 1.0 release note
+Jaipur-DBF 1.1 release note
 ===========================
 
-Jaipur-DBF 1.0 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
+Jaipur-DBF 1.1 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
 shared top logic and four copies of the hardened beam partition ``dbf_beam``, at 155 MHz. The RTL is
-the frozen one (``doc/spec.rst``, RTL freeze). Everything below is built from a clean checkout of the
+the frozen one (``doc/spec.rst``, RTL freeze) but for the revision wrapper of the ``ID`` register,
+which still reads 0xDB14. Everything below is built from a clean checkout of the
 release commit with the tools in ``tools/README.rst``, and no build output is committed.
 
 Deliverables
@@ -33,9 +34,9 @@ Deliverables
    * - SPEF of both levels at three corners
      - ``make extract``
      - ``build/extraction/dbf_{beam,chip}_{slow,typ,fast}.spef``
-   * - SDC of each level and mode
-     - none, committed
-     - ``constraints/``
+   * - Plain SDC of each level and mode, the beam's budgets as numbers at each corner
+     - ``make handoff``
+     - ``build/handoff/constraints``
    * - Pad table and partition pin table
      - ``make pin-tables``
      - ``doc/pads.rst`` and ``doc/beam_pins.rst``, CSV in ``build/handoff/tables``
@@ -45,9 +46,12 @@ Deliverables
    * - Sign-off of both levels, IR drop and electromigration at the peak workload
      - ``make signoff``
      - ``build/beam_flow/signoff``, ``build/chip_flow/signoff`` and ``build/power/em``
-   * - Netlist simulations of scan shift and memory BIST
-     - ``make netlist-scan netlist-bist``
-     - ``build/netlist_sims``, recorded in ``runs/netlist_sims.rst``
+   * - Netlist simulations of reset, scan shift and memory BIST
+     - ``make netlist-sims``
+     - ``build/netlist_sims``, logs also in ``build/handoff``
+   * - IR drop across both levels at the chip's crossings
+     - ``make peak-ir-hier``
+     - ``build/power``, recorded in ``runs/ir_hierarchy.rst``
    * - Integration notes
      - none, committed
      - ``doc/integration.rst``
@@ -59,44 +63,97 @@ final databases that ``make signoff`` left and rebuilds nothing that is up to da
 Sign-off
 --------
 
-Version 1.0 is commit ``2bf1408``, tagged ``v1.0``. ``make signoff SIGNOFF_OPTIONS=--record`` on a
-clean checkout of ``70ac592`` gave ``SIGNOFF PASS`` at ``dbf_beam`` and at ``dbf_chip``, and the
-project's own checks passed (``runs/signoff_final.rst``). ``2bf1408`` adds only that run's recorded
-figures. ``signoff run --release`` at both levels on a clean checkout of ``2bf1408`` is recorded in
-``runs/release.rst``.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Version
+     - Commit
+     - Built and recorded at
+     - Runs
+   * - 1.0
+     - ``2bf1408`` (``v1.0``)
+     - ``70ac592``
+     - ``runs/signoff_final.rst`` of 22 December 2026 and ``runs/release.rst``, release runs on a
+       build made at ``3e480df``
+   * - 1.1
+     - ``9e00e90`` (``v1.1``)
+     - ``27f6119``, own checks at ``6126080``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout beside the locked limits, then
+       ``signoff run --release`` at both levels on a clean checkout of ``9e00e90`` built there
+       (``runs/signoff_final.rst``, ``runs/release.rst``)
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - ``dbf_beam``
-     - ``dbf_chip``
+     - ``dbf_beam`` 1.0
+     - ``dbf_beam`` 1.1
+     - ``dbf_chip`` 1.0
+     - ``dbf_chip`` 1.1
    * - Die area (um2)
      - 1,308,299
+     - 1,308,299
+     - 11,045,762
      - 11,045,762
    * - Setup and hold slack (ns)
      - +0.521, +0.078
+     - +0.616, +0.098
      - +0.989, +0.132
+     - +0.875, +0.152
    * - Static IR drop, worst net
      - 0.080%
+     - 0.065%
      - 0.706%
+     - 0.714%
+   * - Workload power (mW)
+     - 47.22
+     - 48.51
+     - 217.62
+     - 223.63
    * - DRC with density, LVS
      - clean
      - clean
+     - clean
+     - clean
 
-The peak-workload IR drop and electromigration reports are in ``runs/power_peak.rst``, and the
-netlist simulations of reset, BIST and scan on the final netlists in ``runs/netlist_sims.rst``.
+Changes in 1.1
+--------------
+
+- Spare cell groups within 150 um of every register at both levels, and the ``ID`` revision field
+  from tie cells that a metal-only change can swap (``doc/physical_chip.rst``).
+- Decap cells in the chip's free rows, placed before detailed routing.
+- Beam pins alternate between Metal4 and Metal2 over 258 um of the spine edge (``runs/pin_plan.rst``).
+- Beam timing views from each corner's own extraction, with the sign-off's corner definition
+  (capacitance times 1.12 and 0.88, resistance nominal) for the views, flat timing and the hand-off
+  SPEFs, and a comparison of the chip's interface paths (``runs/interface_timing.rst``).
+- The peak IR drop solved with the beam fed at the chip's real crossings (``runs/ir_hierarchy.rst``).
+- Bench runs for a stuck read bit under BIST, the resets in test mode and the beam's error queue, and
+  proofs or tests for the mutant survivors (``doc/verification.rst``).
+- Plain SDC and the power, simulation and sign-off reports in the hand-off; no machine path in the
+  scripts outside ``tools/``.
+- The floorplan check holds the start utilization within a point of its plan; the reset and
+  pad-strap hooks use plain commands where one exists; the unit benches run on the team's simulator.
+
+The chip's setup margin fell by 0.114 ns, on a hub path that the longer pin rows stretched, and stays
+above the 0.4 ns repair margin.
 
 Open items
 ----------
 
-``signoff/pending`` has no row. These weaknesses are known and listed where they are measured:
+``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open findings:
 
-- One mutant survivor of ``dbf_chip`` (a clock gate of the error queue held open outside reset) is
-  argued harmless but not proved, because the equivalence tool gave no answer on ``dbf_beam``
-  (``doc/verification.rst``).
-- The chip's global route reports thousands of edges over their adjusted capacity in the spine and
-  beside it, all with free tracks (``runs/outline_freeze.rst``).
-- The peak-workload analysis solves the two levels apart and adds their drops
-  (``runs/power_peak.rst``).
+- The chip's global route leaves 11,774 gcell edges over their adjusted capacity, mostly in the hub's
+  pin stretches, all with free tracks (``runs/pin_plan.rst``).
+- ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
+- The test-mode side of the beam reset multiplexer is not observable at the pins and is not tested.
+- Electromigration of the chip at 1.25 times peak reads 91.3% of the DC limit in OpenROAD's solve
+  (bar 70%) on sub-micron Metal1 links at an antenna diode and a decap cell, against 26.1% in the
+  router's solve. The cause was not found (README).
+
+Further weaknesses are listed where they are measured. The chip's mutant that holds beam 0's
+active-error clock gate open survives every run and was not settled by a proof, and four control
+survivors of the chip run were not worked on (``doc/verification.rst``). The hierarchical IR check
+spreads each beam's current evenly over its pins in the chip's solve and covers only the south-west
+copy (``runs/ir_hierarchy.rst``).

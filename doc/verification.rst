@@ -346,7 +346,12 @@ Verilator, one thread) on a machine with a load of 9; the same runs took 10.5 s 
      - 65,376
      - pass
 
-``signoff run signoff/dbf_chip.toml --only bench,coverage,mutants -j 4`` on 22 December 2026, on
+The whole sign-off run of release 1.1 (``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout
+of ``27f6119``, 23 December 2026, ``runs/signoff_final.rst``) gave 100% of lines and branches at
+``dbf_beam`` and 99.75% of lines and 99.52% of branches at ``dbf_chip``. It caught 28 of 30 mutants at
+each level, and 18 of 20 (beam) and 16 of 20 (chip) in control logic.
+
+For release 1.0, ``signoff run signoff/dbf_chip.toml --only bench,coverage,mutants -j 4`` on 22 December 2026, on
 commit ``6c55c20`` with the ``reset_phases`` run added, gave 99.63% of lines and 99.35% of branches,
 and caught 28 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar 14). The
 ``reset_phases`` run catches three that the other runs miss. Two are flops that lose their reset

@@ -1,6 +1,93 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``27f6119``
+in a folder beside the locked limits, with an empty build folder, on 23 December 2026 from 02:10 to
+03:52 UTC. It built both levels from the RTL in release 1.0's outlines, filled the chip, ran a whole
+sign-off of each level, then the own checks. Both levels gave ``SIGNOFF PASS`` with ``lock``
+compared, and the recorded figures are ``runs/signoff.csv`` (commit ``9e00e90``). Before the own
+checks began, the checkout moved to ``6126080``, which changed only the floorplan check's count of
+the spare flops.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make signoff`` stopped at ``make em-check``:
+
+.. code-block:: text
+
+   EM PASS: worst 20.9% of the DC limit (VSS Metal1 wire), bar 70%              (dbf_beam)
+   VSS  Metal1     wire   92.4%  0.4065 mA in 0.440 um at (1690.39, 378.00)-(1690.73, 378.00)
+   EM FAIL: worst 92.4% of the DC limit (VSS Metal1 wire), bar 70%, 2 of 26 over  (dbf_chip)
+
+The 0.34 um link carries 0.31 mA (before the 1.29 scaling) between the south strip's VSS rail and
+the antenna diode ``ANTENNA_20`` on the ``ebus_data[34]`` pad net, while the rail segments on both
+sides carry under 0.1 uA. The VDD miss (84.0%) is a like link at a decap cell in the east column.
+The cause in the solve was not found, and the miss is open (README, ``signoff/pending``). The steps
+after it were then run one by one in the same checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - ``make ir-split unit-tests check-floorplan``
+     - ``IR SPLIT PASS``; every unit bench passed; ``floorplan check: PASS``
+   * - ``make peak-power``
+     - ``PEAK POWER PASS`` (beam 1.0198, chip 1.0186 times the workload); drops VDD 14.84 mV,
+       VSS 16.32 mV; EM beam 20.3% (OpenROAD), 5.1% (router); chip 26.1% (router) and
+       ``EM FAIL`` 91.3% (OpenROAD), so the target failed
+   * - ``make peak-ir-hier``
+     - ``IR HIER PASS``: VDD 16.10 mV, VSS 15.17 mV against 24 mV
+   * - ``make handoff``
+     - stopped on the 494 unconnected outputs of the beam's spare cells; after ``75f636b`` it wrote
+       100 files
+
+The own checks before the EM step (equivalence, flat timing at +0.540 / +0.100 ns, interface
+timing, netlist simulations, the power, hand-off and mutant-proof cases, the bench mutants) passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - ``dbf_beam``
+     - ``dbf_chip``
+   * - Setup, hold slack (ns)
+     - 0
+     - +0.616, +0.098
+     - +0.875, +0.152
+   * - Static IR drop
+     - 0.6% / 0.9%
+     - 0.065% (0.78 mV)
+     - 0.714% (8.57 mV)
+   * - Workload power (mW)
+     - -
+     - 48.51
+     - 223.63
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 93.3% / 90%
+     - 93.3% / 80%
+   * - Coverage, lines / branches
+     - 90%
+     - 100% / 100%
+     - 99.75% / 99.52%
+   * - Placed cells
+     - -
+     - 53,097
+     - 23,392
+
+Release 1.0
+-----------
+
 ``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``70ac592``
 with an empty build folder on 22 December 2026, from 19:50 to about 21:30 UTC. It built both levels
 from the RTL on the outlines of the frozen netlist (``runs/outline_freeze.rst``), filled the chip,

@@ -7,42 +7,71 @@ decision-directed normalized LMS at 155 MHz, and sends each beam's QPSK soft sym
 over a byte-wide output bus. The top level `dbf_chip` holds the pad ring, the shared top logic and
 four copies of the beam partition `dbf_beam`, which is hardened once with its four SRAMs.
 
-<img src="doc/images/dbf_chip_placed.png" width="360" alt="dbf_chip placed">
+<img src="doc/images/dbf_chip_placed.png" width="360" alt="dbf_chip placed"> <img src="doc/images/dbf_chip_routed.png" width="360" alt="dbf_chip routed">
 
 ## Status
 
-Both levels are signed off. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
-`70ac592` (22 December 2026) built both levels from the RTL on the outlines of the frozen netlist and
-gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip`, and the project's own checks that follow passed
-(`runs/signoff_final.rst`). `signoff run --release` then passed at both levels on a clean checkout
-of commit `2bf1408`, which adds that run's recorded figures and is tagged `v1.0` (`runs/release.rst`,
-`doc/release.rst`). `signoff/pending` is empty and has been removed. The figures below come
-from that run unless the last column names another; `runs/signoff.csv` holds its recorded figures.
+Release 1.1 adds spare cells and a metal-programmable revision code at both levels, decaps in the
+chip's free rows, a two-layer beam pin plan, beam timing views from each corner's own extraction,
+and the tests and hand-off files listed in `doc/release.rst`. `make signoff SIGNOFF_OPTIONS=--record`
+on a clean checkout of commit `27f6119` beside the locked limits (23 December 2026; the checkout moved
+to `6126080`, which changed only the floorplan check's spare-flop count, before the own checks ran)
+gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip` (`runs/signoff_final.rst`). The figures below come
+from that run and the own checks after it unless the last column names another; `runs/signoff.csv`
+holds its recorded figures (commit `9e00e90`). The release runs are recorded in `runs/release.rst`.
+`make signoff` stopped at the chip's electromigration check (open below), and the steps after it
+(unit tests, floorplan check, peak power, the hierarchical IR check and the hand-off) were then run
+one by one in the same checkout; the hand-off ran at `75f636b`, which mends the plain SDC's count of
+the spare cells' unconnected outputs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `runs/signoff_final.rst` |
-| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | same |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/signoff_final.rst` |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | same |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
-| Setup, slow corner, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.521 ns | same |
-| Hold, `dbf_beam` | no negative slack | +0.078 ns | same |
-| Setup and hold, `dbf_chip` | no negative slack | +0.989 ns, +0.132 ns | same |
-| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.472 ns (slow), hold +0.097 ns (fast) | same (`make flat-timing`) |
+| Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.616 ns (1.0: +0.521) | same |
+| Hold, `dbf_beam` | no negative slack | +0.098 ns (1.0: +0.078) | same |
+| Setup and hold, `dbf_chip` | no negative slack | +0.875 ns, +0.152 ns (1.0: +0.989, +0.132) | same |
+| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.540 ns (slow), hold +0.100 ns (fast) | same (`make flat-timing`) |
+| Interface paths, beam views against flat timing | - | within 4.4 ps at every corner | `runs/interface_timing.rst` |
 | Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `tests/error_path/run.py` |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
-| Static IR drop, `dbf_beam` | 0.6% | VDD 0.059%, VSS 0.080% | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.71% (8.47 mV), VSS 0.64% (7.71 mV) | same |
-| Total static drop at 1.25 times peak (both levels) | 24 mV (2%) | VDD 13.7 mV, VSS 12.6 mV | `runs/power_peak.rst` |
-| Electromigration at 1.25 times peak | 70% of the DC limit | beam 17.0%, chip 49.9% | same |
-| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.022 | same |
-| DRC with density, LVS, both levels | clean | clean; Metal2 39.44% of the die (at least 35%) | `runs/signoff_final.rst` |
-| Mutants caught, `dbf_chip` | 85% | 28 of 30 (93%); one survivor proved equal | same, `doc/verification.rst` |
-| Power, `dbf_chip` workload, typical corner | - | 217.6 mW | same |
+| Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.71% (8.57 mV), VSS 0.65% (7.80 mV) | same |
+| Total drop at 1.25 times peak, south-west beam fed at the chip's crossings | 24 mV (2%) | VDD 16.1 mV, VSS 15.2 mV (split of the two levels: 14.8, 16.3 mV) | same (`make peak-ir-hier`) |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 20.3%; chip 26.1% in the router, 91.3% in OpenROAD (open, see below) | same (`make peak-power`) |
+| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
+| DRC with density, LVS, both levels | clean | clean | same |
+| Mutants caught, `dbf_beam` / `dbf_chip` | 85% | 28 of 30 (93%) at each level | same, `doc/verification.rst` |
+| Power, `dbf_chip` workload, typical corner | - | 223.6 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
-| Coverage of the testbench | 90% lines and branches | 99.6% lines, 99.4% branches (chip) | `doc/verification.rst` |
-| CI wall time | aim 30 min | 18.4 min | `runs/ci_wall_time.rst` |
+| Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
+| Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
+| CI wall time | aim 30 min | 34.8 min beside a sign-off run (trial) | `runs/ci_wall_time.rst` |
+
+The chip's setup margin fell from +0.989 to +0.875 ns. Its worst path is inside the hub, from the
+broadcast data register to the array power average (`u_core.u_broadcast.bc_data[30]` to
+`u_core.u_power.group_power_q[9]`). The longer beam pin rows spread the hub's broadcast registers over
+258 um instead of 193, and the repair stops at its 0.4 ns margin, so the path keeps what placement
+gives it.
+
+Open findings, each also a row in `signoff/pending`:
+
+- The chip's global route leaves 11,774 gcell edges over their adjusted capacity (13,197 in 1.0),
+  mostly in the hub's pin stretches of the spine, all with free tracks (`runs/pin_plan.rst`).
+- `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
+- The test-mode side of the beam reset multiplexer is not observable at the pins and is not tested.
+- Electromigration of the chip at 1.25 times peak fails its 70% bar in OpenROAD's solve: 91.3% on a
+  0.34 um Metal1 link at an antenna diode on the `ebus_data[34]` pad net (1690.4, 378.0) and 82.3%
+  at a decap cell in the east column (2681.3, 865.6), both with under 0.1 uA in the rail beside them.
+  The router's solve of the same layout gives 26.1% at worst, and `make em-check` on the sign-off
+  currents 92.4%. The cause was not found before release; 1.0 gave 49.9%
+  (`runs/signoff_final.rst`).
+- Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
+  by no run and was not settled by a proof; four control survivors of the chip run were not worked on
+  (`doc/verification.rst`).
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
 save only a sixth of its area while missing the throughput goals, so `LANES` stays at 4
@@ -57,8 +86,10 @@ equivalence tools is in `tools/`.
 The project's sign-off is the installed `signoff` command, which the project needs but does not
 contain. Its configurations are `signoff/dbf_chip.toml` and `signoff/dbf_beam.toml`, and each
 includes the locked limits of its level. Only its `SIGNOFF PASS` counts as signed off. An item that
-fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason;
-there is none at present, so the file is absent.
+fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason. No
+check of the command is open there; its rows, under the name `jaipur`, are the open findings above.
+Run the command through make (`make beam-signoff`, `make chip-signoff`), which exports the location of
+its SDC procedures that the beam's constraints read.
 
 The test command, which CI runs on a clean checkout, is:
 
@@ -79,11 +110,12 @@ unit tests run in the background beside the layout flow:
 | `make check-floorplan` | holds the placed DEFs to the floorplan and scan targets, and shows that bad floorplans are refused |
 | `make route` | clock trees, routing and final layout of both levels, without the chip's fill |
 | `make layout-checks` | the command's layout and timing checks on each final layout |
-| `make own-checks` | equivalence with the RTL, flat timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks |
+| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
 each level, then the project's own checks, electromigration and the IR split, the reports at the
-peak workload (`make peak-power`) and the hand-off views (`make handoff`, into `build/handoff`).
+peak workload (`make peak-power`), the drop across both levels at the chip's crossings (`make
+peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`, into `build/handoff`).
 `make signoff SIGNOFF_OPTIONS=--record` also renews `runs/signoff.csv`. `doc/integration.rst` tells
 chip assembly and the board what they need, and `doc/release.rst` lists the deliverables.
 
