@@ -1,5 +1,30 @@
-Release runs of version 1.0
-===========================
+Release runs
+============
+
+Version 1.1
+-----------
+
+``signoff run --release`` ran at both levels on a clean clone of commit ``9e00e90``, which adds the
+recorded figures of ``runs/signoff_final.rst`` (release 1.1), on 23 December 2026. The clone stood
+beside the locked limits, with an empty build folder, and was built there from the RTL with ``make
+place``, ``make route`` and ``make chip-gds`` at eight threads (about 03:21 to 03:32 UTC). The release runs
+followed through ``make beam-signoff SIGNOFF_OPTIONS=--release`` and then ``make chip-signoff
+SIGNOFF_OPTIONS=--release``, one after the other, because the chip's run reads the beam's report
+from its start.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs passed ``lock`` and ``record``, so the figures lie within the recorded bands of
+``runs/signoff.csv``: setup +0.616 / hold +0.098 ns at the beam and +0.875 / +0.152 ns at the chip.
+As in 1.0, the release runs left out the kit's extra DRC rules for a design of more than 10,000 cells,
+and said so in a note. ``9e00e90`` is tagged ``v1.1``.
+
+Version 1.0
+-----------
+
 
 ``signoff run --release`` judges the release bars, with nothing allowed to be open. It ran at both
 levels on a clean checkout of commit ``2bf1408`` on 22 December 2026, through

@@ -18,7 +18,9 @@ on a clean checkout of commit `27f6119` beside the locked limits (23 December 20
 to `6126080`, which changed only the floorplan check's spare-flop count, before the own checks ran)
 gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip` (`runs/signoff_final.rst`). The figures below come
 from that run and the own checks after it unless the last column names another; `runs/signoff.csv`
-holds its recorded figures (commit `9e00e90`). The release runs are recorded in `runs/release.rst`.
+holds its recorded figures (commit `9e00e90`, tagged `v1.1`). `signoff run --release` then gave
+`SIGNOFF PASS` at both levels, with `lock` and `record` compared, on a clean checkout of `9e00e90` built
+there (`runs/release.rst`).
 `make signoff` stopped at the chip's electromigration check (open below), and the steps after it
 (unit tests, floorplan check, peak power, the hierarchical IR check and the hand-off) were then run
 one by one in the same checkout; the hand-off ran at `75f636b`, which mends the plain SDC's count of
