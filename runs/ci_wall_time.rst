@@ -70,5 +70,24 @@ The floorplan check refused the spare flops as plain flops (``chip scan: 4423 sc
 flops`` and 76 at the beam). Commit ``6126080`` counts them apart, and the check then passed on the
 same layouts. The wall time of 34.8 minutes is over the 30-minute aim: layout-checks took twice as long
 as in the 1.0 trial beside the other checkout's sign-off, and own-checks now also run interface timing,
-the hierarchical checks' cases and the bench mutants. The CI run on the landed commit is alone on the
-machine.
+the hierarchical checks' cases and the bench mutants.
+
+A second trial ran on a clean clone of commit ``f8cb721`` (release 1.1 with its records), alone on the
+machine, the same day:
+
+.. code-block:: text
+
+   ci: lock passed in 1 s
+   ci: place passed in 83 s
+   ci: early passed in 70 s
+   ci: check-floorplan passed in 16 s
+   ci: route passed in 226 s
+   ci: layout-checks passed in 756 s
+   ci: own-checks passed in 569 s
+   ci: bench-beam passed in 494 s
+   ci: bench-chip passed in 807 s
+   ci: unit-tests passed in 26 s
+   ci: wall time 1721 s
+   10 passed, 0 failed
+
+At 28.7 minutes it is within the aim, with little to spare; layout-checks is now the longest step.
