@@ -13,7 +13,7 @@ include flow/signoff/Makefile.inc
 include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
 
-.PHONY: all ci lock bench bench-beam bench-chip unit-tests error-path place views early check-floorplan images \
+.PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
 
 all: place
@@ -33,11 +33,17 @@ bench-chip:
 
 # unit benches against the reference models
 BENCH_RUN = BENCH_SIMULATOR="$(BENCH_SIMULATOR)"
+TOP_CONTROL_BUILD ?= build/top_control/sim
+
 unit-tests: error-path
 	$(BENCH_RUN) $(PYTHON) tests/beam_loop/run.py
 	$(BENCH_RUN) $(PYTHON) tests/beam/run.py
-	$(BENCH_RUN) bash tests/top_control/run.sh
+	$(BENCH_RUN) TOP_CONTROL_BUILD=$(TOP_CONTROL_BUILD) bash tests/top_control/run.sh
 	$(BENCH_RUN) bash tests/top_bus/run
+
+# top control benches alone
+unit-top-control:
+	$(BENCH_RUN) TOP_CONTROL_BUILD=$(TOP_CONTROL_BUILD) bash tests/top_control/run.sh
 
 # error path: y(m) leaving the combiner to e(m) at the lanes
 error-path:

@@ -189,12 +189,14 @@ chains are stitched after placement.
 Verification
 ~~~~~~~~~~~~
 
-``tests/top_control/run.sh`` builds two benches in Verilator (``--binary --timing``, one thread) and
+``tests/top_control/run.sh`` builds three benches in Verilator (``--binary --timing``, one thread) and
 runs them. ``control_tb`` connects the control units to a model of each beam's ports, whose BIST
 collar drives four instances of the kit's ``RM_IHPSG13_1P_256x16_c2_bm_bist`` model. ``chip_tb``
-drives ``dbf_chip`` at its pads with every unit in place. The script also parses the byte streams in
-``tests/cases/top_control`` with the model, and fails unless the good stream passes and both bad
-streams fail.
+drives ``dbf_chip`` at its pads with every unit in place. ``reset_tb`` drives ``reset_ctrl`` alone and
+can stop the core clock. The script also parses the byte streams in ``tests/cases/top_control`` with
+the model, and fails unless the good stream passes and both bad streams fail. It fails as well unless
+the framer patch and each beam reset patch there fail their run. ``make unit-top-control`` runs the
+script alone, and ``TOP_CONTROL_BUILD`` names its output folder (``build/top_control/sim`` by default).
 
 ============  ================================================================================
 Run           Checks
@@ -208,5 +210,9 @@ bist          a full run with all macros good, refused writes during the run, th
 bist_fault    the same with a stuck-at-0 bit at one address of beam 1, macro 2
 framer        output bus timing against ``obus_clk``, frame format and order at four rates,
               overflow of one beam, framer and beam reset in mid-traffic
-chip          ID, beam registers and a full BIST on the four real beams, through the pads
+chip          ID, beam registers and a full BIST on the four real beams, through the pads, then the
+              four beams' ``rst_n`` pins through a 2 ns ``rst_n`` pulse in test mode with
+              ``BEAM_RESET`` set
+beam_resets   the beam resets in functional mode and in test mode, with the core clock stopped
+              and running, and on leaving test mode
 ============  ================================================================================

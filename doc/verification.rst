@@ -245,9 +245,48 @@ at the pins:
        frames from every beam in 20 us. Lowering it with both bits still set must stop both again,
        and clearing them must restart the traffic.
 
-The ``BEAM_RESET`` multiplexer is not checked. The register file blocks beam accesses and the
-broadcast withholds vectors while a ``BEAM_RESET`` bit is set, and leaving test mode resets the beam
-again, so a beam released by test mode shows nothing at the pins.
+The ``BEAM_RESET`` multiplexer cannot be checked from the pins. The register file blocks beam
+accesses and the broadcast withholds vectors while a ``BEAM_RESET`` bit is set, and leaving test mode
+resets the beam again, so a beam released by test mode shows nothing there. The unit benches of
+``tests/top_control`` check it instead, where they may look inside the design.
+
+In test mode every beam's ``rst_n`` is ``core_rst_n``, which is ``rst_n`` through the bypass of the
+core synchronizer, so it follows the pin with no clock edge and whatever ``BEAM_RESET`` holds. In
+functional mode it comes from the beam's own reset flop. The ``beam_resets`` run (``reset_tb`` on
+``reset_ctrl`` alone) checks both sides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Mode
+     - Check
+   * - functional
+     - With the core clock stopped, ``rst_n`` low asserts all four beam resets and its release
+       leaves them asserted. Once the clock runs, they are released at the third core edge. Each
+       ``BEAM_RESET`` bit alone, then all four, asserts only its own beams one core edge after it is
+       set, and releases them one edge after it clears.
+   * - test mode
+     - With every ``BEAM_RESET`` bit set in functional mode and the core clock stopped, raising
+       ``test_mode`` releases all four beams. For eight patterns of the soft reset bits, ``rst_n``
+       low asserts all four and its release frees them again, with no core edge. Then 400 random
+       changes of ``rst_n`` and the soft reset bits, across core edges, must each leave every beam
+       reset equal to ``rst_n``.
+   * - leaving test mode
+     - With ``BEAM_RESET`` 0101, lowering ``test_mode`` asserts beams 0 and 2 at once and clearing
+       the bits releases them at the next core edge.
+
+The ``chip`` run of ``chip_tb`` then checks the pins of the four ``dbf_beam`` instances in the whole
+chip. With ``BEAM_RESET`` 0xf, it raises ``test_mode`` and pulses ``rst_n`` for 2 ns between two
+core edges. Every beam's ``rst_n`` must rise with ``test_mode``, fall and rise with the pin, and fall
+again when ``test_mode`` is lowered before the next core edge. After 200 ns every beam must be out of
+reset and ``CONTROL`` must read 0.
+
+``tests/cases/top_control`` holds three patches of the beam multiplexer in ``reset_ctrl.sv``:
+``beam_reset_no_test_mode.patch`` takes its test-mode side out, ``beam_reset_select_inverted.patch``
+inverts its select, and ``beam_reset_soft_in_test_mode.patch`` keeps the soft reset flops in the
+test-mode side. ``tests/top_control/run.sh`` builds ``reset_tb`` on each patched copy and fails unless
+the run ends with ``BENCH FAIL`` and at least one error.
 
 Design review coverage
 ----------------------
@@ -366,7 +405,8 @@ holds three waiting errors. The equivalence tool gave no answer on ``dbf_beam`` 
 that one is argued, not proved.
 
 The bench does not cover scan shift, a full framer FIFO (the output bus is faster than the four beams
-together), the ``test_mode`` multiplexer of the beam resets, or the timing of the pads.
+together), the ``test_mode`` multiplexer of the beam resets (the unit benches check it, see Resets in
+test mode), or the timing of the pads.
 
 Every run also passed from three random start states of all flops and memories (Verilator's
 ``+verilator+rand+reset+2`` with seeds 3, 5 and 7), as gate simulation will start them.
@@ -552,6 +592,44 @@ Verilator options on a patched copy of the RTL. Every bad run ended with ``BENCH
 
 The check that ``obus_clk`` falls at once with ``rst_n`` holds in both modes, so no patch of a
 test-mode multiplexer can fail it, and it was not seen to fail.
+
+The beam reset checks (Resets in test mode) were run on 23 December 2026 at 05:56 UTC, on commit
+``ba74f5f`` with them and other uncommitted changes in the working tree, as ``make unit-top-control
+TOP_CONTROL_BUILD=build/resetmode12/top_control``. The script took 4 s, passed all seven runs and
+printed ``top_control: all runs passed``. The ``beam_resets`` run gave the functional release at core
+edge 3 after ``rst_n`` rose, and 400 random input changes over 238 core edges in test mode. The
+script refused each beam reset patch. ``chip_tb`` was also built by hand at 05:55 UTC, with the
+script's command, on a copy of ``rtl/top`` with a patch applied (in ``build/resetmode12``), and both
+runs ended with ``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Bad input
+     - Errors
+     - First error
+   * - ``beam_resets`` on ``beam_reset_no_test_mode.patch``
+     - 208
+     - ``test_mode raised with rst_n high and every software reset set: beam_rst_n 0000, expected 1111``
+   * - ``beam_resets`` on ``beam_reset_select_inverted.patch``
+     - 216
+     - ``beam resets released at core edge 2 after rst_n rose, expected 3``
+   * - ``beam_resets`` on ``beam_reset_soft_in_test_mode.patch``
+     - 208
+     - the same as on ``beam_reset_no_test_mode.patch``
+   * - ``chip`` on ``beam_reset_no_test_mode.patch``
+     - 2
+     - ``test_mode raised with rst_n high and BEAM_RESET 0xf: beam rst_n pins 0000, expected 1111``
+   * - ``chip`` on ``beam_reset_select_inverted.patch``
+     - 3
+     - ``BEAM_RESET 0xf in functional mode: beam rst_n pins 1111, expected 0000``
+
+The ``beam_resets`` run also passed from three random start states (``+verilator+rand+reset+2`` with
+seeds 3, 5 and 7). ``chip_tb`` fails from seed 5 at its first ``ID`` read, before the test-mode step,
+and so does its version of ``ba74f5f``. It holds ``rst_n`` low from time 0, so most likely the flops
+never see a reset edge. The netlist reset simulation holds ``test_mode`` low, so in the netlists the
+beam multiplexer rests on the equivalence check alone.
 
 ``make netlist-bist NETLIST_BUILD=build/bist11/netlist_sims
 NETLIST_BEAM=build/beam_flow/signoff_record/layout/final.v`` ran on 23 December 2026 from 00:38 to

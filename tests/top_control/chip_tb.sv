@@ -15,6 +15,7 @@ module chip_tb;
   logic        spi_sck = 1'b0;
   logic        spi_csn = 1'b1;
   logic        spi_mosi = 1'b0;
+  logic        test_mode = 1'b0;
   wire         spi_miso;
   wire  [7:0]  obus_data;
   wire         obus_valid;
@@ -39,7 +40,7 @@ module chip_tb;
     .spi_csn(spi_csn),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(7'h00),
     .scan_out(scan_out)
@@ -55,6 +56,17 @@ module chip_tb;
   // count output clock edges
   int obus_rises = 0;
   always @(posedge obus_clk) obus_rises++;
+
+  // beam reset pins, probed inside the chip
+  int core_edges = 0;
+  always @(posedge clk_core) core_edges++;
+  wire [3:0] beam_rst_pins = {dut.u_beam3.rst_n, dut.u_beam2.rst_n, dut.u_beam1.rst_n, dut.u_beam0.rst_n};
+
+  task automatic expect_beam_pins(input logic [3:0] expected, input string what);
+    if (beam_rst_pins !== expected) begin
+      fail($sformatf("%s: beam rst_n pins %b, expected %b", what, beam_rst_pins, expected));
+    end
+  endtask
 
   initial begin
     #(2_000_000.0);
@@ -92,6 +104,37 @@ module chip_tb;
     if (obus_rises < 100) fail($sformatf("obus_clk rose %0d times", obus_rises));
     if (obus_valid !== 1'b0) fail("output bus not idle");
     if (scan_out !== 7'h00) fail("scan_out not low");
+
+    $display("chip_tb: beam reset pins follow rst_n in test mode with BEAM_RESET set");
+    spi_write(15'h0001, 16'h00F0);
+    expect_beam_pins(4'h0, "BEAM_RESET 0xf in functional mode");
+
+    // Keep the whole test-mode reset between two core edges, so only the multiplexers can pass it.
+    @(posedge clk_core);
+    #(1.0);
+    begin
+      int edges_before;
+      edges_before = core_edges;
+      test_mode = 1'b1;
+      #(0.5);
+      expect_beam_pins(4'hF, "test_mode raised with rst_n high and BEAM_RESET 0xf");
+      rst_n = 1'b0;
+      #(0.5);
+      expect_beam_pins(4'h0, "rst_n low in test mode");
+      #(1.5);
+      rst_n = 1'b1;
+      #(0.5);
+      expect_beam_pins(4'hF, "rst_n released in test mode");
+      if (core_edges != edges_before) fail("a core edge fell inside the test-mode reset");
+      test_mode = 1'b0;
+    end
+
+    // Leaving test mode before a core edge resets the beams again, and the chip reset cleared CONTROL.
+    #(0.5);
+    expect_beam_pins(4'h0, "test_mode lowered before a core edge");
+    #(200.0);
+    expect_beam_pins(4'hF, "functional mode after the test-mode reset");
+    expect_read(15'h0001, 16'h0000, "CONTROL after the test-mode reset");
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -6,10 +6,18 @@ if [ -z "${BENCH_SIMULATOR:-}" ]; then
   exit 1
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/top_control/sim
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mkdir -p "$out"
 cd "$root"
+out=$(realpath -m "${TOP_CONTROL_BUILD:-build/top_control/sim}")
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$out"
+
+# build the beam reset bench on one copy of reset_ctrl.sv
+build_reset_tb() {
+  $BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module reset_tb -Mdir "$1" -o reset_tb \
+    rtl/common/dbf_reset_sync.sv $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v "$2" tests/top_control/reset_tb.sv
+}
 
 echo "building control_tb"
 $BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
@@ -32,11 +40,17 @@ $BENCH_SIMULATOR --binary --timing -j 1 --threads 1 -Wno-fatal -Wno-lint -Wno-st
   rtl/beam/*.sv rtl/top/*.sv -Itests/top_control tests/top_control/chip_tb.sv \
   > "$out/chip_tb.build.log" 2>&1 || { echo "build failed, see $out/chip_tb.build.log"; tail -20 "$out/chip_tb.build.log"; exit 1; }
 
+echo "building reset_tb"
+build_reset_tb "$out/reset_tb" rtl/top/reset_ctrl.sv > "$out/reset_tb.build.log" 2>&1 \
+  || { echo "build failed, see $out/reset_tb.build.log"; tail -20 "$out/reset_tb.build.log"; exit 1; }
+
 status=0
-for run in ${RUNS:-spi resets bist bist_fault framer chip}; do
+for run in ${RUNS:-spi resets bist bist_fault framer chip beam_resets}; do
   echo "run $run"
   if [ "$run" = chip ]; then
     "$out/chip_tb/chip_tb" > "$out/$run.log" 2>&1
+  elif [ "$run" = beam_resets ]; then
+    "$out/reset_tb/reset_tb" > "$out/$run.log" 2>&1
   else
     "$out/control_tb/control_tb" +test=$run > "$out/$run.log" 2>&1
   fi
@@ -88,6 +102,32 @@ else
   echo "  FAIL: the late bus passed, see $bad/run.log"
   status=1
 fi
+
+# Every broken beam reset multiplexer must fail the beam reset bench with an error of its own.
+echo "beam_resets: broken beam reset multiplexers must fail"
+for patch in tests/cases/top_control/beam_reset_*.patch; do
+  name=$(basename "$patch" .patch)
+  bad=$out/$name
+  rm -rf "$bad" && mkdir -p "$bad/rtl/top"
+  cp rtl/top/reset_ctrl.sv "$bad/rtl/top/"
+  if ! patch -s -p1 -d "$bad" -i "$root/$patch"; then
+    echo "  FAIL: $name does not apply"
+    status=1
+    continue
+  fi
+  if ! build_reset_tb "$bad/obj" "$bad/rtl/top/reset_ctrl.sv" > "$bad/build.log" 2>&1; then
+    echo "  FAIL: $name does not build, see $bad/build.log"
+    status=1
+    continue
+  fi
+  "$bad/obj/reset_tb" > "$bad/run.log" 2>&1
+  if grep -q "^BENCH FAIL" "$bad/run.log" && grep -q "^BENCH ERROR" "$bad/run.log"; then
+    echo "  $name failed, $(grep -c '^BENCH ERROR' "$bad/run.log") errors, first:$(grep -m1 '^BENCH ERROR' "$bad/run.log" | cut -d: -f2-)"
+  else
+    echo "  FAIL: $name passed, see $bad/run.log"
+    status=1
+  fi
+done
 
 if [ $status -eq 0 ]; then echo "top_control: all runs passed"; else echo "top_control: FAILED"; fi
 exit $status

@@ -64,7 +64,7 @@ Open findings, each also a row in `signoff/pending`:
 - The chip's global route leaves 11,774 gcell edges over their adjusted capacity (13,197 in 1.0),
   mostly in the hub's pin stretches of the spine, all with free tracks (`runs/pin_plan.rst`).
 - `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
-- The test-mode side of the beam reset multiplexer is not observable at the pins and is not tested.
+- The test-mode side of the beam reset multiplexer is not observable at the pins. The unit benches of `tests/top_control` check it (`make unit-top-control`).
 - Electromigration of the chip at 1.25 times peak fails its 70% bar in OpenROAD's solve: 91.3% on a
   0.34 um Metal1 link at an antenna diode on the `ebus_data[34]` pad net (1690.4, 378.0) and 82.3%
   at a decap cell in the east column (2681.3, 865.6), both with under 0.1 uA in the rail beside them.
