@@ -83,7 +83,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) beam-signoff
 	$(MAKE) chip-signoff
-	$(MAKE) own-checks em-check ir-split unit-tests check-floorplan
+	$(MAKE) own-checks ir-split unit-tests check-floorplan
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff

@@ -307,9 +307,10 @@ whose recorded capacitance scale differs from the one given below. Nothing it wr
    * - ``constraints/dbf_beam_MODE_CORNER.sdc``
      - the beam's SDC of each mode (``func``, ``shift``) and corner, with the port budgets as numbers
    * - ``reports/peak_*.txt``, ``reports/peak_power.json``
-     - power, static IR drop and electromigration at 1.25 times the peak workload (``make peak-power``)
+     - power and static IR drop at 1.25 times the peak workload (``make peak-power``)
    * - ``reports/em_dbf_beam.txt``, ``reports/em_dbf_chip.txt``
-     - electromigration of each level on its sign-off run (``make em-check``)
+     - electromigration of each level at 1.25 times the peak workload, from the branch currents of the
+       router's network solved in the circuit simulator (``make em-check``, run by ``make peak-power``)
    * - ``logs/netlist/reset.txt``, ``bist.txt``, ``scan.txt`` and the folders beside them
      - the netlist simulations of reset, memory BIST and scan shift, with the simulator's log of
        each run on the final netlists (``make netlist-sims``)

@@ -54,7 +54,13 @@ def solve(deck, work, simulator):
         status = subprocess.run([simulator, "-b", run.name], cwd=work, stdout=stream, stderr=subprocess.STDOUT).returncode
     if status != 0 or not raw.is_file():
         raise SolveError(f"the simulator ended with {status} on {run}, see {log}")
+    return read_raw(raw)
 
+
+def read_raw(raw):
+    """Every node's voltage in an ASCII raw file of one operating point, by its lower-case name."""
+    if not raw.is_file():
+        raise SolveError(f"no file {raw}")
     lines = raw.read_text().splitlines()
     try:
         start = lines.index("Variables:")

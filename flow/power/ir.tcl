@@ -1,14 +1,12 @@
 # Static IR drop and wire currents of a final layout at a given power
 
-# The router reads its own database, OpenROAD the DEF with its LEF files
-if {[info exists ::env(POWER_DEF)]} {
-  foreach lef $::env(POWER_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(POWER_DEF)
-} else {
-  read_db $::env(POWER_ODB)
+# Read the DEF with the kit's LEF files. The flow's database keeps the wire estimates of its
+# RC settings as layer resistances (Metal1 at ten times the kit's sheet resistance, vias at a
+# tenth), which must not reach a solve of the grid.
+foreach lef $::env(POWER_LEFS) {
+  read_lef $lef
 }
+read_def $::env(POWER_DEF)
 set block [ord::get_db_block]
 set scale $::env(POWER_SCALE)
 
@@ -143,4 +141,9 @@ foreach name {VDD VSS} {
   }
   analyze_power_grid -net $name -voltage_file $::env(POWER_OUT)/$name.voltage.csv \
     -enable_em -em_outfile $::env(POWER_OUT)/$name.current.csv {*}$feed
+
+  # Write the network for a solve of every branch current in the circuit simulator
+  if {[info exists ::env(POWER_DECKS)] && $::env(POWER_DECKS)} {
+    write_pg_spice -net $name $::env(POWER_OUT)/$name.sp
+  }
 }

@@ -21,10 +21,13 @@ from that run and the own checks after it unless the last column names another; 
 holds its recorded figures (commit `9e00e90`, tagged `v1.1`). `signoff run --release` then gave
 `SIGNOFF PASS` at both levels, with `lock` and `record` compared, on a clean checkout of `9e00e90` built
 there (`runs/release.rst`).
-`make signoff` stopped at the chip's electromigration check (open below), and the steps after it
-(unit tests, floorplan check, peak power, the hierarchical IR check and the hand-off) were then run
-one by one in the same checkout; the hand-off ran at `75f636b`, which mends the plain SDC's count of
-the spare cells' unconnected outputs.
+`make signoff` stopped at the chip's electromigration check, and the steps after it (unit tests,
+floorplan check, peak power, the hierarchical IR check and the hand-off) were then run one by one in
+the same checkout; the hand-off ran at `75f636b`, which mends the plain SDC's count of the spare
+cells' unconnected outputs. That check read OpenROAD's branch currents, which do not conserve
+current along a row of cells. Electromigration and the drops at the peak now come from the router's
+network solved in the circuit simulator, and their figures below come from that solve of the same
+layouts (`runs/em_solvers.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,9 +44,9 @@ the spare cells' unconnected outputs.
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | VDD 0.71% (8.57 mV), VSS 0.65% (7.80 mV) | same |
-| Total drop at 1.25 times peak, south-west beam fed at the chip's crossings | 24 mV (2%) | VDD 16.1 mV, VSS 15.2 mV (split of the two levels: 14.8, 16.3 mV) | same (`make peak-ir-hier`) |
-| Electromigration at 1.25 times peak | 70% of the DC limit | beam 20.3%; chip 26.1% in the router, 91.3% in OpenROAD (open, see below) | same (`make peak-power`) |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.71% (8.57 mV), VSS 0.65% (7.80 mV); the router's: 0.97%, 0.98% (open, see below) | same, `runs/em_solvers.rst` |
+| Total drop at 1.25 times peak, south-west beam fed at the chip's crossings | 24 mV (2%) | VDD 15.7 mV, VSS 16.0 mV (split of the two levels: 14.8, 14.9 mV), the router's network | `runs/em_solvers.rst` (`make peak-ir-hier`) |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 35.4%, from the router's network solved in the circuit simulator | same (`make peak-power`) |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
 | Mutants caught, `dbf_beam` / `dbf_chip` | 85% | 28 of 30 (93%) at each level | same, `doc/verification.rst` |
@@ -64,13 +67,13 @@ Open findings, each also a row in `signoff/pending`:
 - The chip's global route leaves 11,774 gcell edges over their adjusted capacity (13,197 in 1.0),
   mostly in the hub's pin stretches of the spine, all with free tracks (`runs/pin_plan.rst`).
 - `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
-- The test-mode side of the beam reset multiplexer is not observable at the pins. The unit benches of `tests/top_control` check it (`make unit-top-control`).
-- Electromigration of the chip at 1.25 times peak fails its 70% bar in OpenROAD's solve: 91.3% on a
-  0.34 um Metal1 link at an antenna diode on the `ebus_data[34]` pad net (1690.4, 378.0) and 82.3%
-  at a decap cell in the east column (2681.3, 865.6), both with under 0.1 uA in the rail beside them.
-  The router's solve of the same layout gives 26.1% at worst, and `make em-check` on the sign-off
-  currents 92.4%. The cause was not found before release; 1.0 gave 49.9%
-  (`runs/signoff_final.rst`).
+- At the sign-off load the router's solve of the chip drops 11.61 mV on VDD and 11.76 mV on VSS
+  (0.97% and 0.98%) in the west strip beside `u_beam0`, over the chip's 0.9% share. Sign-off's
+  solver reads 0.71% and 0.65% there. It joins each beam's pins into one node, which most likely
+  explains the difference, and it gave 42% less drop than an exact solve on one row of cells
+  (`make power-solvers`). The total over both
+  levels at 1.25 times peak is 15.95 mV of 24, and the beam's own drop uses 0.07% of its 0.6%
+  (`runs/em_solvers.rst`).
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
   by no run and was not settled by a proof; four control survivors of the chip run were not worked on
   (`doc/verification.rst`).
