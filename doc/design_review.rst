@@ -226,8 +226,9 @@ Release 1.0 was read as chip integration reads a hand-off. Each finding below is
        multiplexers was not run.
      - serious
      - Stuck-at-0 and stuck-at-1 on one read-data bit must fail exactly that macro, in the RTL bench
-       and on the final netlists, and a run checks the resets in test mode.
-     - ``test=bist_fault``, ``test=test_mode``, ``make netlist-bist``
+       and on the final netlists, and a run checks the resets in test mode. The beam reset
+       multiplexer, which shows nothing at the pins, is checked in both modes by the unit benches.
+     - ``test=bist_fault``, ``test=test_mode``, ``make netlist-bist``, ``make unit-top-control``
    * - H7
      - The beam's budget SDC sourced the sign-off command's SDC procedures from a machine path, and some
        scripts fell back to machine paths.
@@ -277,3 +278,35 @@ Release 1.0 was read as chip integration reads a hand-off. Each finding below is
      - Figures are taken from the 1.1 record. The weight is 0.33, the x(m) tap of the row just
        above one half, as ``doc/spec_beam_loop.rst`` derives.
      - ``runs/signoff_final.rst``, ``model/convergence.py``
+
+Supply findings after release 1.1
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - S1
+     - The electromigration check read OpenROAD's branch currents, which do not conserve current
+       along a row of cells, and failed the chip at 91.3% on two links at cell boundaries.
+     - serious
+     - Branch currents come from the router's network solved in the circuit simulator, with every
+       node's balance checked.
+     - ``make em-check``, ``make power-solvers``, ``make power-cases`` (``runs/em_solvers.rst``)
+   * - S2
+     - The router's drops were solved on the flow database's estimate resistances (Metal1 ten times
+       the kit's sheet resistance, vias a tenth of the kit's).
+     - serious
+     - Both solvers read the final DEF with the kit's LEF files.
+     - ``make peak-power``, ``make peak-ir-hier``
+   * - S3
+     - At the sign-off load the router's solve puts the chip's drop at 0.97% and 0.98%, over its
+       0.9% share, where sign-off's solver reads 0.71%.
+     - minor
+     - Open. The total over both levels at 1.25 times peak is 15.95 mV of 24.
+     - ``runs/em_solvers.rst``, ``signoff/pending``

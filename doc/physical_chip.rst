@@ -414,15 +414,53 @@ Inside the chip a beam's TopMetal1 straps are fed only where the TopMetal2 core 
 whole length. ``make peak-ir-hier`` checks the total across both levels at 1.25 times the peak
 workload, after ``make peak-power`` has run on the same layouts. It solves the chip in the router,
 reads the drop at each crossing over ``u_beam0`` from the router's network, solves the beam fed only
-at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV. Its run of
-23 December 2026 on the 1.0 layouts gave 15.35 mV on VDD and 14.72 mV on VSS, and on the 1.1
-layouts of the recording run 16.10 mV on VDD (13.57 mV at the crossing at (630.0, 524.8) in the
-beam plus the beam's 2.53 mV) and 15.17 mV on VSS (12.89 plus 2.28 mV). 1.0 read 13.7 and
-12.6 mV from the split of ``runs/power_peak.rst``, which takes the chip's drop at a beam from a
-model that joins all its pins. The worst crossings lie in the beam's west part, next to the west
-strip, and the beam fed at its crossings drops no more than when fed along its whole straps. The 37
-to 42 mV that the router reports for a beam instance is the drop at unjoined pin stubs on the
-beam's edges and is not used. See ``runs/ir_hierarchy.rst``.
+at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV. On the 1.1
+layouts, with both solvers on the kit's resistances (``runs/em_solvers.rst``), it gave 15.74 mV on
+VDD (14.65 mV at the crossing at (70.0, 464.8) in the beam plus the beam's 1.09 mV) and 15.95 mV on
+VSS (14.87 plus 1.08 mV). The worst crossings lie in the beam's west part, next to the west strip,
+and the beam fed at its crossings drops no more than when fed along its whole straps. The 17.6 mV
+that the router reports for a beam instance is the drop at unjoined Metal1 pin stubs on the beam's
+west edge and is not used. See ``runs/ir_hierarchy.rst``.
+
+The router's solve is the one to use for the chip. Sign-off's solver joins each beam's pins into
+one node, and at the sign-off load it reads 8.57 mV where the router reads 11.61 mV on VDD and
+11.76 mV on VSS (0.97% and 0.98%, over the chip's 0.9% share). That finding is open. Almost all of
+it is lost on the TopMetal2 straps on the way to the south-west beam.
+
+Electromigration is checked on the router's network solved in the circuit simulator, at 1.25 times
+the peak workload. The chip's worst wire is a Metal1 followpin at the east edge of the core at 35.4%
+of the DC limit, and its worst via arrays stay under 6%. The supply pads carry the core current
+unevenly, most of it through the two southern pads of the east edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pad
+     - Current at 1.25 times peak (mA)
+     - Edge
+   * - ``u_pad_vdd_e0``, ``u_pad_vss_e0``
+     - 85, 73
+     - east, south end
+   * - ``u_pad_vdd_e1``, ``u_pad_vss_e1``
+     - 68, 41
+     - east
+   * - ``u_pad_vdd_e2``, ``u_pad_vss_e2``
+     - 32, 14
+     - east, north end
+   * - ``u_pad_vdd_n0``, ``u_pad_vss_n0``
+     - 23, 48
+     - north, west end
+   * - ``u_pad_vdd_n1``, ``u_pad_vss_n1``
+     - 10, 37
+     - north
+   * - ``u_pad_vdd_n2``, ``u_pad_vss_n2``
+     - 4, 9
+     - north, east end
+
+The figures are the current through each pad's core pin in the router's network
+(``build/power/em/dbf_chip/solved/NET.pins.tsv``). The pads' own metal is the I/O library's and is
+not checked here.
 
 Clocks
 ~~~~~~
