@@ -129,8 +129,11 @@ Sign-off's IR check solves the chip in OpenROAD and reads 8.57 mV on VDD and 7.8
 ``u_beam0``. Read from the solved deck at 1.25 times peak, 14.80 of the 14.91 mV there are already
 lost on the TopMetal2 straps over the south-west beam. The difference therefore lies in the top
 grid. OpenROAD joins each beam's pins into one node (``runs/ir_hierarchy.rst``), which most likely
-carries current across every beam as if through a short. Over both levels the drop stays within
-the budget: the beam's own drop is 0.07% at the workload, and the total at 1.25 times peak is
+carries current across every beam as if through a short. On VSS at 1.25 times peak, 4.4 mV of it is
+lost within 45 um of the pad ``u_pad_vss_e0``, 2.2 mV from the pad ring's TopMetal1 to the TopMetal2
+pad strap, whose TopVia2 array at (2792.0, 1010.0) carries 74 mA, and 2.1 mV more along the strap
+to the first core TopMetal1 strap. The rest is lost along the core's TopMetal2 straps to the west. Over both
+levels the drop stays within the budget: the beam's own drop is 0.07% at the workload, and the total at 1.25 times peak is
 15.95 mV of 24. The chip's share alone is over its 0.9% in the router's solve, which stands as an
 open finding in ``signoff/pending``.
 
