@@ -160,6 +160,12 @@ slow corner and hold +0.100 ns at the fast one; shift mode setup +10.040 and +9.
    interface timing: slow views: FAIL, 1 nets have no parasitics and 0 have only part: u_core.u_framer.last_beam\[0\]$_DFFE_PP1P_/Q
    interface timing: slow views: FAIL, cannot read INTERFACE_BEAM_LIB (build/iface11/interface_timing/cases/absent.lib)
 
+Each view is written in a session of its own, with only its corner's libraries and extraction
+loaded (``flow/dbf_beam/views.tcl``, one call a corner from ``flow/dbf_beam/Makefile.inc``), so the
+fast view cannot take the slow corner's clock-to-output. In the views of the recording run
+(``/work/rec11``, read on 23 December 2026) the ``scan_out`` arc's rise delay spans 0.831 to
+1.676 ns in ``dbf_beam_fast.lib``, 1.316 to 2.620 ns in ``_typ`` and 2.195 to 4.178 ns in ``_slow``.
+
 Not checked
 ~~~~~~~~~~~
 
