@@ -118,9 +118,11 @@ unit tests run in the background beside the layout flow:
 | `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
-each level, then the project's own checks, electromigration and the IR split, the reports at the
-peak workload (`make peak-power`), the drop across both levels at the chip's crossings (`make
-peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`, into `build/handoff`).
+each level, then the project's own checks and the IR split, the power, drops and electromigration
+at the peak workload (`make peak-power`, which runs `make em-check`), the drop across both levels at
+the chip's crossings (`make peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`,
+into `build/handoff`). `make power-solvers` compares the drop and rail current of each supply
+solver on one row of cells.
 `make signoff SIGNOFF_OPTIONS=--record` also renews `runs/signoff.csv`. `doc/integration.rst` tells
 chip assembly and the board what they need, and `doc/release.rst` lists the deliverables.
 
