@@ -85,6 +85,44 @@ timing, netlist simulations, the power, hand-off and mutant-proof cases, the ben
      - 53,097
      - 23,392
 
+Own checks again on the 1.1 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the electromigration check was moved onto the router's network solved in the circuit
+simulator (``runs/em_solvers.rst``), the recording checkout was brought to commit ``cb40e64``, which
+changes no file of the layout flow, and the checks ran again on the same layouts on 23 December 2026
+from 06:25 to 06:49 UTC (``make TARGET FLOW_THREADS=4``, one target after another). ``make -n``
+showed first that none of them would rebuild a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Target
+     - Time
+     - Result
+   * - ``make own-checks``
+     - 553 s
+     - passed, every bad case refused, ``BENCH MUTANTS PASS``
+   * - ``make ir-split``
+     - 2 s
+     - ``IR SPLIT PASS`` (sign-off's solves)
+   * - ``make check-floorplan``
+     - 16 s
+     - ``floorplan check: PASS``
+   * - ``make peak-power``
+     - 682 s
+     - ``PEAK POWER PASS``, ``IR SPLIT PASS`` (VDD 14.76 mV, VSS 14.91 mV), ``EM PASS`` beam 12.6%,
+       chip 35.4%
+   * - ``make peak-ir-hier``
+     - 159 s
+     - ``IR HIER PASS``: VDD 15.74 mV, VSS 15.95 mV against 24 mV
+   * - ``make handoff``
+     - 15 s
+     - 97 files in ``build/handoff``, the EM reports from the new solve
+
+The unit benches were not run in this pass; they ran later at the landed commit (README).
+
 Release 1.0
 -----------
 
