@@ -113,13 +113,15 @@ Runs
        takes the table again and must show no vector from before the reset.
    * - ``spi``
      - Every register kind and reset value, unused addresses and bits, the four beam windows, weight
-       staging, reads in beam reset, frames 100 ns apart, writes aborted at edges 5, 20 and 31, reads
-       aborted at edges 12 and 30, edges after the end of a frame, CSN raised 10 ns after the last edge,
-       frames across both edges of ``rst_n``, and the first frame after each reset.
+       staging, weight index 5 in every lane of beam 1 read back, reads in beam reset, frames 100 ns
+       apart, writes aborted at edges 5, 20 and 31, reads aborted at edges 12 and 30, edges after the
+       end of a frame, CSN raised 10 ns after the last edge, frames across both edges of ``rst_n``, and
+       the first frame after each reset.
    * - ``bist``
      - Starts refused with a beam enabled or in reset, a full run with a beam reset, an enable and a
        second start written during it, the pass flags of all 16 macros, beams taking vectors after the
-       run, and a chip reset during a run.
+       run, a chip reset during a run, and a run between two stretches of traffic after which every
+       beam must drop and count the error that names the vector taken before it.
    * - ``slip``
      - Four chip resets, each with the bus moved against the core and the words moved against the
        bus. Each time the slip is found from two raw captures of a known word, loaded, and the framing
@@ -521,11 +523,22 @@ reset, ``live_i[7]`` in the hold path, and bit 3 of the ``queue_vector`` write c
    * - ``beam_sum.sv:76``, bit 3 of the rounding adder in ``u_beam0``
      - proved equal
      - ``beam_sum_round_bit3.sed`` on ``beam_sum`` (release 1.0)
-   * - ``framer.sv:186``, ``beam_ctrl.sv:678`` (``pending_q``), ``beam_lane.sv:142``
-       (``weight_write[2]`` inverted), ``beam_ctrl.sv:411`` (``guard_active``)
-     - open
-     - control survivors of the chip's draw outside this work, left for a later bench change; the
-       chip's control figure of 80% is above its bar
+   * - ``framer.sv:186``, the end-of-frame test inverted in the logic of ``last_beam``
+     - proved equal
+     - ``framer_last_beam_inverted.sed`` on ``framer_clock`` (the framer with its soft reset tied to
+       ``rst_n``). ``beam`` is fixed while a frame is sent and the round robin reads ``last_beam``
+       only between frames, so loading it in bytes 1 to 15 of the frame instead of byte 16 changes
+       nothing that is read. ``framer_last_beam_kept.sed`` is refused by the same harness
+   * - ``beam_ctrl.sv:678`` in ``u_beam0``, the ``W_Q`` write condition stuck at 1 for ``pending_q``
+     - caught at the beam
+     - ``random``, whose data lines change after each write. The chip's pins cannot show it (Control
+       survivors of the chip)
+   * - ``beam_lane.sv:142`` in ``u_beam1``, ``weight_write[2]`` inverted for element 5 of lane 2
+     - caught
+     - ``spi`` (index 5 in every lane of beam 1), and ``random`` at the beam
+   * - ``beam_ctrl.sv:411`` in ``u_beam3``, ``guard_active`` stuck at 0 in ``guard_hit``
+     - caught
+     - ``bist`` (the first error after a BIST run), and ``bist`` at the beam
 
 ``make mutant-proofs MUTANT_BUILD=build/mutants11/proofs`` ran all 13 cases in 1 min 35 s from 01:42
 UTC and printed ``mutant proofs: every case ended as expected``. ``make bench-mutants
@@ -540,6 +553,99 @@ The open survivor on lane 1's active error was also given to the equivalence too
 the memories' contents. Neither occurs in functional operation, so the result neither proves the
 survivor equal nor gives a test for it, and the case was not added to ``tests/cases/mutants``. The queue-gate edit applied to beam 0 alone (a scratch copy of the chip RTL in
 ``build/mutants11``) made ``workload`` fail with 15 of 608 symbols different in each beam.
+
+Control survivors of the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's draw of release 1.1 left four survivors in control logic. Two checks of the chip bench and
+one change of the beam bench catch three of them, and the fourth is proved equal:
+
+- The ``spi`` run writes weight index 5 of lanes 1 to 3 in beam 1 after lane 0's (elements 17, 29
+  and 41 at L = 4, each with its own value) and reads all four back. A write that is lost, or that
+  also reaches another lane, shows there.
+- The ``bist`` run ends with a BIST run between two stretches of traffic, with every beam on the
+  update alone (``CONTROL`` = 1, ``MU_INIT`` = 0). With the timing loop off, a symbol ends every
+  even-numbered vector from the fourth after reset, and its error names the vector before it. A beam
+  that took an odd number of vectors before BIST therefore names the vector taken before BIST in its
+  first error after it, and must drop and count it. The run stops the bus, steps it one word at a
+  time until ``VECTOR_COUNT`` is odd (27 vectors), runs BIST, restarts the bus, and requires
+  ``DROP_COUNT`` 1 in every beam.
+- The beam bench inverts ``cfg_wdata`` once each access ends, because the port takes the data only
+  with ``cfg_write``. A write of ``W_Q`` that waits behind the update must then still write the data
+  of its own cycle. In ``random`` one such write lands during an update.
+
+The ``pending_q`` survivor cannot be shown at the chip's pins. It changes a weight only when
+``cfg_wdata`` or the staged ``W_LOW`` bits change while a ``W_Q`` write waits behind the update, which
+is at most 2E+1 cycles (25 at L = 4). The register file changes ``cfg_wdata`` only with a beam access,
+and two beam accesses are at least one SPI frame apart (32 SCK periods, 3.2 us or 496 core cycles).
+The beam bench drives the port directly, where accesses may follow each other in every cycle, so it
+catches the edit in every copy of the beam. The chip's mutant check runs only the chip bench, so this
+survivor will stay in its figures, and the mutant check was not run again here.
+
+The new checks were run on 23 December 2026, on commit ``331e998`` with these changes uncommitted in
+the working tree (the beam's sign-off run on ``dbc2743``, which adds only a run record). The commits
+since ``ba74f5f`` change no RTL, no file of the chip or beam bench and no mutant case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Command (start, UTC)
+     - Result
+   * - ``signoff run signoff/dbf_chip.toml --only lock,design,bench,coverage -j 4 --out
+       build/control12/chip_bench`` (06:57)
+     - ``SIGNOFF PARTIAL``, lock, design (14 of 14), bench (16 of 16) and coverage passed.
+       ``rtl_simulation_s`` 13.7, coverage 99.75% of lines and 99.52% of branches. ``spi`` now takes
+       790 us and ``bist`` 369 us of chip time (686 and 221 us before)
+   * - ``signoff run signoff/dbf_beam.toml --only lock,design,bench,coverage -j 4 --out
+       build/control12/beam_bench`` (06:58)
+     - ``SIGNOFF PARTIAL``, lock, design (14 of 14), bench (10 of 10) and coverage passed, with all
+       five beam cases passing. Coverage 100% of lines and branches (99.8% and 99.7% by the chip
+       bench alone)
+   * - ``tests/beam/run.py`` with make's simulator command and its build folder set to
+       ``build/control12/unit`` (07:00)
+     - every beam case passed at L = 4, 3 and 2, and ``bad_symbol`` failed as it must
+   * - ``make bench-mutants MUTANT_BUILD=build/control12/proofs`` (06:59)
+     - all eight edits with a ``bench:`` line caught, ``beam_ctrl_pending_q_every_cycle.sed`` by
+       ``random`` at symbol 169, ``beam_lane_write_enable_lane2_k5.sed`` by ``random`` at symbol 6 and
+       ``beam_ctrl_guard_off.sed`` by ``bist`` (``UPDATE_COUNT`` 0x0128, expected 0x0127). The bad
+       case was refused. Before the bench change, ``tests/beam/mutants.py`` with all six cases
+       named found every case passing on the ``pending_q`` edit
+   * - ``make mutant-proofs MUTANT_BUILD=build/control12/proofs`` (06:25), then the cases after the
+       one it stopped at, with ``MUTANT_CASES`` set to a folder of copies (06:46)
+     - the first run stopped at ``beam_lane_eps_gate_open.sed``, which gave no answer within the
+       job's budget. Every other case, the five new ones among them, ended as expected
+
+The chip bench was also built by hand with the simulator's Verilator-compatible command, as
+``tests/beam/run.py`` builds the beam bench, on copies of the RTL in ``build/control12``. In each
+copy only the named beam instance takes the edit, through renamed copies of the edited module and of
+``dbf_beam``, as in sign-off's draw. All eleven runs were made on each copy (06:03 to 06:05), and the
+two failing runs again after the bench's last edit (06:56):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Copy
+     - Failing run
+     - First error
+   * - ``beam_lane_write_enable_lane2_k5.sed`` in ``u_beam1``
+     - ``spi``, 3 errors
+     - ``beam 1 weight 29 I[17:2] (0x0149) read 0x0000, expected 0x9fff``
+   * - ``beam_ctrl_guard_off.sed`` in ``u_beam3``
+     - ``bist``, 1 error
+     - ``beam 3 DROP_COUNT after BIST reads 0, expected 1 for the error naming the vector before it``
+   * - ``beam_ctrl_pending_q_every_cycle.sed`` in ``u_beam0``
+     - none
+     - every run passed, as the frame spacing above requires
+   * - ``framer_last_beam_inverted.sed``
+     - none
+     - every run passed
+
+A copy of the bench that steps the count to an even number instead (28 vectors) failed ``bist`` on
+the RTL with ``DROP_COUNT`` 0 in every beam (06:03), which confirms the rule on the vector count. The
+``spi`` and ``bist`` runs of sign-off's build also passed from three random start states
+(``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 06:59).
 
 Faulty memory and test-mode runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

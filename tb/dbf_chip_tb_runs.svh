@@ -61,6 +61,23 @@
 
   // SPI run
 
+  // Weights of index 5 in each lane of beam 1, in units of 2^-16, lane 0 first as the staging check writes it
+  localparam int LANE_WEIGHT_I [4] = '{-3, 70001, -98306, 12345};
+  localparam int LANE_WEIGHT_Q [4] = '{131071, -65538, 40003, -131072};
+
+  // Read one beam weight back through the capture
+  task automatic check_weight(input int beam, input int index, input int weight_i, input int weight_q);
+    logic [17:0] value_i;
+    logic [17:0] value_q;
+    value_i = 18'(weight_i);
+    value_q = 18'(weight_q);
+    reg_write(beam_address(beam, BEAM_W_INDEX), 16'(index));
+    reg_check(beam_address(beam, BEAM_W_I), value_i[17:2], $sformatf("beam %0d weight %0d I[17:2]", beam, index));
+    reg_check(beam_address(beam, BEAM_W_Q), value_q[17:2], $sformatf("beam %0d weight %0d Q[17:2]", beam, index));
+    reg_check(beam_address(beam, BEAM_W_LOW), {12'h000, value_q[1:0], value_i[1:0]},
+      $sformatf("beam %0d weight %0d low bits", beam, index));
+  endtask
+
   task automatic run_spi();
     logic [15:0] value;
     logic [15:0] crossed;
@@ -195,6 +212,15 @@
     reg_check(beam_address(1, BEAM_W_Q), 16'h7FFF, "beam 1 weight 5 Q[17:2]");
     reg_check(beam_address(1, BEAM_W_LOW), 16'h000D, "beam 1 weight 5 low bits");
 
+    // The same index in every other lane, then all read back, so each write reaches its own lane alone
+    step("weight index 5 in every lane of beam 1");
+    for (int lane = 1; lane < lanes; lane++) begin
+      write_weight(1, 5 + lane * 48 / lanes, LANE_WEIGHT_I[lane], LANE_WEIGHT_Q[lane]);
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      check_weight(1, 5 + lane * 48 / lanes, LANE_WEIGHT_I[lane], LANE_WEIGHT_Q[lane]);
+    end
+
     // A beam in reset reads 0 and ignores writes
     step("beam register access in beam reset");
     reg_write(REG_CONTROL, 16'h0020);
@@ -305,12 +331,79 @@
     end
   endtask
 
+  // Run the stopped bus for exactly one word
+  task automatic step_bus_word();
+    bus_clock_on = 1'b1;
+    repeat (4) @(negedge ebus_clk);
+    bus_clock_on = 1'b0;
+    #(1000.0);
+  endtask
+
+  // With the update on and both loops off, a symbol ends every even-numbered vector from the fourth
+  // after reset, and its error names the vector before it. A beam that took an odd number of vectors
+  // before BIST therefore names the vector taken before BIST in the first error after it, which it
+  // must drop and count.
+  task automatic bist_drops_old_vector();
+    logic [15:0] count;
+    logic [15:0] drops [BEAMS];
+    logic [15:0] updates [BEAMS];
+    logic [15:0] applied;
+    int polls;
+
+    // Take vectors with every beam on the update alone, then stop the bus
+    step("first error after BIST names the vector taken before it");
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_write(beam_address(b, BEAM_CONTROL), 16'h0001);
+    end
+    reg_write(REG_BEAM_ENABLE, 16'h000F);
+    #(2000.0);
+    @(negedge ebus_clk);
+    bus_clock_on = 1'b0;
+    #(1000.0);
+
+    // Make the vector count odd, one word at a time
+    reg_read(beam_address(0, BEAM_VECTOR_COUNT), count);
+    for (int tries = 0; tries < 3 && !count[0]; tries++) begin
+      step_bus_word();
+      reg_read(beam_address(0, BEAM_VECTOR_COUNT), count);
+    end
+    if (!count[0]) begin
+      fail($sformatf("beam 0 vector count stays even (%0d) with the bus stepped by words", count));
+    end
+    reg_write(REG_BEAM_ENABLE, 16'h0000);
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_check(beam_address(b, BEAM_VECTOR_COUNT), count, $sformatf("beam %0d VECTOR_COUNT before BIST", b));
+      reg_check(beam_address(b, BEAM_ERROR_DROPS), 16'h0000, $sformatf("beam %0d DROP_COUNT before BIST", b));
+      reg_read(beam_address(b, BEAM_UPDATE_COUNT), updates[b]);
+    end
+    step($sformatf("%0d vectors taken, BIST starts", count));
+
+    // BIST, then the same beams on the bus again
+    reg_write(REG_BIST_CONTROL, BIST_START);
+    wait_bist(polls);
+    reg_write(REG_BEAM_ENABLE, 16'h000F);
+    bus_clock_on = 1'b1;
+    #(2000.0);
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(beam_address(b, BEAM_ERROR_DROPS), drops[b]);
+      reg_read(beam_address(b, BEAM_UPDATE_COUNT), applied);
+      if (drops[b] !== 16'd1) begin
+        fail($sformatf("beam %0d DROP_COUNT after BIST reads %0d, expected 1 for the error naming the vector before it",
+          b, drops[b]));
+      end
+      if (applied === updates[b]) begin
+        fail($sformatf("beam %0d applied no update after BIST", b));
+      end
+    end
+    step($sformatf("DROP_COUNT after BIST %0d, %0d, %0d and %0d", drops[0], drops[1], drops[2], drops[3]));
+  endtask
+
   task automatic run_bist();
     logic [15:0] value;
     int mark [BEAMS];
     int polls;
     realtime start_time;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 450000.0;
     $readmemh({case_dir, "/slip_symbols.hex"}, slip_symbols);
 
     // Every vector a beam ever takes is the known word, framed right
@@ -395,6 +488,7 @@
     wait_until(start_time + 3800.0 * core_period_ns - READ_REQUEST_NS);
     reg_check(REG_BIST_CONTROL, BIST_DONE | BIST_OK, "BIST_CONTROL after a run following the reset");
     reg_check(REG_BIST_PASS, 16'hFFFF, "BIST_PASS after a run following the reset");
+    bist_drops_old_vector();
   endtask
 
   // Slip run

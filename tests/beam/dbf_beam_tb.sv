@@ -174,6 +174,7 @@ module dbf_beam_tb;
     tick();
     cfg_write = 1'b0;
     cfg_read = 1'b0;
+    cfg_wdata = ~cfg_wdata;
     if (op[31:28] == 4'(OP_READ)) begin
       fork
         check_read(address, op[15:0]);
@@ -217,8 +218,11 @@ module dbf_beam_tb;
       end
       tick();
     end
+
+    // Invert the data once the strobe falls, because the port may take cfg_wdata only with cfg_write.
     if (op_base >= 0) begin
       cfg_write = 1'b0;
+      cfg_wdata = ~cfg_wdata;
     end
   endtask
 
