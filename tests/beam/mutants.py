@@ -58,6 +58,12 @@ def check(case, models, out):
     runs = header(case, "bench")
     if not runs:
         return None
+
+    # A misspelt case would fail the run and count as a catch
+    for run_name in runs:
+        if not os.path.isfile(os.path.join(ROOT, "tests", "cases", "beam", run_name, "counts.hex")):
+            print(f"{name}: names the bench case {run_name}, which does not exist", flush=True)
+            return False
     folder = os.path.join(out, name)
     files = mutated_copy(case, folder)
     package = [path for path in files if path.endswith("dbf_pkg.sv")][0]
