@@ -647,6 +647,28 @@ the RTL with ``DROP_COUNT`` 0 in every beam (06:03), which confirms the rule on 
 ``spi`` and ``bist`` runs of sign-off's build also passed from three random start states
 (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 06:59).
 
+The mutant checks of both levels then ran on commit ``b106410``, which holds these changes, on
+23 December 2026 (``make bench-beam`` from 07:13 and ``make bench-chip`` from 07:21 UTC, ``JOBS=4``,
+into ``build/signoff_ci``). Both passed lock, design, bench and coverage, with coverage unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Mutants caught, all (bar 85%)
+     - Mutants caught, control (bar 70%)
+     - Survivors
+   * - ``dbf_beam``
+     - 28 of 30 (93.3%), 3 more proved equivalent by sign-off
+     - 18 of 20 (90.0%), 1 more proved equivalent
+     - the same four as before, each proved equal by ``make mutant-proofs``
+   * - ``dbf_chip``
+     - 28 of 30 (93.3%), 1 more proved equivalent
+     - 18 of 20 (90.0%, from 80.0%)
+     - ``beam_sum`` bit 3 and ``framer.sv:186`` (proved equal), ``pending_q`` of beam 0 (caught by the
+       beam bench only), and the active-error gate of beam 0's lane 1
+
 Faulty memory and test-mode runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -49,7 +49,7 @@ layouts (`runs/em_solvers.rst`).
 | Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 35.4%, from the router's network solved in the circuit simulator | same (`make peak-power`) |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
-| Mutants caught, `dbf_beam` / `dbf_chip` | 85% | 28 of 30 (93%) at each level | same, `doc/verification.rst` |
+| Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `make bench-beam`, `make bench-chip` at `b106410` (`doc/verification.rst`) |
 | Power, `dbf_chip` workload, typical corner | - | 223.6 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
@@ -75,7 +75,9 @@ Open findings, each also a row in `signoff/pending`:
   levels at 1.25 times peak is 15.95 mV of 24, and the beam's own drop uses 0.07% of its 0.6%
   (`runs/em_solvers.rst`).
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
-  by no run and was not settled by a proof; four control survivors of the chip run were not worked on
+  by no run and was not settled by a proof. Of its four control survivors, two are now caught by the
+  chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
+  framer's `last_beam` edit is proved equal; the chip's control figure rose from 80% to 90%
   (`doc/verification.rst`).
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
