@@ -91,3 +91,23 @@ machine, the same day:
    10 passed, 0 failed
 
 At 28.7 minutes it is within the aim, with little to spare; layout-checks is now the longest step.
+
+A third trial ran on a clean clone of commit ``f6d1d12`` (the supply checks on the simulator's
+branch currents, the new bench runs and mutant cases) on 23 December 2026 from 08:05 to 08:31 UTC,
+with one other job of four threads on the machine:
+
+.. code-block:: text
+
+   ci: lock passed in 0 s
+   ci: place passed in 69 s
+   ci: early passed in 56 s
+   ci: check-floorplan passed in 16 s
+   ci: route passed in 202 s
+   ci: layout-checks passed in 685 s
+   ci: own-checks passed in 527 s
+   ci: bench-beam passed in 439 s
+   ci: bench-chip passed in 639 s
+   ci: unit-tests passed in 22 s
+   ci: wall time 1555 s
+
+All ten steps passed in 25.9 minutes.

@@ -54,7 +54,7 @@ layouts (`runs/em_solvers.rst`).
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 28.7 min, 10 of 10 steps (trial on `f8cb721`) | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 25.9 min, 10 of 10 steps (trial on `f6d1d12`) | `runs/ci_wall_time.rst` |
 
 The chip's setup margin fell from +0.989 to +0.875 ns. Its worst path is inside the hub, from the
 broadcast data register to the array power average (`u_core.u_broadcast.bc_data[30]` to
