@@ -513,13 +513,11 @@ reset, ``live_i[7]`` in the hold path, and bit 3 of the ``queue_vector`` write c
        ``beam_ctrl_newest_age_short.sed`` is refused by the harness
    * - ``dbf_clock_gate.sv:15`` in ``u_beam0``, reported in the logic of lane 1's ``u_eps_gate``
        (the active error held open outside reset)
-     - open
-     - Yosys shares the inverted ``rst_n`` between the gates of beam 0, and the mutant lands on lane
-       1's active error, not on the queue entry. It reloads the error from its own entry during the
-       update, which only a fourth waiting error could overwrite. No bench case shows it, at the beam
-       (all six cases) or on beam 0 of the chip (``workload``, ``tracking``, ``resets``). The queue
-       checker asserts the bound on which it rests, but the bound follows from the timing loop, which
-       no harness models. The proof on ``dbf_beam`` is described below
+     - equal for 100 cycles from reset, and no input can show it
+     - ``beam_lane_eps_gate_open.sed`` on ``beam_ctrl_lane`` (``beam_ctrl``, ``beam_sum`` and lane 1
+       with the 9-cycle error path), a bounded check because the equivalence tool found no relation.
+       ``beam_lane_eps_gate_late.sed`` is refused by the same check at cycle 39. See The active error
+       of lane 1 below
    * - ``beam_sum.sv:76``, bit 3 of the rounding adder in ``u_beam0``
      - proved equal
      - ``beam_sum_round_bit3.sed`` on ``beam_sum`` (release 1.0)
@@ -546,13 +544,76 @@ MUTANT_BUILD=build/mutants11/proofs`` at 01:43 UTC reported all five edits with 
 caught by ``queue`` (``beam_ctrl_queue_three.sed`` by the queue checker itself), and the equal edit
 in ``tests/cases/mutants/bench_bad`` not caught, so its own bad case was refused.
 
-The open survivor on lane 1's active error was also given to the equivalence tool on the whole of
-``dbf_beam`` (the same edit of ``beam_lane.sv`` for lane 1, run at 01:31 UTC into
-``build/mutants11/proofs_beam``). It reported a difference at ``cfg_rdata[4]`` after 386 frames, with
-``scan_en`` high and the macros' read data free, because the job holds neither the scan enable nor
-the memories' contents. Neither occurs in functional operation, so the result neither proves the
-survivor equal nor gives a test for it, and the case was not added to ``tests/cases/mutants``. The queue-gate edit applied to beam 0 alone (a scratch copy of the chip RTL in
-``build/mutants11``) made ``workload`` fail with 15 of 608 symbols different in each beam.
+The queue-gate edit applied to beam 0 alone (a scratch copy of the chip RTL in ``build/mutants11``)
+made ``workload`` fail with 15 of 608 symbols different in each beam.
+
+The active error of lane 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis shares the inverted ``rst_n`` between the clock gates of beam 0, so the survivor reported
+at ``dbf_clock_gate.sv:15`` lands on the gate of lane 1's active error. That gate is then open
+whenever ``rst_n`` is high. ``eps_i`` and ``eps_q`` load queue entry ``select_entry`` at every clock
+edge, where the design loads them only at the edge that ends the first select of an update. The
+update's multiply reads them in the cycle after each of its twelve selects (``upd_x_valid``), and
+nothing else reads them.
+
+``select_entry`` is ``update_entry`` three cycles late, and ``update_entry`` changes only when an
+update starts. Two starts are at least 12 cycles apart, and a BIST run ends the update and empties the
+queue, so the entry number holds for all twelve selects. The edit can therefore show only if the
+active entry is written during the selects. That entry is written again only when the write pointer
+comes round to it, by the fourth error after its own. An error reaches the lanes 30 cycles after its
+vector is taken, while the update for vector v starts 4 cycles after vector v+3 is taken. When an
+update starts, at most the errors of the next two vectors wait behind it, and the error of the vector
+just taken reaches the lanes 26 cycles after the start, 11 cycles after the last select. The other
+inputs do not change this:
+
+- Configuration and weight writes reach the weights, ``W_INDEX`` and the read-back registers, but
+  not the queue, ``eps`` or the select pipeline. ``CONTROL`` bit 0 only withholds errors.
+- A reset of the beam clears ``eps``, the queue and the update in both designs at once.
+- BIST ends the update and resets the queue pointers but not the entries. The first update after it
+  loads the entry it starts with in both designs, and the BIST collar drives only the macros.
+- ``test_mode`` only holds the macros idle, and ``scan_en`` is low in functional operation.
+
+No input sequence shows the edit, so no bench case was added. ``make mutant-proofs`` checks it as
+``beam_lane_eps_gate_open.sed`` on the harness ``tests/cases/mutants/beam_ctrl_lane.sv``, which holds
+``beam_ctrl``, ``beam_sum`` and lane 1 with ``scan_en`` at 0. Errors reach ``beam_ctrl`` exactly 9
+cycles after their combined sample. That is the one assumption, and the arrival check of
+``error_queue_checker`` in ``tests/beam/error_queue_checks.sv`` (``error arrives with the newest
+combined sample``) asserts it for every error outside BIST in every case of the beam bench. Errors
+that ``beam_ctrl`` registers during BIST change nothing that it keeps. Which samples get an error, the
+vector it names, its value, when the lane takes it, the macros' read data and every other input are
+free. The harness does not assume the checker's bound of two waiting errors, and it reaches three.
+
+The equivalence tool found no relation between the two copies on this harness in 18 minutes (see
+``tools/README.rst``). ``scripts/bounded_mutant.py`` therefore elaborates both copies with Yosys,
+turns each clock gate into the enable of its flops, and checks them in SymbiYosys for 100 cycles from
+a reset of 2 cycles, with every input free in every cycle. It compares ``eps_i`` and ``eps_q`` of the
+two copies in each cycle in which ``upd_x_valid`` is high, because the rest of the lane is the same
+logic in both. Before the check it requires each situation of the case's ``reach:`` lines within the
+bound, and ``tests/cases/mutants/bounded_bad/beam_lane_eps_gate_short.sed``, the same case with a
+bound of 40 cycles, must be refused for that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Situation of ``beam_lane_eps_gate_open.sed``
+     - First cycle
+   * - BIST starts during an update (``bist_en`` with ``update_active``)
+     - 35
+   * - an error is written two entries past the active one during its selects
+     - 56
+   * - an update starts with three errors in the queue, so two wait behind it
+     - 66 (last select 81)
+
+The bound does not reach the wrap of the 42-vector ring, which takes at least 168 cycles even with a
+BIST run after every vector. The lane's outputs are not compared, since the check stops at ``eps``.
+The same check, on a scratch copy of ``beam_ctrl.sv`` in both designs with ``UPDATE_DELAY`` raised
+from 3 to 5 so that errors wait two vectors longer, found the edit different at cycle 82 of 110. In
+its trace an error is written into the active entry at cycle 80, during the update's selects (08:17
+UTC, 8 minutes, in ``build/survivor12/sanity``). An earlier run of the equivalence tool on the whole
+of ``dbf_beam`` (01:31 UTC) had found a difference only with ``scan_en`` high and the macros' read
+data free.
 
 Control survivors of the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
