@@ -815,10 +815,26 @@ runs ended with ``BENCH FAIL``:
      - ``BEAM_RESET 0xf in functional mode: beam rst_n pins 1111, expected 0000``
 
 The ``beam_resets`` run also passed from three random start states (``+verilator+rand+reset+2`` with
-seeds 3, 5 and 7). ``chip_tb`` fails from seed 5 at its first ``ID`` read, before the test-mode step,
-and so does its version of ``ba74f5f``. It holds ``rst_n`` low from time 0, so most likely the flops
-never see a reset edge. The netlist reset simulation holds ``test_mode`` low, so in the netlists the
+seeds 3, 5 and 7). The netlist reset simulation holds ``test_mode`` low, so in the netlists the
 beam multiplexer rests on the equivalence check alone.
+
+``chip_tb`` first failed from random start states at its first ``ID`` read (read 0x0000). It held
+``rst_n`` low and ``spi_csn`` high from time 0, so the SPI shift reset (``rst_n`` and not
+``spi_csn``) was low from the start and never fell. In a two-state, event-driven simulation a flop
+with an asynchronous reset takes it only on the reset's falling edge or on its own clock edge, and
+SCK runs only inside a frame. The shift counter kept its random start value (58 from seed 5) and the
+first frame was taken at the wrong edges. In silicon the reset acts on its level, so this is a fault
+of the bench, not of the design. The bench now starts with ``rst_n`` high and ``spi_csn`` low and
+drops the one and raises the other at 1 ns, so every reset net that starts high falls once. Run on
+23 December 2026 at 09:25 UTC (``make unit-top-control RUNS=chip``, then the bench binary with
+``+verilator+rand+reset+2``), it passed with the default start and from seeds 1 to 12 except seed 4.
+From seed 4 the assertion of ``beam_ctrl`` on reads and writes of one macro fires at the first core
+edge (3.2 ns) in ``u_beam1``. There the core reset synchronizer starts at 0, so ``core_rst_n`` is low
+from time 0 without an event, and the beam's reset register keeps a random 1 until that edge. This is
+the same limit of the simulation, which a bench cannot reach without forcing internal nets, and it
+stays a listed miss. The random starts are not part of ``run.sh``. With the new start the bench
+still failed on ``beam_reset_no_test_mode.patch`` (2 errors) and ``beam_reset_select_inverted.patch``
+(3 errors), with the same first errors as above (09:28 UTC, on copies in ``build/seed12``).
 
 ``make netlist-bist NETLIST_BUILD=build/bist11/netlist_sims
 NETLIST_BEAM=build/beam_flow/signoff_record/layout/final.v`` ran on 23 December 2026 from 00:38 to

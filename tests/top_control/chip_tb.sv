@@ -10,10 +10,10 @@ module chip_tb;
 
   logic        clk_core = 1'b0;
   logic        ebus_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [47:0] ebus_data = '0;
   logic        spi_sck = 1'b0;
-  logic        spi_csn = 1'b1;
+  logic        spi_csn = 1'b0;
   logic        spi_mosi = 1'b0;
   logic        test_mode = 1'b0;
   wire         spi_miso;
@@ -77,6 +77,12 @@ module chip_tb;
   initial begin
     logic [15:0] value;
     $display("chip_tb: reset");
+
+    // Drop rst_n and raise spi_csn after time 0 so that every reset net falls once. This simulation
+    // applies an asynchronous reset only on its edge, and SCK is idle outside a frame.
+    #(1.0);
+    rst_n = 1'b0;
+    spi_csn = 1'b1;
     #(100.0);
     rst_n = 1'b1;
     #(200.0);
