@@ -45,11 +45,13 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 10.0 -spacing 4.0 -pitch 
   -extend_to_core_ring
 
 # TopMetal2 straps across the whole core
-# Each pitch holds a VSS strap and a VDD strap 15 um above it. The offset puts the top VSS strap
+# Each pitch holds a VSS strap and a VDD strap 19 um above it. The offset puts the top VSS strap
 # 4 um under the core's top edge, where its VDD partner no longer fits, so that the final stage can
-# tie it to the north VSS ring side with nothing of VDD between them.
-set strap_offset [expr {5.0 + fmod($core_y1 - $core_y0 - 14.0, 60.0)}]
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 60.0 -offset $strap_offset \
+# tie it to the north VSS ring side with nothing of VDD between them. The straps carry the beams'
+# current from the east pads across the core, so they are wider than the TopMetal1 straps.
+set strap_width 18.0
+set strap_offset [expr {fmod($core_y1 - $core_y0 - 4.0 - $strap_width / 2.0, 60.0)}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing 5.0 -pitch 60.0 -offset $strap_offset \
   -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
