@@ -615,6 +615,13 @@ UTC, 8 minutes, in ``build/survivor12/sanity``). An earlier run of the equivalen
 of ``dbf_beam`` (01:31 UTC) had found a difference only with ``scan_en`` high and the macros' read
 data free.
 
+``make mutant-proofs MUTANT_BUILD=build/survivor12/proofs`` ran on commit ``177676d`` on 23 December
+2026 from 09:24 to 10:23 UTC, beside other work, and printed ``mutant proofs: every case ended as
+expected``. The open-gate edit reached all three situations (cycles 35, 56 and 66) and was equal for
+100 cycles, which took 57 minutes. The late-load edit was different at cycle 39, and the short case
+was refused with ``NOT REACHED``. The edit stays a survivor of the mutant check, with a bounded result
+only: no unbounded proof was found, and the bound does not cover the ring's wrap.
+
 Control survivors of the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

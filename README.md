@@ -75,7 +75,9 @@ Open findings, each also a row in `signoff/pending`:
   levels at 1.25 times peak is 15.95 mV of 24, and the beam's own drop uses 0.07% of its 0.6%
   (`runs/em_solvers.rst`).
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
-  by no run and was not settled by a proof. Of its four control survivors, two are now caught by the
+  by no run. No input sequence can show it (`doc/verification.rst`), and `make mutant-proofs` finds it
+  equal for 100 cycles from reset on `beam_ctrl` with lane 1, a bounded result only, since the
+  equivalence tool found no proof (`tools/README.rst`). Of its four control survivors, two are now caught by the
   chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
   framer's `last_beam` edit is proved equal; the chip's control figure rose from 80% to 90%
   (`doc/verification.rst`).
