@@ -84,6 +84,7 @@ signoff:
 	$(MAKE) beam-signoff
 	$(MAKE) chip-signoff
 	$(MAKE) own-checks ir-split unit-tests check-floorplan
+	$(MAKE) mutant-bounded
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff

@@ -574,7 +574,7 @@ inputs do not change this:
   loads the entry it starts with in both designs, and the BIST collar drives only the macros.
 - ``test_mode`` only holds the macros idle, and ``scan_en`` is low in functional operation.
 
-No input sequence shows the edit, so no bench case was added. ``make mutant-proofs`` checks it as
+No input sequence shows the edit, so no bench case was added. ``make mutant-bounded`` checks it as
 ``beam_lane_eps_gate_open.sed`` on the harness ``tests/cases/mutants/beam_ctrl_lane.sv``, which holds
 ``beam_ctrl``, ``beam_sum`` and lane 1 with ``scan_en`` at 0. Errors reach ``beam_ctrl`` exactly 9
 cycles after their combined sample. That is the one assumption, and the arrival check of
@@ -619,7 +619,9 @@ data free.
 2026 from 09:24 to 10:23 UTC, beside other work, and printed ``mutant proofs: every case ended as
 expected``. The open-gate edit reached all three situations (cycles 35, 56 and 66) and was equal for
 100 cycles, which took 57 minutes. The late-load edit was different at cycle 39, and the short case
-was refused with ``NOT REACHED``. The edit stays a survivor of the mutant check, with a bounded result
+was refused with ``NOT REACHED``. Because the open-gate case takes about an hour, the bounded cases
+then moved out of ``make mutant-proofs``, which CI runs, into ``make mutant-bounded``, which ``make
+signoff`` runs after the own checks. The edit stays a survivor of the mutant check, with a bounded result
 only: no unbounded proof was found, and the bound does not cover the ring's wrap.
 
 Control survivors of the chip

@@ -75,7 +75,7 @@ Open findings, each also a row in `signoff/pending`:
   levels at 1.25 times peak is 15.95 mV of 24, and the beam's own drop uses 0.07% of its 0.6%
   (`runs/em_solvers.rst`).
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
-  by no run. No input sequence can show it (`doc/verification.rst`), and `make mutant-proofs` finds it
+  by no run. No input sequence can show it (`doc/verification.rst`), and `make mutant-bounded` finds it
   equal for 100 cycles from reset on `beam_ctrl` with lane 1, a bounded result only, since the
   equivalence tool found no proof (`tools/README.rst`). Of its four control survivors, two are now caught by the
   chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
@@ -122,7 +122,8 @@ unit tests run in the background beside the layout flow:
 | `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
-each level, then the project's own checks and the IR split, the power, drops and electromigration
+each level, then the project's own checks and the IR split, the bounded mutant checks (`make
+mutant-bounded`, about an hour on one thread, outside CI), the power, drops and electromigration
 at the peak workload (`make peak-power`, which runs `make em-check`), the drop across both levels at
 the chip's crossings (`make peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`,
 into `build/handoff`). `make power-solvers` compares the drop and rail current of each supply
