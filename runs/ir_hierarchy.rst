@@ -152,3 +152,44 @@ Not checked
   worst point covers this.
 - The inputs are the 1.0 layouts. The target must run again once ``make peak-power`` has run on a
   new layout.
+
+All four copies
+---------------
+
+``make peak-ir-hier`` now runs the check once for each copy, each into a folder of its own under
+``build/power/ir_hier``. The northern copies first stopped in ``scripts/crossing_drops.py`` with
+``has no topmetal2 node at the crossing (1390.320, 1891.710)``. Their lowest row of crossings lies on
+the beams' south edge, where a core strap overlaps the outline by 1.9 um and its via has three cuts.
+The strap's nodes lie on its centre line, outside the via, and nodes on the outline were not read.
+The script now reads nodes up to 20 um around the outline and, for a via with no node of a layer
+inside it, takes that layer's nearest node over the via's width, and it counts those. On the
+layouts of the clean run of ``177676d`` (23 December 2026, 12:41 to 12:52 UTC, in its checkout), 25
+VDD crossings of each northern copy took a node off the via, and none of the southern copies did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Copy
+     - VDD total (mV)
+     - VSS total (mV)
+     - Worst crossing, VDD and VSS (mV)
+   * - ``u_beam0`` (south-west)
+     - 15.741
+     - 15.953
+     - 14.652, 14.870
+   * - ``u_beam1`` (south-east)
+     - 14.365
+     - 14.734
+     - 13.276, 13.651
+   * - ``u_beam2`` (north-west)
+     - 14.115
+     - 11.596
+     - 13.026, 10.517
+   * - ``u_beam3`` (north-east)
+     - 12.827
+     - 10.404
+     - 11.738, 9.325
+
+The south-west copy is the worst on both nets, as the floorplan expects, and its figures did not
+move with the change of the script.

@@ -16,6 +16,8 @@ SINK = re.compile(r"^\* Sink for (.+)/(\w+)$")
 
 # The router writes pin voltages to 1 uV, so a deck solved again must match them that closely
 PIN_TOLERANCE = 2e-6
+# nodes looked at around the beam for its edge vias, in DEF units
+EDGE = 20000
 
 
 class SolveError(Exception):
@@ -133,14 +135,20 @@ def main():
                 raise SolveError(f"{net}: a pin differs from the router's voltage by {worst_gap * 1e6:.1f} uV")
 
             # drop at every node on the top two layers over the beam
+            # A via on the beam's edge has its nodes on the edge, so the crossings also look at
+            # the nodes just outside it.
             layers = {}
+            edge_layers = {}
             for name, volts in voltages.items():
                 match = NODE.match(name)
                 if not match or match.group(1) not in ("topmetal1", "topmetal2"):
                     continue
                 x, y = int(match.group(2)), int(match.group(3))
+                node = (x, y, abs(supply - volts) * 1000.0)
                 if x_min < x < x_max and y_min < y < y_max:
-                    layers.setdefault(match.group(1), []).append((x, y, abs(supply - volts) * 1000.0))
+                    layers.setdefault(match.group(1), []).append(node)
+                if x_min - EDGE <= x <= x_max + EDGE and y_min - EDGE <= y <= y_max + EDGE:
+                    edge_layers.setdefault(match.group(1), []).append(node)
             if "topmetal1" not in layers:
                 raise SolveError(f"{deck} has no TopMetal1 node over {beam}")
             x, y, drop = max(layers["topmetal1"], key=lambda node: node[2])
@@ -152,6 +160,7 @@ def main():
                 writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
                 writer.writerow(["net", "chip_x", "chip_y", "beam_x", "beam_y", "topmetal1_mv", "topmetal2_mv"])
                 count = 0
+                off_line = 0
                 for row in crossings:
                     if row[0] != net:
                         continue
@@ -159,8 +168,16 @@ def main():
                     half_x, half_y = float(row[6]) * 500, float(row[7]) * 500
                     drops = []
                     for layer in ("topmetal1", "topmetal2"):
-                        inside = [node[2] for node in layers.get(layer, [])
+                        nodes = edge_layers.get(layer, [])
+                        inside = [node[2] for node in nodes
                                   if abs(node[0] - center_x) <= half_x and abs(node[1] - center_y) <= half_y]
+                        if not inside:
+                            # A via on a strap's edge lies off the strap's node line, so take the
+                            # nearest node over the via's width.
+                            nearest = sorted((abs(node[1] - center_y), node[2]) for node in nodes
+                                             if abs(node[0] - center_x) <= half_x and abs(node[1] - center_y) <= EDGE)
+                            inside = [nearest[0][1]] if nearest else []
+                            off_line += bool(inside)
                         if not inside:
                             raise SolveError(f"{deck} has no {layer} node at the crossing ({row[1]}, {row[2]})")
                         drops.append(max(inside))
@@ -168,7 +185,7 @@ def main():
                     count += 1
             if count == 0:
                 raise SolveError(f"crossings.tsv lists no {net} crossing")
-            say(f"{net}: drops at {count} crossings written to {out}")
+            say(f"{net}: drops at {count} crossings written to {out}, {off_line} of the layers' nodes taken off the via")
     except SolveError as error:
         print(f"CROSSING DROPS FAIL: {error}")
         return 1
