@@ -19,17 +19,17 @@ dbf_chip,bench_dropped_vectors,0
 dbf_chip,bench_power_from_ns,23603
 dbf_chip,bench_power_to_ns,119533
 dbf_chip,bench_sample_cycles,12
-dbf_chip,cell_area_um2,466448
+dbf_chip,cell_area_um2,470742
 dbf_chip,core_area_um2,6.75857e+06
 dbf_chip,die_area_um2,1.10458e+07
-dbf_chip,excepted_endpoints,11518
+dbf_chip,excepted_endpoints,11524
 dbf_chip,exceptions,36
-dbf_chip,hold_slack_ns,0.151899
+dbf_chip,hold_slack_ns,0.108773
 dbf_chip,max_delays_ns,46.45
 dbf_chip,multicycles,6
 dbf_chip,period_ns,6.45
-dbf_chip,power_mw,223.634
-dbf_chip,setup_slack_ns,0.874976
+dbf_chip,power_mw,224.36
+dbf_chip,setup_slack_ns,0.942999
 dbf_chip,synth_cells,14066
-dbf_chip,timed_endpoints,27495
-dbf_chip,wire_length_um,1.73609e+06
+dbf_chip,timed_endpoints,27498
+dbf_chip,wire_length_um,1.75869e+06
