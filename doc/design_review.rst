@@ -308,5 +308,6 @@ Supply findings after release 1.1
      - At the sign-off load the router's solve puts the chip's drop at 0.97% and 0.98%, over its
        0.9% share, where sign-off's solver reads 0.71%.
      - minor
-     - Open. The total over both levels at 1.25 times peak is 15.95 mV of 24.
-     - ``runs/em_solvers.rst``, ``signoff/pending``
+     - The TopMetal2 core straps are 18 um wide instead of 10. The router then reads 8.36 and
+       9.31 mV (0.70% and 0.78%).
+     - ``runs/chip_grid_drop.rst``, whole sign-off run of ``70bab97``

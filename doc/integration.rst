@@ -20,7 +20,7 @@ hard placement blockage and routing obstructions on Metal1 to TopMetal1
 
 Below TopMetal2 the square holds no cell, wire, via or fill. The flow's metal fill and the density
 fill of ``flow/dbf_chip/fill.py`` are both kept out of it. The only shapes inside are the
-horizontal TopMetal2 straps of the core grid (VDD and VSS, 10 um wide at a pitch of 60 um,
+horizontal TopMetal2 straps of the core grid (VDD and VSS, 18 um wide at a pitch of 60 um,
 ``doc/physical_chip.rst``, Power grid), which cross it on their way across the whole core. Your macro
 can therefore use every layer up to TopMetal1, and a TopMetal1 supply pin under a strap of the same
 net can be joined to that strap with TopVia2. Any shape that it adds on TopMetal2 must keep clear of

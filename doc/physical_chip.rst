@@ -309,7 +309,7 @@ removes an obstruction, so these steps work on the database.
      - north and east edges only
    * - Core straps
      - TopMetal2, horizontal
-     - 10 wide, pitch 60
+     - 18 wide, pitch 60
      - across the whole core, beams and keep-out included
    * - Top-logic straps
      - TopMetal1, vertical
@@ -348,8 +348,8 @@ between that side and the core straps, at 2.2 ohm a cut. ``flow/dbf_chip/pad_tie
 joins each east pad strap on TopMetal2 to the nearest core strap of its net, with a bridge as wide as
 the ring side across the gap between them. It also ties the north VSS ring side to the top VSS core
 strap with 10 um links every 40 um, because the two run side by side on TopMetal2 and otherwise meet
-only through the TopMetal1 straps of the channel and the columns. No joined shape is wider than
-30 um, so none needs slits. The ties are added after routing, in the final stage, because any change
+only through the TopMetal1 straps of the channel and the columns. Outside the bond pads no joined
+shape holds a plate of 35 x 35 um, above which the kit asks for slits. The ties are added after routing, in the final stage, because any change
 of the grid before placement changes the whole placement, and signals never use the top two layers.
 
 The static IR-drop limit is 2% of 1.2 V at 1.25 times the peak workload. The workload that signoff
@@ -380,29 +380,38 @@ whose drops add:
 
 The south-west beam is at the end of the longest grid path, because all supply enters from the north
 and east. At the top, only the channels, the west strip, the east column and the ring sides can carry
-current north to south on TopMetal1, so the straps there cover 20 um of every 28.
+current north to south on TopMetal1, so the straps there cover 20 um of every 28. The TopMetal2 core
+straps carry the current west across the whole core, so they are 18 um wide. TopMetal2 holds no
+signal, so the width costs no routing, and it stays within the kit's global TopMetal2 density of
+70% (54% drawn). At 10 um the router's solve of the chip put 11.61 and 11.76 mV at the west strip,
+over the chip's share (``runs/chip_grid_drop.rst``).
 
 Each beam is loaded with its own run's power, which ``signoff/dbf_chip.toml`` finds through the
-beam's ``report``. The chip's drop from the whole sign-off run of release 1.1 (``make signoff
-SIGNOFF_OPTIONS=--record``, 23 December 2026, ``runs/signoff_final.rst``), with 48.5 mW a beam
-(223.6 mW in all):
+beam's ``report``. The chip's drop from the whole sign-off run with 18 um straps (``make signoff
+SIGNOFF_OPTIONS=--record`` on ``70bab97``, 23 December 2026, ``runs/signoff_final.rst``), with
+48.5 mW a beam (224.4 mW in all), in sign-off's solver and in the router's:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 18 18 18 32
 
    * - Net
-     - Drop (mV)
+     - Sign-off (mV)
+     - Router (mV)
      - Share left (mV)
-     - Worst place
+     - Worst place, both solvers
    * - VDD
-     - 8.57
-     - 2.23
-     - west strip beside ``u_beam0`` (388.6, 1424.5)
+     - 6.33
+     - 8.36
+     - 2.44
+     - west strip beside ``u_beam0`` (395.3, 1040.1)
    * - VSS
-     - 7.80
-     - 3.00
-     - west strip beside ``u_beam0`` (389.0, 929.4)
+     - 6.53
+     - 9.31
+     - 1.49
+     - west strip beside ``u_beam0`` (395.3, 1035.3)
+
+The share left is counted from the router's figure, the larger one.
 
 The worst points lie in the west strip, which carries the south-west beam's current from the north
 and east pads.
@@ -423,9 +432,9 @@ that the router reports for a beam instance is the drop at unjoined Metal1 pin s
 west edge and is not used. See ``runs/ir_hierarchy.rst``.
 
 The router's solve is the one to use for the chip. Sign-off's solver joins each beam's pins into
-one node, and at the sign-off load it reads 8.57 mV where the router reads 11.61 mV on VDD and
-11.76 mV on VSS (0.97% and 0.98%, over the chip's 0.9% share). That finding is open. Almost all of
-it is lost on the TopMetal2 straps on the way to the south-west beam.
+one node and reads less. With 10 um straps it read 8.57 mV where the router read 11.61 mV on VDD
+and 11.76 mV on VSS (0.97% and 0.98%, over the chip's 0.9% share), most of it lost on the TopMetal2
+straps on the way to the south-west beam, which the 18 um straps mend.
 
 Electromigration is checked on the router's network solved in the circuit simulator, at 1.25 times
 the peak workload. The chip's worst wire is a Metal1 followpin at the east edge of the core at 35.4%

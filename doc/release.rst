@@ -1,8 +1,8 @@
 ===========================
-Jaipur-DBF 1.1 release note
+Jaipur-DBF 1.2 release note
 ===========================
 
-Jaipur-DBF 1.1 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
+Jaipur-DBF 1.2 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
 shared top logic and four copies of the hardened beam partition ``dbf_beam``, at 155 MHz. The RTL is
 the frozen one (``doc/spec.rst``, RTL freeze) but for the revision wrapper of the ``ID`` register,
 which still reads 0xDB14. Everything below is built from a clean checkout of the
@@ -82,19 +82,29 @@ Sign-off
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout beside the locked limits, then
        ``signoff run --release`` at both levels on a clean checkout of ``9e00e90`` built there
        (``runs/signoff_final.rst``, ``runs/release.rst``)
+   * - 1.2
+     - ``01edc35`` (``v1.2``)
+     - ``70bab97``, own checks at ``70bab97``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout beside the locked limits, then
+       ``signoff run --release`` at both levels on a clean checkout of ``01edc35`` built there
+       (``runs/signoff_final.rst``, ``runs/release.rst``)
+
+The beam's layout and figures are the same in 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 30 14 14 14 14 14
 
    * - Figure
      - ``dbf_beam`` 1.0
-     - ``dbf_beam`` 1.1
+     - ``dbf_beam`` 1.1, 1.2
      - ``dbf_chip`` 1.0
      - ``dbf_chip`` 1.1
+     - ``dbf_chip`` 1.2
    * - Die area (um2)
      - 1,308,299
      - 1,308,299
+     - 11,045,762
      - 11,045,762
      - 11,045,762
    * - Setup and hold slack (ns)
@@ -102,21 +112,47 @@ Sign-off
      - +0.616, +0.098
      - +0.989, +0.132
      - +0.875, +0.152
+     - +0.943, +0.109
    * - Static IR drop, worst net
      - 0.080%
      - 0.065%
      - 0.706%
      - 0.714%
+     - 0.544%
    * - Workload power (mW)
      - 47.22
      - 48.51
      - 217.62
      - 223.63
+     - 224.36
    * - DRC with density, LVS
      - clean
      - clean
      - clean
      - clean
+     - clean
+
+Changes in 1.2
+--------------
+
+- The chip's TopMetal2 core straps are 18 um wide instead of 10, so the router's solve of the chip
+  at the sign-off load reads 8.36 and 9.31 mV (0.70% and 0.78%), within the chip's 0.9% share,
+  where it read 0.97% and 0.98% (``runs/chip_grid_drop.rst``). The chip was placed and routed again.
+- Electromigration is judged on the router's network solved in the circuit simulator, with every
+  node's balance checked, because OpenROAD's current file does not conserve current along a row of
+  cells. Both supply solvers read the final DEF with the kit's LEF files (``runs/em_solvers.rst``).
+- ``make peak-ir-hier`` checks the drop across both levels at every beam copy
+  (``runs/ir_hierarchy.rst``).
+- The unit benches check the beam reset multiplexer in test and functional mode, and the chip
+  control bench gives every reset net a falling edge.
+- Three of the chip's four control survivors are caught, the fourth is proved equal, and the lane-1
+  active-error gate survivor is equal for 100 cycles in a bounded check (``make mutant-bounded``,
+  ``doc/verification.rst``).
+
+The new placement moved the chip's margins: setup rose to +0.943 ns, and hold fell to +0.109 ns,
+below release 1.0's +0.132 ns, on the bus side of the input FIFO. The flow repairs hold to 0.2 ns on
+its own extraction, and the difference to sign-off's view of those wires was not repaired
+(``runs/chip_grid_drop.rst``).
 
 Changes in 1.1
 --------------
@@ -144,16 +180,12 @@ Open items
 
 ``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open findings:
 
-- The chip's global route leaves 11,774 gcell edges over their adjusted capacity, mostly in the hub's
-  pin stretches, all with free tracks (``runs/pin_plan.rst``).
+- The chip's global route leaves 12,556 gcell edges over their adjusted capacity (11,774 in 1.1,
+  13,197 in 1.0), mostly in the hub's pin stretches, all with free tracks (``runs/pin_plan.rst``).
 - ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
-- The test-mode side of the beam reset multiplexer is not observable at the pins and is not tested.
-- Electromigration of the chip at 1.25 times peak reads 91.3% of the DC limit in OpenROAD's solve
-  (bar 70%) on sub-micron Metal1 links at an antenna diode and a decap cell, against 26.1% in the
-  router's solve. The cause was not found (README).
 
-Further weaknesses are listed where they are measured. The chip's mutant that holds beam 0's
-active-error clock gate open survives every run and was not settled by a proof, and four control
-survivors of the chip run were not worked on (``doc/verification.rst``). The hierarchical IR check
-spreads each beam's current evenly over its pins in the chip's solve and covers only the south-west
-copy (``runs/ir_hierarchy.rst``).
+Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
+bounded result only, and ``pending_q`` of beam 0 is caught by the beam bench but cannot show at the
+chip's pins (``doc/verification.rst``). The chip control bench still fails from one of twelve random
+start states, a limit of the simulation (``doc/verification.rst``). The hierarchical IR check spreads
+each beam's current evenly over its pins in the chip's solve (``runs/ir_hierarchy.rst``).

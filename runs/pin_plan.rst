@@ -59,3 +59,8 @@ spine is the hub's own logic, placed at 68% in a fence that fills the spine (``d
 Top-logic regions). A wider spread of the pins, or a lower hub utilization in a longer fence, was not
 tried in this release. Every reported edge still had free tracks, so the spine keeps room for
 metal-only changes to the spare cells.
+
+With the 18 um TopMetal2 straps of release 1.2 the chip was placed again, and its last global route
+left 12,556 edges over the adjusted capacity by 21,991 tracks, all with free tracks, against 11,774
+and 20,114 of 1.1 (``runs/chip_grid_drop.rst``). The pin plan is unchanged, so the 7% lies in the new
+placement.

@@ -1,6 +1,58 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+After 1.1: TopMetal2 straps of 18 um
+-----------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``70bab97``,
+which widens the chip's TopMetal2 core straps from 10 to 18 um (``runs/chip_grid_drop.rst``), in a
+folder beside the locked limits with an empty build folder, on 23 December 2026 from 11:54 UTC. The
+beam's layout came out as before, and the chip was placed and routed again. Both levels gave
+``SIGNOFF PASS``, and the recorded figures are ``runs/signoff.csv`` (commit ``01edc35``):
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chip figure
+     - 10 um straps
+     - 18 um straps
+   * - Setup, hold (ns)
+     - +0.875, +0.152
+     - +0.943, +0.109
+   * - IR drop, sign-off's solver, worse net
+     - 0.71% (8.57 mV, VDD)
+     - 0.54% (6.53 mV, VSS)
+   * - Workload power, typical corner
+     - 223.6 mW
+     - 224.4 mW
+   * - Cell area
+     - 466,448 um2
+     - 470,742 um2
+   * - Wire length
+     - 1.736 m
+     - 1.759 m
+
+The own checks that followed in the same run are below the clean run of ``177676d``.
+
+After 1.1: clean run of ``177676d``
+----------------------------------
+
+``make signoff FLOW_THREADS=8`` ran on a clean clone of commit ``177676d`` beside the locked limits,
+with an empty build folder, on a new machine on 23 December 2026 from 09:25 to 11:33 UTC. It is the
+first whole run after release 1.1 that went to its end: both levels gave ``SIGNOFF PASS`` (30 and 31
+checks, ``record`` compared with 1.1's figures and passed), and every own check, the IR split, the
+unit tests, the floorplan check, the peak power with the electromigration check, the drop across
+both levels and the hand-off (97 files) passed, and make ended with status 0. Its figures equal
+those of the 1.1 record and of the own checks at ``cb40e64`` to the last digit, among them chip
+setup +0.875 / hold +0.152 ns, flat timing +0.540 / +0.100 ns, electromigration 12.6% and 35.4%, and
+15.741 / 15.953 mV across both levels, so the 1.1 layouts rebuild exactly.
+
 Release 1.1
 -----------
 

@@ -246,3 +246,21 @@ named in the last column, in this folder.
      - 0
      - 465,470
      - ``signoff_final.rst``
+   * - dbf_chip
+     - sign-off, release 1.1, clean checkout of ``27f6119``
+     - +0.875
+     - 0
+     - +0.152
+     - 11,774 edges, tracks free
+     - 0
+     - 466,448
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - sign-off, TopMetal2 straps 18 um, clean checkout of ``70bab97``
+     - +0.943
+     - 0
+     - +0.109
+     - 12,556 edges, tracks free
+     - 0
+     - 470,742
+     - ``chip_grid_drop.rst``

@@ -11,23 +11,18 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-Release 1.1 adds spare cells and a metal-programmable revision code at both levels, decaps in the
-chip's free rows, a two-layer beam pin plan, beam timing views from each corner's own extraction,
-and the tests and hand-off files listed in `doc/release.rst`. `make signoff SIGNOFF_OPTIONS=--record`
-on a clean checkout of commit `27f6119` beside the locked limits (23 December 2026; the checkout moved
-to `6126080`, which changed only the floorplan check's spare-flop count, before the own checks ran)
-gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip` (`runs/signoff_final.rst`). The figures below come
-from that run and the own checks after it unless the last column names another; `runs/signoff.csv`
-holds its recorded figures (commit `9e00e90`, tagged `v1.1`). `signoff run --release` then gave
-`SIGNOFF PASS` at both levels, with `lock` and `record` compared, on a clean checkout of `9e00e90` built
-there (`runs/release.rst`).
-`make signoff` stopped at the chip's electromigration check, and the steps after it (unit tests,
-floorplan check, peak power, the hierarchical IR check and the hand-off) were then run one by one in
-the same checkout; the hand-off ran at `75f636b`, which mends the plain SDC's count of the spare
-cells' unconnected outputs. That check read OpenROAD's branch currents, which do not conserve
-current along a row of cells. Electromigration and the drops at the peak now come from the router's
-network solved in the circuit simulator, and their figures below come from that solve of the same
-layouts (`runs/em_solvers.rst`).
+Release 1.2 widens the chip's TopMetal2 core straps from 10 to 18 um, which brings the chip's drop
+in the router's solve within its share, and adds the supply, bench and mutant checks listed in
+`doc/release.rst`. Release 1.1 had added spare cells and a metal-programmable revision code at both
+levels, decaps in the chip's free rows, a two-layer beam pin plan and beam timing views from each
+corner's own extraction. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
+`70bab97` beside the locked limits (23 December 2026) gave `SIGNOFF PASS` at `dbf_beam` and at
+`dbf_chip`, and ran the own checks after it (`runs/signoff_final.rst`). The figures below come from
+that run unless the last column names another; `runs/signoff.csv` holds its recorded figures
+(commit `01edc35`, tagged `v1.2`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
+with `lock` and `record` compared, on a clean checkout of `01edc35` built there (`runs/release.rst`).
+The beam's layout is that of 1.1. A clean `make signoff` of `177676d`, with 1.1's layouts, ran to its
+end with every check passed and rebuilt 1.1's figures exactly.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,43 +32,42 @@ layouts (`runs/em_solvers.rst`).
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
 | Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.616 ns (1.0: +0.521) | same |
 | Hold, `dbf_beam` | no negative slack | +0.098 ns (1.0: +0.078) | same |
-| Setup and hold, `dbf_chip` | no negative slack | +0.875 ns, +0.152 ns (1.0: +0.989, +0.132) | same |
+| Setup and hold, `dbf_chip` | no negative slack | +0.943 ns, +0.109 ns (1.1: +0.875, +0.152; 1.0: +0.989, +0.132) | same |
 | Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.540 ns (slow), hold +0.100 ns (fast) | same (`make flat-timing`) |
-| Interface paths, beam views against flat timing | - | within 4.4 ps at every corner | `runs/interface_timing.rst` |
+| Interface paths, beam views against flat timing | - | within 4 ps at every corner | same (`make interface-timing`) |
 | Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `tests/error_path/run.py` |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.71% (8.57 mV), VSS 0.65% (7.80 mV); the router's: 0.97%, 0.98% (open, see below) | same, `runs/em_solvers.rst` |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst` |
 | Total drop at 1.25 times peak, south-west beam fed at the chip's crossings | 24 mV (2%) | VDD 15.7 mV, VSS 16.0 mV (split of the two levels: 14.8, 14.9 mV), the router's network | `runs/em_solvers.rst` (`make peak-ir-hier`) |
 | Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 35.4%, from the router's network solved in the circuit simulator | same (`make peak-power`) |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
 | Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `make bench-beam`, `make bench-chip` at `b106410` (`doc/verification.rst`) |
-| Power, `dbf_chip` workload, typical corner | - | 223.6 mW | same |
+| Power, `dbf_chip` workload, typical corner | - | 224.4 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
 | CI wall time | aim 30 min | 25.9 min, 10 of 10 steps (trial on `f6d1d12`) | `runs/ci_wall_time.rst` |
 
-The chip's setup margin fell from +0.989 to +0.875 ns. Its worst path is inside the hub, from the
-broadcast data register to the array power average (`u_core.u_broadcast.bc_data[30]` to
-`u_core.u_power.group_power_q[9]`). The longer beam pin rows spread the hub's broadcast registers over
-258 um instead of 193, and the repair stops at its 0.4 ns margin, so the path keeps what placement
-gives it.
+The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
+register to the array power average (`u_core.u_broadcast.bc_data[6]` to
+`u_core.u_power.group_power_q[9]`). The longer beam pin rows of 1.1 spread the hub's broadcast
+registers over 258 um instead of 193, and the repair stops at its 0.4 ns margin, so the path keeps
+what placement gives it. Hold (+0.109 ns) fell when the wider straps moved the placement, on the
+bus side of the input FIFO (`u_core.u_deser.history[11][1]` to
+`u_core.u_fifo.g_entry[1].stored[357]`), and was not repaired (`runs/chip_grid_drop.rst`).
 
 Open findings, each also a row in `signoff/pending`:
 
-- The chip's global route leaves 11,774 gcell edges over their adjusted capacity (13,197 in 1.0),
-  mostly in the hub's pin stretches of the spine, all with free tracks (`runs/pin_plan.rst`).
+- The chip's global route leaves 12,556 gcell edges over their adjusted capacity (11,774 in 1.1,
+  13,197 in 1.0), mostly in the hub's pin stretches of the spine, all with free tracks
+  (`runs/pin_plan.rst`).
 - `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
-- At the sign-off load the router's solve of the chip drops 11.61 mV on VDD and 11.76 mV on VSS
-  (0.97% and 0.98%) in the west strip beside `u_beam0`, over the chip's 0.9% share. Sign-off's
-  solver reads 0.71% and 0.65% there. It joins each beam's pins into one node, which most likely
-  explains the difference, and it gave 42% less drop than an exact solve on one row of cells
-  (`make power-solvers`). The total over both
-  levels at 1.25 times peak is 15.95 mV of 24, and the beam's own drop uses 0.07% of its 0.6%
-  (`runs/em_solvers.rst`).
+
+Other weaknesses, none of them a miss of a sign-off check:
+
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
   by no run. No input sequence can show it (`doc/verification.rst`), and `make mutant-bounded` finds it
   equal for 100 cycles from reset on `beam_ctrl` with lane 1, a bounded result only, since the
@@ -81,6 +75,11 @@ Open findings, each also a row in `signoff/pending`:
   chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
   framer's `last_beam` edit is proved equal; the chip's control figure rose from 80% to 90%
   (`doc/verification.rst`).
+- The chip control unit bench fails from one of twelve random start states, at an assertion in a
+  beam at the first core edge, because this simulation applies an asynchronous reset only on its
+  edge (`doc/verification.rst`).
+- The drop across both levels spreads each beam's current evenly over its pins in the chip's solve
+  (`runs/ir_hierarchy.rst`).
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
 save only a sixth of its area while missing the throughput goals, so `LANES` stays at 4
