@@ -423,10 +423,11 @@ Inside the chip a beam's TopMetal1 straps are fed only where the TopMetal2 core 
 whole length. ``make peak-ir-hier`` checks the total across both levels at 1.25 times the peak
 workload, after ``make peak-power`` has run on the same layouts. It solves the chip in the router,
 reads the drop at each crossing over ``u_beam0`` from the router's network, solves the beam fed only
-at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV. On the 1.1
-layouts, with both solvers on the kit's resistances (``runs/em_solvers.rst``), it gave 15.74 mV on
-VDD (14.65 mV at the crossing at (70.0, 464.8) in the beam plus the beam's 1.09 mV) and 15.95 mV on
-VSS (14.87 plus 1.08 mV). The worst crossings lie in the beam's west part, next to the west strip,
+at those crossings and holds the worst crossing plus the beam's worst drop to 24 mV, for each of the
+four copies. On the 1.1 layouts, with both solvers on the kit's resistances (``runs/em_solvers.rst``),
+it gave 15.74 mV on VDD (14.65 mV at the crossing at (70.0, 464.8) in the beam plus the beam's
+1.09 mV) and 15.95 mV on VSS (14.87 plus 1.08 mV) at ``u_beam0``. With the 18 um straps the worst
+copy is still ``u_beam0``, at 11.54 mV on VDD and 12.78 mV on VSS (``runs/ir_hierarchy.rst``). The worst crossings lie in the beam's west part, next to the west strip,
 and the beam fed at its crossings drops no more than when fed along its whole straps. The 17.6 mV
 that the router reports for a beam instance is the drop at unjoined Metal1 pin stubs on the beam's
 west edge and is not used. See ``runs/ir_hierarchy.rst``.
@@ -437,9 +438,11 @@ and 11.76 mV on VSS (0.97% and 0.98%, over the chip's 0.9% share), most of it lo
 straps on the way to the south-west beam, which the 18 um straps mend.
 
 Electromigration is checked on the router's network solved in the circuit simulator, at 1.25 times
-the peak workload. The chip's worst wire is a Metal1 followpin at the east edge of the core at 35.4%
-of the DC limit, and its worst via arrays stay under 6%. The supply pads carry the core current
-unevenly, most of it through the two southern pads of the east edge:
+the peak workload. With the 18 um straps the chip's worst wire is a VDD Metal1 followpin at the east
+edge of the core, at (2740.3, 2453.2), at 24.1% of the DC limit (35.4% with 10 um straps), and its
+worst via arrays stay under 6% (``make peak-power`` on ``01edc35``, ``runs/ir_hierarchy.rst``). The
+supply pads carry the core current unevenly, most of it through the two southern pads of the east
+edge. Their currents on the 1.1 layouts (10 um straps):
 
 .. list-table::
    :header-rows: 1

@@ -193,3 +193,33 @@ VDD crossings of each northern copy took a node off the via, and none of the sou
 
 The south-west copy is the worst on both nets, as the floorplan expects, and its figures did not
 move with the change of the script.
+
+With the 18 um TopMetal2 straps of release 1.2, ``make peak-power POWER_BUILD=build/power13`` and
+``make peak-ir-hier POWER_BUILD=build/power13`` ran on commit ``01edc35`` on 23 December 2026 from
+13:05 to 13:30 UTC, on the layouts of the whole sign-off run of ``70bab97``, whose manifest they
+matched:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Copy
+     - VDD total (mV)
+     - VSS total (mV)
+     - Worst crossing, VDD and VSS (mV)
+   * - ``u_beam0`` (south-west)
+     - 11.543
+     - 12.775
+     - 10.454, 11.693
+   * - ``u_beam1`` (south-east)
+     - 10.717
+     - 11.946
+     - 9.628, 10.864
+   * - ``u_beam2`` (north-west)
+     - 10.954
+     - 9.628
+     - 9.865, 8.549
+   * - ``u_beam3`` (north-east)
+     - 10.283
+     - 8.888
+     - 9.194, 7.809

@@ -40,8 +40,8 @@ end with every check passed and rebuilt 1.1's figures exactly.
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
 | Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst` |
-| Total drop at 1.25 times peak, south-west beam fed at the chip's crossings | 24 mV (2%) | VDD 15.7 mV, VSS 16.0 mV (split of the two levels: 14.8, 14.9 mV), the router's network | `runs/em_solvers.rst` (`make peak-ir-hier`) |
-| Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 35.4%, from the router's network solved in the circuit simulator | same (`make peak-power`) |
+| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` on the layouts of `70bab97` (`runs/ir_hierarchy.rst`) |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 24.1%, from the router's network solved in the circuit simulator | same |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
 | Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `make bench-beam`, `make bench-chip` at `b106410` (`doc/verification.rst`) |
