@@ -111,3 +111,11 @@ with one other job of four threads on the machine:
    ci: wall time 1555 s
 
 All ten steps passed in 25.9 minutes.
+
+Trial of release 1.2
+--------------------
+
+``bash .ci/run`` on a clean clone of ``03d854d`` (the 18 um straps, the bounded mutant cases moved
+out of ``make own-checks``) on 23 December 2026 from 13:08 UTC, with an empty build folder, while
+the release runs and a whole sign-off run shared the machine, passed 10 of 10 steps in 1,757 s
+(29.3 minutes). Own checks took 596 s, layout checks 726 s, route 271 s.

@@ -1,6 +1,25 @@
 Release runs
 ============
 
+Version 1.2
+-----------
+
+``signoff run --release`` ran at both levels on a clean clone of commit ``01edc35``, which adds the
+recorded figures of the whole sign-off run with 18 um TopMetal2 straps (``runs/signoff_final.rst``),
+on 23 December 2026. The clone stood beside the locked limits, with an empty build folder, and was
+built there from the RTL with ``make place``, ``make route`` and ``make chip-gds`` at eight threads
+(12:57 to 13:07 UTC). ``make beam-signoff SIGNOFF_OPTIONS=--release`` (13:07 to 13:33) and then
+``make chip-signoff SIGNOFF_OPTIONS=--release`` (13:33 to 14:12) followed, one after the other,
+beside other runs on the machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both runs passed ``lock`` and ``record``: setup +0.616 / hold +0.098 ns at the beam and +0.943 /
++0.109 ns at the chip. ``01edc35`` is tagged ``v1.2``.
+
 Version 1.1
 -----------
 

@@ -38,7 +38,21 @@ beam's layout came out as before, and the chip was placed and routed again. Both
      - 1.736 m
      - 1.759 m
 
-The own checks that followed in the same run are below the clean run of ``177676d``.
+The own checks, the IR split, the unit tests, the floorplan check and ``make peak-power`` that
+followed in the same run passed (flat timing +0.540 / +0.100 ns, interface paths within 4 ps,
+electromigration 12.6% and 24.1%). ``make peak-ir-hier`` then stopped, and make ended with status 2
+at 14:03 UTC, so ``make handoff`` did not run:
+
+.. code-block:: text
+
+   CROSSING DROPS FAIL: build/power/ir_hier/chip/VDD.sp has no topmetal2 node at the crossing (1390.320, 1706.710)
+
+With the wider straps ``u_beam0`` has a row of crossings on its top edge, the fault that the
+northern copies showed on the 1.1 layouts, and ``70bab97`` did not yet hold the change of
+``scripts/crossing_drops.py`` that reads them (``cd20a8b``, ``runs/ir_hierarchy.rst``).
+``make peak-power`` and ``make peak-ir-hier`` ran again at ``01edc35`` on the same layouts and
+passed at every copy. ``make handoff`` of the 1.2 layouts was started at 14:37 UTC and had not ended
+when this record was written.
 
 After 1.1: clean run of ``177676d``
 ----------------------------------

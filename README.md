@@ -17,7 +17,9 @@ in the router's solve within its share, and adds the supply, bench and mutant ch
 levels, decaps in the chip's free rows, a two-layer beam pin plan and beam timing views from each
 corner's own extraction. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
 `70bab97` beside the locked limits (23 December 2026) gave `SIGNOFF PASS` at `dbf_beam` and at
-`dbf_chip`, and ran the own checks after it (`runs/signoff_final.rst`). The figures below come from
+`dbf_chip`, and ran the own checks after it. That run stopped at the drop across both levels on a fault of the
+crossing script, mended in `cd20a8b`, and that check and the peak power then passed at `01edc35` on
+the same layouts; its hand-off step was not run (`runs/signoff_final.rst`). The figures below come from
 that run unless the last column names another; `runs/signoff.csv` holds its recorded figures
 (commit `01edc35`, tagged `v1.2`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
 with `lock` and `record` compared, on a clean checkout of `01edc35` built there (`runs/release.rst`).
@@ -49,7 +51,7 @@ end with every check passed and rebuilt 1.1's figures exactly.
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 25.9 min, 10 of 10 steps (trial on `f6d1d12`) | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 29.3 min, 10 of 10 steps (trial on `03d854d`, beside other runs) | `runs/ci_wall_time.rst` |
 
 The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
 register to the array power average (`u_core.u_broadcast.bc_data[6]` to
