@@ -184,7 +184,8 @@ Open items
   13,197 in 1.0), mostly in the hub's pin stretches, all with free tracks (``runs/pin_plan.rst``).
 - ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
 
-Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
+The hand-off folder of the 1.2 layouts (``make handoff``) was not written in the recorded run
+(``runs/signoff_final.rst``). Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
 bounded result only, and ``pending_q`` of beam 0 is caught by the beam bench but cannot show at the
 chip's pins (``doc/verification.rst``). The chip control bench still fails from one of twelve random
 start states, a limit of the simulation (``doc/verification.rst``). The hierarchical IR check spreads

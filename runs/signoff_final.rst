@@ -51,8 +51,11 @@ With the wider straps ``u_beam0`` has a row of crossings on its top edge, the fa
 northern copies showed on the 1.1 layouts, and ``70bab97`` did not yet hold the change of
 ``scripts/crossing_drops.py`` that reads them (``cd20a8b``, ``runs/ir_hierarchy.rst``).
 ``make peak-power`` and ``make peak-ir-hier`` ran again at ``01edc35`` on the same layouts and
-passed at every copy. ``make handoff`` of the 1.2 layouts was started at 14:37 UTC and had not ended
-when this record was written.
+passed at every copy. ``make handoff`` was then started at 14:37 UTC from that second checkout,
+which shared the build folder. Make took the checkout's newer files for changes, began to rebuild
+both levels, and stopped at the chip's clock tree with ``chip: FAIL, the beam's views are from its
+placement``. The hand-off of the 1.2 layouts was therefore not written, and that build folder no
+longer holds them.
 
 After 1.1: clean run of ``177676d``
 ----------------------------------

@@ -19,7 +19,7 @@ corner's own extraction. `make signoff SIGNOFF_OPTIONS=--record` on a clean chec
 `70bab97` beside the locked limits (23 December 2026) gave `SIGNOFF PASS` at `dbf_beam` and at
 `dbf_chip`, and ran the own checks after it. That run stopped at the drop across both levels on a fault of the
 crossing script, mended in `cd20a8b`, and that check and the peak power then passed at `01edc35` on
-the same layouts; its hand-off step was not run (`runs/signoff_final.rst`). The figures below come from
+the same layouts; the hand-off of the 1.2 layouts was not written (`runs/signoff_final.rst`), so `make handoff` after `make signoff` is open. The figures below come from
 that run unless the last column names another; `runs/signoff.csv` holds its recorded figures
 (commit `01edc35`, tagged `v1.2`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
 with `lock` and `record` compared, on a clean checkout of `01edc35` built there (`runs/release.rst`).
