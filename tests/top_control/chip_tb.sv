@@ -62,6 +62,27 @@ module chip_tb;
   always @(posedge clk_core) core_edges++;
   wire [3:0] beam_rst_pins = {dut.u_beam3.rst_n, dut.u_beam2.rst_n, dut.u_beam1.rst_n, dut.u_beam0.rst_n};
 
+  // A random start can leave a beam's reset high with no edge, so its assertion waits for the reset.
+  logic [3:0] beam_reset_seen = '0;
+
+  initial begin
+    $assertoff(0, dut.u_beam0);
+    $assertoff(0, dut.u_beam1);
+    $assertoff(0, dut.u_beam2);
+    $assertoff(0, dut.u_beam3);
+  end
+
+  always @(posedge clk_core) begin
+    if (!beam_reset_seen[0] && !beam_rst_pins[0]) $asserton(0, dut.u_beam0);
+    if (!beam_reset_seen[1] && !beam_rst_pins[1]) $asserton(0, dut.u_beam1);
+    if (!beam_reset_seen[2] && !beam_rst_pins[2]) $asserton(0, dut.u_beam2);
+    if (!beam_reset_seen[3] && !beam_rst_pins[3]) $asserton(0, dut.u_beam3);
+    if (beam_reset_seen != 4'hF && (beam_reset_seen | ~beam_rst_pins) == 4'hF) begin
+      $display("chip_tb: beam assertions on from the core edge at %0.3f ns", $realtime);
+    end
+    beam_reset_seen <= beam_reset_seen | ~beam_rst_pins;
+  end
+
   task automatic expect_beam_pins(input logic [3:0] expected, input string what);
     if (beam_rst_pins !== expected) begin
       fail($sformatf("%s: beam rst_n pins %b, expected %b", what, beam_rst_pins, expected));
@@ -84,7 +105,13 @@ module chip_tb;
     rst_n = 1'b0;
     spi_csn = 1'b1;
     #(100.0);
+
+    // release the chip reset with every beam checked
+    if (beam_reset_seen !== 4'hF) begin
+      fail($sformatf("beam reset pins seen low at a core edge %b, expected 1111", beam_reset_seen));
+    end
     rst_n = 1'b1;
+    $display("chip_tb: rst_n released");
     #(200.0);
 
     $display("chip_tb: identification and a beam register through the pads");
