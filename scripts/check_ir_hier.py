@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_ir_split import NETS, SUPPLY, TARGET_MARGIN, TOTAL_PCT, BEAM_LOAD_SHARE, CheckError, read_drops, read_load, read_table
+from check_ir_split import NETS, SUPPLY, TARGET_MARGIN, TOTAL_PCT, CheckError, read_drops, read_load, read_table, short_load
 
 CROSSING_HEADER = ["net", "chip_x", "chip_y", "beam_x", "beam_y", "cuts", "width", "height"]
 DROP_HEADER = ["net", "chip_x", "chip_y", "beam_x", "beam_y", "topmetal1_mv", "topmetal2_mv"]
@@ -95,9 +95,9 @@ def main():
             raise CheckError(f"{args.chip}/load.tsv does not load {args.instance}")
         for folder in args.beam:
             beam_w, _ = read_load(folder)
-            if blocks[args.instance] < BEAM_LOAD_SHARE * beam_w:
-                failures.append(f"{args.chip} loads {args.instance} with {blocks[args.instance] * 1e3:.2f} mW, "
-                                f"below {BEAM_LOAD_SHARE:.0%} of the beam's {beam_w * 1e3:.2f} mW")
+            if short_load(blocks[args.instance], beam_w):
+                failures.append(f"{args.chip} loads {args.instance} with {blocks[args.instance] * 1e3:.3f} mW, "
+                                f"short of the beam's {beam_w * 1e3:.3f} mW")
             feed = read_feed(folder)
             for net in NETS:
                 if feed.get(net) != len(crossings[net]):

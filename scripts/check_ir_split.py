@@ -20,14 +20,19 @@ VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 LOAD_HEADER = ["item", "name", "watts"]
 
-# The top's run must load its beams with at least this share of the beam's own power, or
-# the drop it gives at the beam pins leaves them out. The abstract's Liberty carries no
-# power, so only the configuration's macro power loads them.
-BEAM_LOAD_SHARE = 0.95
+# The top's run must load its beams with the beam's whole power, or the drop it gives at the
+# beam pins leaves some of it out. The abstract's Liberty carries no power, so only the
+# configuration's macro power loads them. Loads are compared to a millionth, because the two
+# runs add up the same powers in another order.
+LOAD_TOLERANCE = 1e-6
 
 
 class CheckError(Exception):
     pass
+
+
+def short_load(load, whole):
+    return load < whole * (1.0 - LOAD_TOLERANCE)
 
 
 def say(text):
@@ -111,8 +116,8 @@ def peak(args):
         if not blocks:
             raise CheckError(f"{folder} loads no {BLOCK}")
         for name, watts in sorted(blocks.items()):
-            if watts < BEAM_LOAD_SHARE * beam_w:
-                failures.append(f"{folder} loads {name} with {watts * 1e3:.2f} mW, below {BEAM_LOAD_SHARE:.0%} of the beam's {beam_w * 1e3:.2f} mW")
+            if short_load(watts, beam_w):
+                failures.append(f"{folder} loads {name} with {watts * 1e3:.3f} mW, short of the beam's {beam_w * 1e3:.3f} mW")
         say(f"{folder}: {', '.join(f'{name} {watts * 1e3:.2f} mW' for name, watts in sorted(blocks.items()))}; beam's own {beam_w * 1e3:.2f} mW")
     beams = sorted(read_load(args.top[0])[1])
 
@@ -214,8 +219,8 @@ def main():
         beam_mw = read_figure(args.beam, "power_mw")
         load_mw = read_figure(args.top, "macro_power_mw")
         say(f"{BLOCK} draws {beam_mw:.2f} mW in its own run; the top's run loads its {len(beams)} beams with {load_mw:.2f} mW")
-        if load_mw < BEAM_LOAD_SHARE * len(beams) * beam_mw:
-            failures.append(f"the top's run loads its beams with {load_mw:.2f} mW, below {BEAM_LOAD_SHARE:.0%} of {len(beams)} x {beam_mw:.2f} mW")
+        if short_load(load_mw, len(beams) * beam_mw):
+            failures.append(f"the top's run loads its beams with {load_mw:.3f} mW, short of {len(beams)} x {beam_mw:.3f} mW")
 
         # add the drops of both levels
         print(f"{'net':4} {'top worst':>10} {'top at beam':>18} {'beam own':>9} {'total':>8} {'at target':>10}")
