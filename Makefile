@@ -83,7 +83,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) beam-signoff
 	$(MAKE) chip-signoff
-	$(MAKE) own-checks ir-split unit-tests check-floorplan
+	$(MAKE) own-checks ir-split ir-split-router unit-tests check-floorplan
 	$(MAKE) mutant-bounded
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier

@@ -837,13 +837,109 @@ of the bench, not of the design. The bench now starts with ``rst_n`` high and ``
 drops the one and raises the other at 1 ns, so every reset net that starts high falls once. Run on
 23 December 2026 at 09:25 UTC (``make unit-top-control RUNS=chip``, then the bench binary with
 ``+verilator+rand+reset+2``), it passed with the default start and from seeds 1 to 12 except seed 4.
-From seed 4 the assertion of ``beam_ctrl`` on reads and writes of one macro fires at the first core
-edge (3.2 ns) in ``u_beam1``. There the core reset synchronizer starts at 0, so ``core_rst_n`` is low
-from time 0 without an event, and the beam's reset register keeps a random 1 until that edge. This is
-the same limit of the simulation, which a bench cannot reach without forcing internal nets, and it
-stays a listed miss. The random starts are not part of ``run.sh``. With the new start the bench
-still failed on ``beam_reset_no_test_mode.patch`` (2 errors) and ``beam_reset_select_inverted.patch``
-(3 errors), with the same first errors as above (09:28 UTC, on copies in ``build/seed12``).
+With the new start the bench still failed on ``beam_reset_no_test_mode.patch`` (2 errors) and
+``beam_reset_select_inverted.patch`` (3 errors), with the same first errors as above (09:28 UTC, on
+copies in ``build/seed12``).
+
+From seed 4 the assertion of ``beam_ctrl`` on reads and writes of one macro fired at the first core
+edge (3.225 ns) in ``u_beam1``. It judged the beam's state from before any reset, so this is a limit
+of the simulation, not a fault of the design. A copy of the bench under ``build/`` that printed the
+reset chain and the beam's port schedule gave these values just before that edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 36
+
+   * - Signal
+     - Value
+     - Note
+   * - ``rst_n`` at the pad
+     - 0
+     - fell at 1 ns
+   * - ``stage1``, ``stage2`` of ``u_core_sync``
+     - 0, 0
+     - from time 0, unchanged by the fall of ``rst_n``
+   * - ``core_rst_n``
+     - 0
+     - from time 0, with no falling edge
+   * - ``beam_rst_q`` in ``reset_ctrl``
+     - 1111
+     - random start, never cleared
+   * - ``u_beam1.rst_n``
+     - 1
+     -
+   * - ``update_active``, ``update_step``
+     - 1, 12
+     - random start
+   * - ``comb_valid``, ``comb_index``
+     - 1, 13
+     - random start
+   * - ``write_hit``, ``read_hit``
+     - 1000, 1000
+     - both on macro 3
+
+With four lanes ``update_step`` and ``comb_index`` count from 0 to 11, so 12 and 13 cannot be
+reached from reset. ``core_rst_n`` is the output of the synchronizer's bypass multiplexer. From seed
+4 it started at 0, equal to ``stage2``, so it never changed, and the beam reset flops, which see
+their asynchronous reset only on its falling edge in this simulation, kept their random 1111 until
+the first core edge ran their reset branch. From seeds 1, 5, 8 and 11 the synchronizer also starts
+at 0, but the multiplexer output starts at 1 and falls at time 0, which clears the flops at once. In
+silicon these flops are cleared for as long as ``core_rst_n`` is low, so every beam is in reset from
+power-up (at the latest when ``rst_n`` falls at 1 ns) and the assertion is disabled at 3.225 ns.
+After that edge the beam resets fell, and at the second edge (9.675 ns) every beam's ``rst_n``,
+``write_hit`` and ``read_hit`` were 0.
+
+``rtl/`` is unchanged. ``chip_tb`` turns the assertions of each beam off at time 0
+(``$assertoff(0, dut.u_beamN)``) and on again (``$asserton``) at the first core edge at which that
+beam's ``rst_n`` is low, and prints the time when all four are on. The simulator honours the scope:
+from seed 4 with ``u_beam0`` alone turned off, the assertion still fired in ``u_beam1``, and with
+``u_beam1`` alone turned off the run passed. The macro check is the only assertion in ``rtl/beam``,
+and it is held off for at most two core edges, while ``rst_n`` is low. The bench fails if a beam's
+reset has not been seen by the time it releases ``rst_n`` (101 ns), so a beam whose reset never comes
+cannot run unchecked. ``run.sh`` now runs the chip bench from seeds 2, 4, 5 and 11 as well
+(``chip_seed2`` and so on, ``+verilator+rand+reset+2``), and builds it on two patched copies in
+``build/``, on which it must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Bad input
+     - Fault
+     - Result
+   * - ``beam_ctrl_hit_after_reset.patch``, default start and seed 4
+     - the combine and update counters reset to a read and a write of every macro
+     - the assertion fires in all four beams at 125.775 ns, the first core edge after their reset
+       is released
+   * - ``reset_ctrl_beam_held_high.patch``, seeds 2 and 4
+     - the beam reset flops reset to 1, so no beam is reset
+     - ``beam reset pins seen low at a core edge 0000, expected 1111``
+
+The held-high patch is not run from the all-zero start, because a reset flop that starts at 0 looks
+reset to the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Start
+     - Bench of ``9ebc330``
+     - Bench of ``248db67``
+   * - default, seeds 1 to 3 and 5 to 12
+     - ``BENCH PASS``
+     - ``BENCH PASS``, assertions on at 3.225 ns
+   * - seed 4
+     - assertion fails in ``u_beam1`` at 3.225 ns
+     - ``BENCH PASS``, assertions on at 9.675 ns
+
+``make unit-top-control TOP_CONTROL_BUILD=build/top_control_seed/final`` ran on commit ``248db67`` on
+23 December 2026 at 16:25 UTC. It took 5 s, passed all eleven runs, failed on both patches as in the
+table above and printed ``top_control: all runs passed``. The twelve seeds and the default start
+were then run by hand with the bench binary (16:26 UTC), and the bench of ``9ebc330`` was built by
+hand from seed 4 for the left column. With plain Verilator 5.046 as ``BENCH_SIMULATOR`` the script,
+on the same bench and patches, also passed (16:22 to 16:25 UTC, ``RUNS`` set to the five chip runs),
+with the patched beams firing at 126 ns. Its seed 4 gives another start state, in which every beam
+reset is seen at the first edge.
 
 ``make netlist-bist NETLIST_BUILD=build/bist11/netlist_sims
 NETLIST_BEAM=build/beam_flow/signoff_record/layout/final.v`` ran on 23 December 2026 from 00:38 to

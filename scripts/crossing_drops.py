@@ -11,6 +11,7 @@ from pathlib import Path
 NETS = ("VDD", "VSS")
 CROSSING_HEADER = ["net", "chip_x", "chip_y", "beam_x", "beam_y", "cuts", "width", "height"]
 OUTLINE_HEADER = ["instance", "orient", "x_min", "y_min", "x_max", "y_max"]
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 NODE = re.compile(r"^(?:itermnode|node)_(\w+?)_(\d+)_(\d+)$")
 SINK = re.compile(r"^\* Sink for (.+)/(\w+)$")
 
@@ -38,6 +39,47 @@ def read_rows(path, header, delimiter="\t"):
     if len(rows) < 2:
         raise SolveError(f"{path} holds no row")
     return rows[1:]
+
+
+def read_deck(deck):
+    """The deck's supply voltage and the nodes of each instance's sinks, by the instance's name."""
+    if not deck.is_file():
+        raise SolveError(f"no file {deck}")
+    supply = None
+    sinks = {}
+    sink = None
+    with deck.open() as stream:
+        for line in stream:
+            match = SINK.match(line.strip())
+            if match:
+                sink = match.group(1)
+                continue
+            if sink is not None and line.startswith("I"):
+                ends = [end for end in line.split()[1:3] if end != "0"]
+                sinks.setdefault(sink, []).append(ends[0].lower())
+            elif line.startswith("V"):
+                supply = float(line.split()[4])
+            sink = None
+    if supply is None:
+        raise SolveError(f"{deck} has no source")
+    return supply, sinks
+
+
+def check_pins(folder, net, deck, sinks, voltages):
+    """Hold every pin with a single node to the router's own voltage in NET.voltage.csv."""
+    worst_gap = 0.0
+    compared = 0
+    for row in read_rows(folder / f"{net}.voltage.csv", VOLTAGE_HEADER, ","):
+        nodes = sinks.get(row[0])
+        if nodes is None or len(nodes) != 1 or nodes[0] not in voltages:
+            continue
+        worst_gap = max(worst_gap, abs(voltages[nodes[0]] - float(row[5])))
+        compared += 1
+    if compared == 0:
+        raise SolveError(f"no pin of {net}.voltage.csv is a node of {deck}")
+    if worst_gap > PIN_TOLERANCE:
+        raise SolveError(f"{net}: a pin differs from the router's voltage by {worst_gap * 1e6:.1f} uV")
+    return compared, worst_gap
 
 
 def solve(deck, work, simulator):
@@ -96,43 +138,14 @@ def main():
         crossings = read_rows(args.folder / "crossings.tsv", CROSSING_HEADER)
         for net in NETS:
             deck = args.folder / f"{net}.sp"
-            if not deck.is_file():
-                raise SolveError(f"no file {deck}")
-            supply = None
-            sinks = {}
-            sink = None
-            with deck.open() as stream:
-                for line in stream:
-                    match = SINK.match(line.strip())
-                    if match:
-                        sink = match.group(1)
-                        continue
-                    if sink is not None and line.startswith("I"):
-                        ends = [end for end in line.split()[1:3] if end != "0"]
-                        sinks.setdefault(sink, []).append(ends[0].lower())
-                    elif line.startswith("V"):
-                        supply = float(line.split()[4])
-                    sink = None
-            if supply is None:
-                raise SolveError(f"{deck} has no source")
+            supply, sinks = read_deck(deck)
             say(f"{net}: solving {deck} ({supply} V)")
             voltages = solve(deck, out_folder, args.simulator)
             say(f"{net}: {len(voltages)} nodes")
 
             # compare with the router's own pin voltages
-            worst_gap = 0.0
-            compared = 0
-            for row in read_rows(args.folder / f"{net}.voltage.csv", ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"], ","):
-                nodes = sinks.get(row[0])
-                if nodes is None or len(nodes) != 1 or nodes[0] not in voltages:
-                    continue
-                worst_gap = max(worst_gap, abs(voltages[nodes[0]] - float(row[5])))
-                compared += 1
-            if compared == 0:
-                raise SolveError(f"no pin of {net}.voltage.csv is a node of {deck}")
+            compared, worst_gap = check_pins(args.folder, net, deck, sinks, voltages)
             say(f"{net}: {compared} pins compared with the router's voltages, largest difference {worst_gap * 1e6:.1f} uV")
-            if worst_gap > PIN_TOLERANCE:
-                raise SolveError(f"{net}: a pin differs from the router's voltage by {worst_gap * 1e6:.1f} uV")
 
             # drop at every node on the top two layers over the beam
             # A via on the beam's edge has its nodes on the edge, so the crossings also look at

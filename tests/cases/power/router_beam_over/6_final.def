@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN dbf_chip ;
+END DESIGN
