@@ -88,7 +88,7 @@ def write_blocks(args):
     return []
 
 
-def check_load(args, names, blocks):
+def check_load(args, blocks):
     """The solve must carry the chip's sign-off power, pads aside, and each beam's whole power."""
     failures = []
     top_figures, _ = read_report(args.top)
@@ -139,7 +139,7 @@ def check(args):
     say(f"the chip's share at the sign-off load: {share:.1f} mV")
     check_inputs(args.top, args.beam, args.layout, args.beam_lef)
     names, blocks = read_blocks(args.top)
-    failures = check_load(args, names, blocks)
+    failures = check_load(args, blocks)
 
     outlines = {}
     for row in read_rows(args.solve / "outline.tsv", OUTLINE_HEADER):
