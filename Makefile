@@ -12,6 +12,7 @@ include flow/power/Makefile.inc
 include flow/signoff/Makefile.inc
 include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
+include flow/eco/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
