@@ -5,7 +5,7 @@ ECO_SOURCES := build/eco/src
 ECO_DIGEST := build/eco/sources.sha256
 ECO_APPLIED := $(ECO_SOURCES)/.rev2_applied
 
-.PHONY: eco-sources eco-digest
+.PHONY: eco-sources eco-digest bench-chip-eco
 
 eco-sources: $(ECO_APPLIED)
 
@@ -27,3 +27,7 @@ $(ECO_APPLIED): $(ECO_DIGEST)
 	  { rm -rf $(ECO_SOURCES); echo "eco: FAIL, $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
 	@touch $@
 	@echo "eco: $(ECO_SOURCES) holds revision 2"
+
+# design, bench and lock of revision 2 on the patched copy
+bench-chip-eco: eco-sources
+	$(SIGNOFF) run signoff/dbf_chip_eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff_eco_bench
