@@ -51,6 +51,7 @@ error-path:
 	$(BENCH_RUN) $(PYTHON) tests/error_path/run.py
 
 # full-size flow through placement, both levels
+# The chip is synthesized and placed only on the beam's routed views, so this routes the beam.
 place: beam-place beam-views chip-place
 
 early: beam-early chip-early
@@ -72,13 +73,12 @@ layout-checks:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only $(LAYOUT_CHECKS) -j $(JOBS) --out build/signoff_ci/dbf_chip_layout
 
 # the project's own checks on the routed levels, each with its bad inputs
-own-checks: chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
+own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
             interface-timing-cases netlist-sims power-cases handoff-cases mutant-proofs bench-mutants \
             bench-mutants-bad
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
-# Place and route run as makes of their own, as in CI, so that the chip is built again from
-# synthesis on the beam's routed views once they exist.
+# Place and route run as makes of their own, as in CI.
 signoff:
 	$(MAKE) place
 	$(MAKE) route

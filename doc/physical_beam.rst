@@ -300,7 +300,13 @@ read from that corner's own extraction, ``dbf_beam_CORNER.spef`` in the same fol
 ``scripts/extract.tcl`` writes with the kit's nominal rules and the capacitance scaled by 1.12 (slow),
 1.0 (typical) or 0.88 (fast), the resistance kept nominal. Sign-off takes its slow and fast corners
 the same way, and the hand-off's SPEFs and flat timing come from the same script. Before the block is routed, ``make beam-views`` writes the same
-files from the placed block with an ideal clock.
+files from the placed block with an ideal clock into ``build/beam_flow/views_placed``, a folder of
+their own, so that neither set can replace the other. The chip's flow reads only the routed views.
+``scripts/check_beam_views.py`` refuses a set of views by its content before the chip's synthesis,
+its clock trees, its sign-off and the hand-off: a routed abstract carries the antenna areas of the
+wires on its pins, and a routed timing view carries the clock tree's insertion delay (about 1.0 ns
+at the slow corner), while the placed views have neither. ``make beam-views-cases`` shows it
+refusing the placed, tree-less and incomplete sets in ``tests/cases/beam_views``.
 
 The GDS and the DEF of the final block are
 ``build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds`` and ``6_final.def``, beside the

@@ -57,8 +57,10 @@ Deliverables
      - ``doc/integration.rst``
 
 ``make signoff`` rebuilds both levels from the RTL to the filled GDS and runs the sign-off command and
-the project's own checks that read its reports. ``make handoff`` then collects the views. It takes the
-final databases that ``make signoff`` left and rebuilds nothing that is up to date.
+the project's own checks that read its reports, and ends with ``make handoff``, which collects the
+views. The hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in
+the checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a second checkout
+that shares the build folder has newer sources and starts the flow again.
 
 Sign-off
 --------
