@@ -190,7 +190,7 @@ W1P        0           1 starts      a one-cycle request, 0 does nothing
    Address  Register           Bits  Kind  Reset  Field
    =======  =================  ====  ====  =====  =======================================================
    0x0000   ``ID``             15:8  RO    0xDB   device code
-                               7:4   RO    0x1    revision
+                               7:4   RO    0x2    revision, 0x1 in revision 1
                                3:0   RO    L      lane count (4)
    0x0001   ``CONTROL``        0     RW    0      ``BUS_RESET``: bus domain in reset
                                1     RW    0      ``FRAMER_RESET``: framer in reset
@@ -203,7 +203,8 @@ W1P        0           1 starts      a one-cycle request, 0 does nothing
                                1     RO    0      ``BUSY``: a capture is pending
                                2     RO    0      ``DONE``: ``RAW_WORD`` holds the last capture
    0x0006   ``RAW_WORD``       15:0  RO    0      captured bits, first bit in bit 15
-   0x0007   ``DROP_COUNT``     15:0  RO    0      vectors dropped by the bus FIFO, wraps
+   0x0007   ``DROP_COUNT``     15:0  RO    0      vectors dropped by the bus FIFO, holds at 0xFFFF
+                                                   (revision 1 wraps to 0)
    0x0008   ``BIST_CONTROL``   0     W1P          ``START``: start the memory BIST
                                1     RO    0      ``BUSY``: BIST runs
                                2     RO    0      ``DONE``: the last run has ended
@@ -220,7 +221,7 @@ W1P        0           1 starts      a one-cycle request, 0 does nothing
    0x000F   ``VECTOR_COUNT3``  15:0  RO    0      vectors taken by beam 3, wraps
    =======  =================  ====  ====  =====  =======================================================
 
-``ID`` reads 0xDB14 with four lanes. The ``VECTOR_COUNT`` registers are
+``ID`` reads 0xDB24 with four lanes, and 0xDB14 in revision 1. The ``VECTOR_COUNT`` registers are
 reset by the chip reset alone. A vector counts in ``VECTOR_COUNT``
 *b* when its first group is passed to beam *b*, so the count read at two
 times gives you the beam's core cycles per combined sample. ``RAW_SELECT`` keeps its old value
@@ -328,3 +329,23 @@ is being sent                                 FIFO is emptied
 new ``SLIP.LOAD`` while a load is in flight   cannot happen at 10 MHz: loads take less
                                               than one SPI frame
 ============================================  ===============================================
+
+Revision 2
+----------
+
+Revision 2 differs from revision 1 only in ``DROP_COUNT`` and in the revision field of ``ID``,
+which reads 2 (``ID`` 0xDB24) in place of 1 (0xDB14). If your software serves both revisions, read
+``ID`` first.
+
+In revision 1 ``DROP_COUNT`` wraps from 0xFFFF to 0, so a read cannot tell 3 dropped vectors from
+65,539. In revision 2 it stops at 0xFFFF and stays there until ``BUS_RESET`` or ``rst_n`` clears
+it. A read of 0xFFFF therefore means that 65,535 or more vectors have been dropped since the last
+of these resets, and any lower value is the exact count. To count the drops of an interval, read
+the register at both ends and subtract, which holds as long as the second read is below 0xFFFF.
+
+The bus FIFO drops a vector only when it is full. With four lanes the grid takes a vector from the
+FIFO every 12 core cycles (77.4 ns), whether or not a beam is enabled, and the bus delivers one
+every 80 ns, so at the nominal clocks nothing is dropped. Vectors are dropped while ``ebus_clk``
+runs faster than 51.7 MHz or ``clk_core`` slower than 150 MHz, and every vector is dropped while
+``clk_core`` is stopped. With the bus at 50 MHz and the core clock stopped, the count reaches
+0xFFFF after 5.2 ms.

@@ -950,3 +950,96 @@ synthesized set was the chip's of 22 December, 18:36, and the beam's of 23 Decem
 sets, good memories read ``BIST_PASS`` 0xffff and ``BIST_FAIL`` 0x0000, and each of the 32 faults
 failed its own macro alone, from 0x0001 (beam 0, macro 0) to 0x8000 (beam 3, macro 3). The three bad
 cases failed on both sets as they must.
+
+Revision 2
+----------
+
+The bench of revision 2 is the bench above with ``eco/rev2.patch`` applied (``eco/README.rst``). The
+``spi`` run then expects revision 2 in ``ID``, and the run ``drop_saturation`` is added. You run all
+twelve runs on the patched copy with ``make bench-chip-eco``, which reads ``designs/dbf_chip_eco.json``
+through ``signoff/dbf_chip_eco.toml``.
+
+``drop_saturation`` leaves every beam disabled and sends random words at 50 MHz. The grid takes a
+vector every slot while ``clk_core`` runs, so the FIFO fills only while the bench holds ``clk_core``
+low, and every word after its fourth entry is then dropped. This is the only run that stops a
+clock, and it drops every vector through the element bus, with nothing forced or preset in the
+chip. The run checks these reads, each as soon as ``clk_core`` runs again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Point of the run
+     - Expected read
+   * - first frame after the chip reset
+     - ``ID`` 0xDB24
+   * - 64 words with ``clk_core`` running
+     - ``DROP_COUNT`` 0
+   * - 65,500 words with ``clk_core`` stopped
+     - ``DROP_COUNT`` 65,495 to 65,500
+   * - 100 and then 1,000 more words
+     - ``DROP_COUNT`` 0xFFFF both times
+   * - with ``BUS_RESET`` set, and in the first frame after it is cleared
+     - ``DROP_COUNT`` 0 both times
+   * - 200 words with ``clk_core`` stopped
+     - ``DROP_COUNT`` 195 to 200
+   * - first frame after a chip reset in mid-traffic
+     - ``DROP_COUNT`` 0, ``ID`` 0xDB24
+
+The run simulates 5.40 ms of chip time, almost all of it the 66,800 words sent with the core clock
+stopped, at 80 ns each, so it cannot be much shorter at the bus rate. Because the core clock is stopped for most of it, the run
+takes only 8,479 core cycles.
+
+On 23 December 2026, on commit ``bb28b92``, ``make bench-chip-eco`` (16:36 UTC) and ``signoff run
+signoff/dbf_chip.toml --only lock,design,bench -j 4 --out build/signoff_chip_bench`` on the frozen
+sources (16:37 UTC) both ended with ``SIGNOFF PARTIAL``, and every check that ran passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Sources
+     - Checks
+     - ``rtl_simulation_s``
+     - Bench check, wall time
+   * - revision 2, ``build/eco/src``
+     - lock, design (14 of 14), bench (17 of 17)
+     - 24.9
+     - 43 s
+   * - release 1.2, ``rtl/`` and ``tb/``
+     - lock, design (14 of 14), bench (16 of 16)
+     - 15.0
+     - 34 s
+
+``drop_saturation`` passed with ``DROP_COUNT`` 65,498 after 65,500 words and 197 after 200 words, in
+11.6 s of wall time (one thread). It takes almost half of the bench's simulation time, which stays
+under the 40 s that sign-off asks of all runs together. The run also passed from three random start
+states (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 16:43 UTC). Coverage, mutants and gate
+simulation were not run on revision 2, and gate simulation will repeat this run four times on each
+netlist.
+
+The run was then built on the 1.2 RTL, with the build command that sign-off left in
+``bench/build.log.cmd`` and the RTL paths pointed back at ``rtl/`` (16:43 UTC, in
+``build/eco/bad``). A second copy took only the revision hunk of the patch, so that the counter
+alone is the 1.2 one. Both ended with ``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Sources
+     - Errors
+     - Errors printed
+   * - 1.2 RTL, ``drop_saturation``
+     - 4
+     - ``ID (0x0000) read 0xdb14, expected 0xdb24``, ``DROP_COUNT after 65,600 words (0x0007) read
+       0x003c, expected 0xffff``, the same after 66,600 words with 0x0421, and ``ID`` again after
+       the chip reset
+   * - 1.2 RTL with ``CODE`` 2, ``drop_saturation``
+     - 2
+     - the two ``DROP_COUNT`` errors alone
+   * - 1.2 RTL, ``spi``
+     - 1
+     - ``ID reads 0xdb14``
+
+The 1.2 counter had wrapped once by the read after 65,600 words, where revision 2 holds 0xFFFF.
