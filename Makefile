@@ -13,6 +13,7 @@ include flow/signoff/Makefile.inc
 include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
 include flow/eco/Makefile.inc
+include flow/routing/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
@@ -74,8 +75,8 @@ layout-checks:
 
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
-            interface-timing-cases netlist-sims power-cases handoff-cases mutant-proofs bench-mutants \
-            bench-mutants-bad
+            interface-timing-cases netlist-sims power-cases handoff-cases route-usage-cases mutant-proofs \
+            bench-mutants bench-mutants-bad
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Place and route run as makes of their own, as in CI.
