@@ -14,6 +14,7 @@ include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
 include flow/eco/Makefile.inc
 include flow/routing/Makefile.inc
+include flow/images/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
@@ -59,7 +60,7 @@ early: beam-early chip-early
 
 check-floorplan: chip-check-floorplan chip-check-floorplan-cases
 
-images: beam-image chip-image beam-routed-image chip-routed-image
+images: beam-image chip-image beam-routed-image chip-routed-image chip-grid-image
 
 # clock tree, routing and final layout of both levels, with the beam's routed views for the top
 # The chip's fill, which takes most of the time after routing, is left to make signoff.
