@@ -13,6 +13,7 @@ include flow/signoff/Makefile.inc
 include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
 include flow/eco/Makefile.inc
+include flow/dbf_chip_eco/Makefile.inc
 include flow/routing/Makefile.inc
 include flow/images/Makefile.inc
 
