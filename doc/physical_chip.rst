@@ -387,7 +387,9 @@ signal, so the width costs no routing, and it stays within the kit's global TopM
 over the chip's share (``runs/chip_grid_drop.rst``).
 
 Each beam is loaded with its own run's power, which ``signoff/dbf_chip.toml`` finds through the
-beam's ``report``. The chip's drop from the whole sign-off run with 18 um straps (``make signoff
+beam's ``report``. Every chip solve that the project's checks read must load each beam with the
+whole of that power, and a solve short of it by more than a millionth is refused.
+The chip's drop from the whole sign-off run with 18 um straps (``make signoff
 SIGNOFF_OPTIONS=--record`` on ``70bab97``, 23 December 2026, ``runs/signoff_final.rst``), with
 48.5 mW a beam (224.4 mW in all), in sign-off's solver and in the router's:
 
@@ -413,6 +415,14 @@ SIGNOFF_OPTIONS=--record`` on ``70bab97``, 23 December 2026, ``runs/signoff_fina
 
 The share left is counted from the router's figure, the larger one.
 
+``make ir-split-router``, which ``make signoff`` runs after ``make ir-split``, repeats the router's
+solve on every whole run. It reads the chip's final DEF and the sign-off run's instance powers, loads
+each beam with the power of the beam's own sign-off run, and fails when the top cells or the
+TopMetal1 over any beam drop more than 10.8 mV. It first holds the DEF, the beam's abstract and the
+beam's report to the checksums that the chip's sign-off report lists. On the layouts above it gave
+8.359 and 9.309 mV at the top cells and 8.256 and 9.232 mV over ``u_beam0``
+(``runs/ir_share_router.rst``).
+
 The worst points lie in the west strip, which carries the south-west beam's current from the north
 and east pads.
 
@@ -431,6 +441,15 @@ copy is still ``u_beam0``, at 11.54 mV on VDD and 12.78 mV on VSS (``runs/ir_hie
 and the beam fed at its crossings drops no more than when fed along its whole straps. The 17.6 mV
 that the router reports for a beam instance is the drop at unjoined Metal1 pin stubs on the beam's
 west edge and is not used. See ``runs/ir_hierarchy.rst``.
+
+The chip's solve draws each beam's current evenly from the pin nodes of its abstract. ``make
+peak-ir-flat`` bounds the error of this. It joins each copy's own network below the chip's TopMetal1
+straps, so that every cell draws its own current through both grids, and solves all four copies at
+once. On the 1.2 layouts the even spread moved the chip's drop at a crossing by -0.49 to +0.11 mV
+and the top cells by at most 0.10 mV. The sum that ``make peak-ir-hier`` checks was at most
+0.05 mV below the flat figure (``u_beam0``, 12.82 mV on VSS) and above it at the other copies
+(``runs/ir_hierarchy.rst``). Both solves use the router's network, so these figures rest on its
+model of the cells' pins.
 
 The router's solve is the one to use for the chip. Sign-off's solver joins each beam's pins into
 one node and reads less. With 10 um straps it read 8.57 mV where the router read 11.61 mV on VDD

@@ -96,7 +96,9 @@ missing) and 48.506 mW a beam:
      - 12,556
 
 The router's solve is now within the chip's 0.9% share (10.8 mV) on both nets, with 1.5 mV to spare
-on VSS, and the open finding is closed. The new placement changed the chip's margins. Setup rose
+on VSS, and the open finding is closed. ``make ir-split-router`` now repeats this solve in every
+``make signoff`` and gave the same 8.359 and 9.309 mV on these layouts (``runs/ir_share_router.rst``).
+The new placement changed the chip's margins. Setup rose
 to +0.943 ns, on the same hub path as before (``u_core.u_broadcast.bc_data[6]`` to
 ``u_core.u_power.group_power_q[9]``). Hold fell to +0.109 ns, below release 1.0's +0.132 ns, on
 the bus side of the input FIFO (``u_core.u_deser.history[11][1]`` to

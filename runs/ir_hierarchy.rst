@@ -144,7 +144,8 @@ Not checked
   11.45, 8.99 and 7.92 mV for ``u_beam1`` to ``u_beam3``) than over ``u_beam0`` (13.33 and
   12.67 mV).
 - The chip's deck draws a beam's current evenly from its pin nodes. A flat solve, in which each cell
-  of the beam draws its own current through the beam's grid, was not run.
+  of the beam draws its own current through the beam's grid, was not run here. See "Beams drawn
+  through their own grids" below.
 - The crossing drops come from the router's network alone. OpenROAD's chip model cannot give them,
   since it joins the beam's pins.
 - The beam's solve takes each crossing as an ideal source at the full supply, so the chip's spread
@@ -223,3 +224,121 @@ matched:
      - 10.283
      - 8.888
      - 9.194, 7.809
+
+Beams drawn through their own grids
+-----------------------------------
+
+The chip's solve draws each beam's current evenly from the 6,905 pin nodes of its abstract, while a
+beam's cells and SRAMs draw unevenly. ``make peak-ir-flat`` bounds the error this makes. For each
+copy it solves the beam at its peak power fed at the copy's crossings and writes the beam's network.
+``scripts/flat_drops.py`` then takes each copy's spread current out of the chip's network, hangs the
+copy's own network, mapped by its orientation, below the chip's TopMetal1 straps over it, and solves
+the joined network of all four copies in ngspice. The beam's TopMetal1 straps come from the chip's
+network, where the abstract's pin straps have the same 3.5 mohm per um as the beam's own. The
+beam's pin sources are left out, and each beam's cells must draw the current that the chip took
+out for that copy, within 1e-4. Two bad networks in ``tests/cases/power/flat_*`` (one over 24 mV,
+one whose beam draws 1% less than the chip takes out) are refused by ``make power-cases``.
+
+The target ran on 23 December 2026 from 17:29 to 17:42 UTC on commit ``a9235ef``, with the files of
+``d033836`` not yet committed, four threads. Its inputs were copies in ``build/ir_share`` of the
+layouts of ``70bab97`` and the peak powers of ``make peak-power`` on them. ``make peak-ir-hier`` had
+run on the same copies from 16:33 to 17:04 UTC (commits ``4705dc9`` to ``e898620``) and given the
+totals of the table above to the last digit:
+
+.. code-block:: sh
+
+   make peak-ir-flat POWER_BUILD=build/ir_share/power IR_HIER_POWER=build/ir_share/peak_power \
+     IR_HIER_BEAM_DEF=build/ir_share/inputs/dbf_beam.def IR_HIER_CHIP_DEF=build/ir_share/inputs/dbf_chip.def \
+     IR_HIER_MANIFEST=build/ir_share/inputs/manifest.txt FLOW_THREADS=4
+
+Each joined network holds about 1.5 million resistors and 320,000 sinks:
+
+.. code-block:: text
+
+   VDD top cells                 spread  10.600 mV at clkbuf_6_0_0__00138_, flat  10.504 mV at clkbuf_7_0_0__00138_
+   VDD u_beam0 flat less spread  -0.475 to +0.071 mV over its crossings
+   VDD u_beam0 cells, flat       11.555 mV at u_beam0/clkbuf_leaf_11_clk_core (u_beam0_itermnode_metal1_171120_192272); crossing plus own 11.543 mV, +0.012 mV to the flat solve
+   VSS top cells                 spread  11.811 mV at clkbuf_6_0_0__00138_, flat  11.821 mV at clkbuf_9_0_0__00138_
+   VSS u_beam0 flat less spread  -0.487 to +0.062 mV over its crossings
+   VSS u_beam0 cells, flat       12.819 mV at u_beam0/_63190_ (u_beam0_itermnode_metal1_158290_189247); crossing plus own 12.775 mV, +0.044 mV to the flat solve
+   FLAT DROPS PASS: every beam's cells within 24.0 mV at 1.25 x peak, drawn through its own grid
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 16 16
+
+   * - Copy, net
+     - Worst crossing, spread (mV)
+     - Worst crossing, flat (mV)
+     - Flat less spread at a crossing (mV)
+     - Worst cell, flat (mV)
+     - Crossing plus own (mV)
+   * - ``u_beam0``, VDD
+     - 10.454
+     - 10.503
+     - -0.475 to +0.071
+     - 11.555
+     - 11.543
+   * - ``u_beam0``, VSS
+     - 11.693
+     - 11.750
+     - -0.487 to +0.062
+     - 12.819
+     - 12.775
+   * - ``u_beam1``, VDD
+     - 9.628
+     - 9.522
+     - -0.439 to +0.102
+     - 10.162
+     - 10.717
+   * - ``u_beam1``, VSS
+     - 10.864
+     - 10.876
+     - -0.429 to +0.093
+     - 11.517
+     - 11.946
+   * - ``u_beam2``, VDD
+     - 9.865
+     - 9.403
+     - -0.475 to +0.069
+     - 10.008
+     - 10.954
+   * - ``u_beam2``, VSS
+     - 8.549
+     - 8.070
+     - -0.487 to +0.045
+     - 8.448
+     - 9.628
+   * - ``u_beam3``, VDD
+     - 9.194
+     - 8.754
+     - -0.439 to +0.111
+     - 9.547
+     - 10.283
+   * - ``u_beam3``, VSS
+     - 7.809
+     - 7.371
+     - -0.438 to +0.051
+     - 8.185
+     - 8.888
+
+Drawn where its cells are, a beam moves the chip's drop at a crossing by -0.49 to +0.11 mV. The
+worst crossing rises by at most 0.06 mV (``u_beam0``) and falls by up to 0.46 mV at the northern
+copies. The top cells move by -0.10 and +0.01 mV. The check across both levels adds the worst
+crossing to the beam's worst cell. At ``u_beam0`` it reads 0.012 and 0.044 mV below the flat
+solve, because the flat solve raises that copy's worst crossing by 0.05 and 0.06 mV. At the other
+three copies it reads 0.43 to 1.18 mV above. The even
+spread therefore puts the drop across both levels at most 0.05 mV (0.4%) low, and the flat figure of
+12.82 mV leaves 11.2 mV of the 24 mV limit.
+
+An earlier form of the script flattened one copy at a time, with the other three spread. Flattening
+``u_beam0`` alone raised its crossings by up to 0.31 mV and its worst cell to 11.78 and 13.03 mV.
+The other beams then still drew their current evenly, most likely nearer to ``u_beam0`` than their
+mirrored cells do. The bound above is that of all four copies flat at once.
+
+Not checked:
+
+- The flat solve uses the router's network of both levels, in which a cell's pins draw its current
+  at its rail contacts. The currents within the cells are the library's.
+- ``make peak-ir-flat`` is not part of ``make signoff``. Run it after ``make peak-ir-hier`` on any
+  new layout.

@@ -41,7 +41,7 @@ end with every check passed and rebuilt 1.1's figures exactly.
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst` |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst`, `make ir-split-router` (`runs/ir_share_router.rst`) |
 | Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` on the layouts of `70bab97` (`runs/ir_hierarchy.rst`) |
 | Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 24.1%, from the router's network solved in the circuit simulator | same |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
@@ -80,7 +80,9 @@ Other weaknesses, none of them a miss of a sign-off check:
 - The chip control unit bench fails from one of twelve random start states, at an assertion in a
   beam at the first core edge, because this simulation applies an asynchronous reset only on its
   edge (`doc/verification.rst`).
-- The drop across both levels spreads each beam's current evenly over its pins in the chip's solve
+- The drop across both levels spreads each beam's current evenly over its pins in the chip's solve.
+  Solved with every cell drawing its own current through both grids (`make peak-ir-flat`, outside
+  `make signoff`), the total at `u_beam0` was up to 0.05 mV higher, 12.82 mV of 24
   (`runs/ir_hierarchy.rst`).
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
@@ -123,7 +125,8 @@ unit tests run in the background beside the layout flow:
 | `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
-each level, then the project's own checks and the IR split, the bounded mutant checks (`make
+each level, then the project's own checks, the IR split and the router's solve of the chip's share
+at the sign-off load (`make ir-split-router`), the bounded mutant checks (`make
 mutant-bounded`, about an hour on one thread, outside CI), the power, drops and electromigration
 at the peak workload (`make peak-power`, which runs `make em-check`), the drop across both levels at
 the chip's crossings (`make peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`,
