@@ -183,7 +183,8 @@ Open items
 ``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open findings:
 
 - The chip's global route leaves 12,556 gcell edges over their adjusted capacity (11,774 in 1.1,
-  13,197 in 1.0), mostly in the hub's pin stretches, all with free tracks (``runs/pin_plan.rst``).
+  13,197 in 1.0), mostly in the hub's pin stretches. Against the tracks that are really there,
+  3,399 edges are over, all on Metal4 (``runs/pin_plan.rst``).
 - ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
 
 The hand-off folder of the 1.2 layouts (``make handoff``) was not written in the recorded run

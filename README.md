@@ -63,8 +63,10 @@ bus side of the input FIFO (`u_core.u_deser.history[11][1]` to
 
 Open findings, each also a row in `signoff/pending`:
 
-- The chip's global route leaves 12,556 gcell edges over their adjusted capacity (11,774 in 1.1,
-  13,197 in 1.0), mostly in the hub's pin stretches of the spine, all with free tracks
+- The chip's global route leaves 3,399 gcell edges over their real capacity, all on Metal4 by one
+  to three tracks, in the spine and in the east column beside it, and 12,556 over the capacity that
+  the router's layer adjustment leaves (11,774 in 1.1, 13,197 in 1.0). Detailed routing is clean.
+  `make chip-route-usage` measures both, and the remedy is planned for the next base-layer revision
   (`runs/pin_plan.rst`).
 - `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
 
@@ -122,7 +124,7 @@ unit tests run in the background beside the layout flow:
 | `make check-floorplan` | holds the placed DEFs to the floorplan and scan targets, and shows that bad floorplans are refused |
 | `make route` | clock trees, routing and final layout of both levels, without the chip's fill |
 | `make layout-checks` | the command's layout and timing checks on each final layout |
-| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off and mutant-proof checks, and the bench cases that must catch each mutant edit |
+| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off, route-usage and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
 each level, then the project's own checks, the IR split and the router's solve of the chip's share
