@@ -74,18 +74,18 @@ Sign-off
      - Built and recorded at
      - Runs
    * - 1.0
-     - ``2bf1408`` (``v1.0``)
+     - ``2bf1408``
      - ``70ac592``
      - ``runs/signoff_final.rst`` of 22 December 2026 and ``runs/release.rst``, release runs on a
        build made at ``3e480df``
    * - 1.1
-     - ``9e00e90`` (``v1.1``)
+     - ``9e00e90``
      - ``27f6119``, own checks at ``6126080``
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout beside the locked limits, then
        ``signoff run --release`` at both levels on a clean checkout of ``9e00e90`` built there
        (``runs/signoff_final.rst``, ``runs/release.rst``)
    * - 1.2
-     - ``01edc35`` (``v1.2``)
+     - ``01edc35``
      - ``70bab97``, own checks at ``70bab97``
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout beside the locked limits, then
        ``signoff run --release`` at both levels on a clean checkout of ``01edc35`` built there

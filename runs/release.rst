@@ -18,7 +18,7 @@ beside other runs on the machine:
    SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
 
 Both runs passed ``lock`` and ``record``: setup +0.616 / hold +0.098 ns at the beam and +0.943 /
-+0.109 ns at the chip. ``01edc35`` is tagged ``v1.2``.
++0.109 ns at the chip. Release 1.2 is commit ``01edc35``.
 
 Version 1.1
 -----------
@@ -39,7 +39,7 @@ from its start.
 Both runs passed ``lock`` and ``record``, so the figures lie within the recorded bands of
 ``runs/signoff.csv``: setup +0.616 / hold +0.098 ns at the beam and +0.875 / +0.152 ns at the chip.
 As in 1.0, the release runs left out the kit's extra DRC rules for a design of more than 10,000 cells,
-and said so in a note. ``9e00e90`` is tagged ``v1.1``.
+and said so in a note. Release 1.1 is commit ``9e00e90``.
 
 Version 1.0
 -----------

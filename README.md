@@ -21,7 +21,7 @@ corner's own extraction. `make signoff SIGNOFF_OPTIONS=--record` on a clean chec
 crossing script, mended in `cd20a8b`, and that check and the peak power then passed at `01edc35` on
 the same layouts; the hand-off of the 1.2 layouts was not written (`runs/signoff_final.rst`), so `make handoff` after `make signoff` is open. The figures below come from
 that run unless the last column names another; `runs/signoff.csv` holds its recorded figures
-(commit `01edc35`, tagged `v1.2`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
+(commit `01edc35`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
 with `lock` and `record` compared, on a clean checkout of `01edc35` built there (`runs/release.rst`).
 The beam's layout is that of 1.1. A clean `make signoff` of `177676d`, with 1.1's layouts, ran to its
 end with every check passed and rebuilt 1.1's figures exactly.
