@@ -39,6 +39,10 @@ stage starts from the database that the one before it saved:
      - the whole ``signoff run`` of the chip
    * - ``chip-image``
      - the picture below
+   * - ``chip-routed-image``, ``chip-grid-image``
+     - the pictures of the final chip and of its supply grid, under Routing and Power grid
+   * - ``chip-route-usage``
+     - the gcell edges of the global route over their adjusted and their real capacity
 
 .. figure:: images/dbf_chip_placed.png
    :width: 80%
@@ -328,6 +332,16 @@ removes an obstruction, so these steps work on the database.
      - ring width by the gap, 10 wide links at pitch 40
      - east pad straps to a core strap, north VSS ring side to the top VSS strap
 
+.. figure:: images/dbf_chip_grid.png
+   :width: 80%
+
+   The supply grid on TopMetal2 (horizontal) and TopMetal1 (vertical), with the pad cells, the bond
+   pads of the supply pads and the beam outlines. The TopMetal2 straps cross the beams and the
+   keep-out at the top right, where no TopMetal1 enters. Drawn by ``make chip-grid-image``
+   (``flow/images/grid.tcl``) from the final DEF of a clean build of commit ``daf8491``
+   (23 December 2026), whose layout scripts are those of release 1.2. Set ``CHIP_GRID_DEF`` to draw
+   another final DEF.
+
 The core straps are placed from the core's top edge down: the grid script sets their offset from
 the core height so that the top VSS strap lies 4 um under the core's top edge, where its VDD partner
 no longer fits. On the 3562 um die the offset from the bottom had put a VDD strap between the top
@@ -614,12 +628,28 @@ built on it, so before global routing ``flow/dbf_chip/global_route_setup.tcl`` p
 beside every top gate that a beam output drives. Antennas are then repaired after global routing
 with a 30% margin below the kit's ratios.
 
+Global routing keeps part of each layer back for detailed routing: 65% of Metal2, 50% of Metal3 and
+15% of Metal4 and Metal5 (``flow/common/fastroute.tcl``). An edge over this adjusted capacity may
+still have free tracks, so the router's count of such edges is no measure of real crowding. ``make
+chip-route-usage`` reads a copy of the global route database (``USAGE_DB``, by default the flow's
+``5_1_grt.odb``) into ``USAGE_DIR`` and counts the edges over the adjusted capacity and over every
+track less blockages, with the worst of them. On the layout of release 1.2 (a clean build of
+``daf8491``), 12,560 edges are over the adjusted capacity and 3,399 over the real one, all on Metal4
+beside the supply via stacks of the spine and the east column (``runs/pin_plan.rst``).
+
 Before detailed routing, ``flow/dbf_chip/decaps.tcl`` fills every free stretch of the rows with the
 kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and the gaps under four sites with fill
 cells. The router then keeps its Metal1 clear of them. Decap cells placed after routing, in the
 flow's fill step, break the kit's rule M1.b against the wires, so that step places plain fill only.
 The build of 23 December 2026 placed 67,809 ``sg13g2_decap_8`` and 2,227 ``sg13g2_decap_4``, about
 0.88 mm2, most of it in the east column below and above its fence and along the capture strips.
+
+.. figure:: images/dbf_chip_routed.png
+   :width: 80%
+
+   The final chip with its signal wires, drawn by ``make chip-routed-image`` (``flow/dbf_chip/draw.tcl``).
+   The same script gives this picture exactly from the final DEF of a clean build of commit
+   ``daf8491`` (23 December 2026), whose layout scripts are those of release 1.2. The grid is hidden.
 
 The flow's metal fill is taken out of the keep-out on every layer below TopMetal2 by
 ``flow/dbf_chip/final_report_setup.tcl``, because the fill step does not heed routing obstructions.

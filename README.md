@@ -7,7 +7,7 @@ decision-directed normalized LMS at 155 MHz, and sends each beam's QPSK soft sym
 over a byte-wide output bus. The top level `dbf_chip` holds the pad ring, the shared top logic and
 four copies of the beam partition `dbf_beam`, which is hardened once with its four SRAMs.
 
-<img src="doc/images/dbf_chip_placed.png" width="360" alt="dbf_chip placed"> <img src="doc/images/dbf_chip_routed.png" width="360" alt="dbf_chip routed">
+<img src="doc/images/dbf_chip_placed.png" width="360" alt="dbf_chip placed">
 
 ## Status
 
