@@ -364,7 +364,52 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-Both levels are signed off, and the README's Status section gives the figures of that run and its
-commit; ``doc/release.rst`` lists the known weaknesses. An item that is not closed would stand in
-``signoff/pending`` with its figure and cause, and there is none in version 1.0. The connection of
-the sensor macro and the scan capture patterns are left to chip assembly and test.
+Release 1.2 is signed off at both levels, and the README's Status section gives the run and its
+commit. The items below stay open for release 1.3. None of them fails a sign-off check. The first two
+stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Item
+     - State
+     - Record
+   * - Track use in the spine
+     - The chip's global route leaves 3,399 gcell edges over the Metal4 tracks that are really there,
+       by one to three tracks, in the hub's part of the spine and in the east column beside it
+       (12,556 over the router's adjusted capacity). Detailed routing is clean. The next base-layer
+       revision moves hub logic into the empty rows of the east column, or gives the hub a longer
+       fence at a lower density.
+     - ``runs/pin_plan.rst``
+   * - Pad straps
+     - ``flow/dbf_chip/pad_straps.tcl`` draws the supply pad straps and their via arrays through the
+       database, because no command draws a single strap of a given length. The chip signs off
+       with these straps.
+     - ``doc/physical_chip.rst``
+   * - Lane-1 active-error gate
+     - The mutant that holds beam 0's lane-1 active-error clock gate open is caught by no run. It has
+       a bounded result only: equal for 100 cycles from reset (``make mutant-bounded``).
+     - ``doc/verification.rst``
+   * - ``pending_q`` of beam 0
+     - Its mutant is caught by the beam bench, but it cannot show at the chip's pins.
+     - ``doc/verification.rst``
+   * - Chip hold margin
+     - +0.109 ns, below release 1.0's +0.132 ns, on the bus side of the input FIFO. It was not
+       repaired.
+     - ``runs/chip_grid_drop.rst``
+   * - Drop across both levels
+     - The chip's solve spreads each beam's current evenly over its pins. A flat solve of all four
+       beams puts the total at most 0.05 mV higher, 12.82 mV of the 24 mV limit at ``u_beam0``.
+     - ``runs/ir_hierarchy.rst``
+   * - Chip control bench
+     - It fails from one of twelve random start states, because the simulation applies an
+       asynchronous reset only on its edge.
+     - ``doc/verification.rst``
+   * - Hand-off of the 1.2 layouts
+     - ``make handoff`` after ``make signoff`` has not been run on the recorded layouts.
+     - ``runs/signoff_final.rst``
+
+If you plan a metal-only change near the hub or at the east end of the spine, expect few free
+vertical tracks there. The connection of the sensor macro and the scan capture patterns are left to
+chip assembly and test.
