@@ -17,10 +17,11 @@ gds = "build/chip_eco/dbf_chip.gds"
 [frozen]
 start = "$start_layout"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-layers = ["Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "The ECO rewires five spare cells, the scan and scan-enable pins of the drop counter's flops and two revision tie loads, and routes the touched nets again between Metal2 and Metal5, the chip's signal layers. Via1 joins the new wires to the cell pins on Metal1, whose own shapes do not change. Via2 to Via4 join the signal layers. TopMetal1, TopMetal2 and their vias carry only the supply grid and stay as they are."
+layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "The layers listed here are held unchanged. The ECO rewires five spare cells, the scan and scan-enable pins of the drop counter's flops and two revision tie loads, and routes the touched nets again on the chip's signal layers, Metal2 to Metal5, with Via1 down to the cell pins and Via2 to Via4 between them, so those eight layers change. Metal1 holds only the cells' own shapes and the rails, and TopMetal1, TopMetal2 and their vias only the supply grid, none of which the ECO touches."
 
-# no cell added, moved or resized; the touched nets and a few neighbours rerouted
+# No cell is added, moved or resized. The ECO touches 53 nets (doc/physical_chip.rst, ECO); the
+# allowance of 10 covers neighbours that the detailed router moves to make room.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 63
 
 # the chip's margins of release 1.2 less 10 ps
 [[goal]]
