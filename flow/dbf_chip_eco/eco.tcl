@@ -200,14 +200,16 @@ if {[$carry_n getName] eq [$msb_q getName]} {
   set carry_n [[[[[$msb findITerm D] getNet] getFirstOutput] getInst] findITerm A]
   set carry_n [$carry_n getNet]
 }
-set scan_enable [[$msb findITerm SCE] getNet]
+# Take the scan enable from bit 14, which leaves that net, so its fanout stays as it was.
+set scan_enable [[[dict get $counter 14] findITerm SCE] getNet]
 puts "eco: carry into bit 15 is [$carry_n getName], scan enable [$scan_enable getName]"
 
 set msb_n [new_net eco_drop_msb_n]
 set saturate [new_net eco_drop_saturate]
 set msb_next [new_net eco_drop_msb_next]
 set shift_n [new_net eco_drop_shift_n]
-set shift [new_net eco_drop_shift]
+set shift_low [new_net eco_drop_shift_low]
+set shift_high [new_net eco_drop_shift_high]
 
 # inverse of bit 15
 wire [take_spare spare_3_inv_0] [list A $msb_q Y $msb_n]
@@ -219,11 +221,13 @@ wire [take_spare spare_3_nor_0] [list A $carry_n B $msb_n Y $saturate]
 wire [take_spare spare_3_nand_0] [list A $msb_n B $carry_n Y $msb_next]
 move_pin [$msb findITerm D] $msb_next
 
-# scan enable of bits 0 to 14: shift, or saturate
+# Scan enable of bits 0 to 14: shift, or saturate. Two inverters share the 15 pins, because the
+# kit's cells allow a fanout of 8. The second comes from the next group, beside bits 0 to 6.
 wire [take_spare spare_3_nor_1] [list A $scan_enable B $saturate Y $shift_n]
-wire [take_spare spare_3_inv_1] [list A $shift_n Y $shift]
+wire [take_spare spare_3_inv_1] [list A $shift_n Y $shift_high]
+wire [take_spare spare_25_inv_0] [list A $shift_n Y $shift_low]
 for {set bit 0} {$bit < 15} {incr bit} {
-  move_pin [[dict get $counter $bit] findITerm SCE] $shift
+  move_pin [[dict get $counter $bit] findITerm SCE] [expr {$bit < 7 ? $shift_low : $shift_high}]
 }
 
 # Re-stitch the counter as one run of its chain, bit 15 first and bit 0 last, where bit 15
