@@ -87,13 +87,16 @@ def read_usage(path, kind):
     return usage
 
 
-def area_of(usage, edge):
+def edge_point(usage, edge):
     layer, x, y = edge
     step_x, step_y = usage["gcells"][0], usage["gcells"][1]
     if usage["layers"][layer] == "VERTICAL":
-        point = ((x + 0.5) * step_x, (y + 1) * step_y)
-    else:
-        point = ((x + 1) * step_x, (y + 0.5) * step_y)
+        return ((x + 0.5) * step_x, (y + 1) * step_y)
+    return ((x + 1) * step_x, (y + 0.5) * step_y)
+
+
+def area_of(usage, edge):
+    point = edge_point(usage, edge)
     core = usage["core"]
     if not (core[0] <= point[0] <= core[2] and core[1] <= point[1] <= core[3]):
         return "outside the core"
@@ -126,6 +129,8 @@ def main():
     parser.add_argument("--saved", required=True, help="usage as the flow's router saved it")
     parser.add_argument("--tracks", required=True, help="usage against every track, less blockages")
     parser.add_argument("--worst", type=int, default=10)
+    parser.add_argument("--region", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="count only the edges inside this box, in um")
     arguments = parser.parse_args()
 
     try:
@@ -144,6 +149,21 @@ def main():
     layers = list(real["layers"])
     step_x, _, columns, rows, unit = real["gcells"]
     print(f"route usage: {columns} x {rows} gcells of {step_x / unit:g} um, layers {' '.join(layers)}")
+
+    # keep the edges of a region
+    if arguments.region:
+        x0, y0, x1, y1 = (value * unit for value in arguments.region)
+        inside = set()
+        for edge in real["edges"]:
+            point = edge_point(real, edge)
+            if x0 <= point[0] <= x1 and y0 <= point[1] <= y1:
+                inside.add(edge)
+        if not inside:
+            print("route usage: FAIL the region holds no gcell edge")
+            return 1
+        for usage in (saved, real):
+            usage["edges"] = {edge: value for edge, value in usage["edges"].items() if edge in inside}
+        print(f"route usage: {len(inside)} gcell edges inside {' '.join(f'{value:g}' for value in arguments.region)} um")
 
     # count the edges over each capacity
     adjusted = {layer: [0, 0] for layer in layers}
