@@ -20,7 +20,7 @@ keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "The layers listed here are held unchanged. The ECO rewires six spare cells, the scan and scan-enable pins of the drop counter's flops and two revision tie loads, and routes the touched nets again on the chip's signal layers, Metal2 to Metal5, with Via1 down to the cell pins and Via2 to Via4 between them. Metal1 changes only by the enclosures of new and removed Via1 cuts on the cell pins. TopMetal1, TopMetal2 and their vias carry only the supply grid, which the ECO does not touch."
 
-# No cell is added, moved or resized. The ECO touches 55 nets (doc/physical_chip.rst, ECO); the
+# No cell is added, moved or resized. The ECO touches 54 nets (doc/physical_chip.rst, ECO); the
 # allowance of 10 covers neighbours that the detailed router moves to make room.
 [[goal]]
 figure = "cells_added"
@@ -36,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 63
+max = 64
 
 # the chip's margins of release 1.2 less 10 ps
 [[goal]]
