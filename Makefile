@@ -78,7 +78,7 @@ layout-checks:
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
             interface-timing-cases netlist-sims power-cases handoff-cases route-usage-cases mutant-proofs \
-            bench-mutants bench-mutants-bad
+            bench-mutants bench-mutants-bad eco-route eco-cases
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Place and route run as makes of their own, as in CI.
@@ -92,6 +92,8 @@ signoff:
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff
+	$(MAKE) eco-signoff eco-paths
+	$(MAKE) handoff-eco
 
 # what CI runs
 ci: lock bench unit-tests place early check-floorplan route layout-checks own-checks
