@@ -16,6 +16,7 @@ include flow/eco/Makefile.inc
 include flow/dbf_chip_eco/Makefile.inc
 include flow/routing/Makefile.inc
 include flow/images/Makefile.inc
+include flow/netlist_eco/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff

@@ -8,7 +8,6 @@ module bist_tb;
   localparam logic [14:0] REG_BIST_CONTROL = 15'h0008;
   localparam logic [14:0] REG_BIST_PASS = 15'h0009;
   localparam logic [14:0] REG_BIST_FAIL = 15'h000A;
-  localparam logic [15:0] ID_VALUE = 16'hDB14;
   localparam logic [15:0] BIST_START = 16'h0001;
   localparam logic [15:0] BIST_BUSY = 16'h0002;
   localparam logic [15:0] BIST_DONE = 16'h0004;
@@ -58,6 +57,7 @@ module bist_tb;
   );
 
   int errors = 0;
+  logic [15:0] id_value = 16'hDB14;
 
   task automatic fail(input string message);
     errors++;
@@ -145,6 +145,7 @@ module bist_tb;
       end
     end
     expected_fail = 16'h0000;
+    void'($value$plusargs("id=%h", id_value));
     void'($value$plusargs("expect_fail=%h", expected_fail));
 
     // Drive the inputs and reset the chip
@@ -168,7 +169,7 @@ module bist_tb;
     // Start the BIST
     #(200.0);
     u_spi.read(REG_ID, id);
-    if (id !== ID_VALUE) fail($sformatf("ID read %h, expected %h", id, ID_VALUE));
+    if (id !== id_value) fail($sformatf("ID read %h, expected %h", id, id_value));
     u_spi.write(REG_BIST_CONTROL, BIST_START);
     $display("%0.1f ns BIST started", $realtime);
 

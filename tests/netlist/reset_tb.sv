@@ -6,7 +6,6 @@ module reset_tb;
   localparam real BUS_PERIOD_NS = 20.0;
   localparam logic [14:0] REG_ID = 15'h0000;
   localparam logic [14:0] REG_BEAM_ENABLE = 15'h0002;
-  localparam logic [15:0] ID_VALUE = 16'hDB14;
 
   // Pins
   logic        clk_core;
@@ -62,6 +61,7 @@ module reset_tb;
   assign cfg_rdata = {dut.u_beam3.cfg_rdata, dut.u_beam2.cfg_rdata, dut.u_beam1.cfg_rdata, dut.u_beam0.cfg_rdata};
 
   int errors = 0;
+  logic [15:0] id_value = 16'hDB14;
   int checks = 0;
   logic checking = 1'b0;
   real run_us = 30.0;
@@ -132,6 +132,7 @@ module reset_tb;
     logic [15:0] id;
 
     void'($value$plusargs("run_us=%f", run_us));
+    void'($value$plusargs("id=%h", id_value));
 
     // Hold the test inputs low and the chip in reset
     test_mode = 1'b0;
@@ -150,7 +151,7 @@ module reset_tb;
     // Read the ID and let every beam take vectors
     #(200.0);
     u_spi.read(REG_ID, id);
-    if (id !== ID_VALUE) fail($sformatf("ID read %h, expected %h", id, ID_VALUE));
+    if (id !== id_value) fail($sformatf("ID read %h, expected %h", id, id_value));
     $display("%0.1f ns ID reads %h", $realtime, id);
     u_spi.write(REG_BEAM_ENABLE, 16'h000F);
     $display("%0.1f ns beams enabled", $realtime);

@@ -142,7 +142,7 @@ def read_table(path):
     return rows
 
 
-def rtl_files(rtl_root=ROOT):
+def rtl_files(rtl_root):
     design = json.loads((ROOT / "designs" / "dbf_chip.json").read_text())
     return [rtl_root / path for path in design["files"]]
 
@@ -168,21 +168,22 @@ def reset(arguments):
     netlists = [path for _, files in sets for path in files]
     if not runner.require(netlists + KIT_MODELS + [CASES / "framer_divider_no_reset.patch"]):
         return runner.finish()
-    results = [r"ns symbols \d", r"checks of the control outputs"]
+    results = [r"ns ID reads", r"ns symbols \d", r"checks of the control outputs"]
+    identity = [f"+id={arguments.id}"]
 
     # RTL, then each set of netlists
-    runner.expect_pass("rtl", rtl_files() + KIT_MODELS + bench, "reset_tb", results=results)
+    runner.expect_pass("rtl", rtl_files(arguments.rtl) + KIT_MODELS + bench, "reset_tb", identity, results)
     for label, files in sets:
-        runner.expect_pass(label, files + KIT_MODELS + bench, "reset_tb", results=results)
+        runner.expect_pass(label, files + KIT_MODELS + bench, "reset_tb", identity, results)
 
     # A divider without reset must leave obus_clk unknown.
     copy = runner.work / "no_reset"
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(arguments.rtl / "rtl", copy / "rtl")
     patch = CASES / "framer_divider_no_reset.patch"
     if subprocess.run(["patch", "-s", "-p1", "-d", str(copy), "-i", str(patch)]).returncode != 0:
         runner.fail(f"{patch.name} does not apply")
     else:
-        runner.expect_fail("rtl_no_reset", rtl_files(copy) + KIT_MODELS + bench, "reset_tb")
+        runner.expect_fail("rtl_no_reset", rtl_files(copy) + KIT_MODELS + bench, "reset_tb", identity)
     return runner.finish()
 
 
@@ -205,18 +206,19 @@ def bist(arguments):
     faults = read_table(faults_file)
     bad_cases = read_table(bad_file)
     results = [r"^\S+ ns BIST_CONTROL \w{4}$", r"^\S+ ns BIST_PASS \w{4} BIST_FAIL"]
+    identity = [f"+id={arguments.id}"]
 
     for label, netlist_files in sets:
         files = netlist_files + KIT_MODELS + bench
 
         # good memories
-        runner.expect_pass(f"{label}_good", files, "bist_tb", results=results)
+        runner.expect_pass(f"{label}_good", files, "bist_tb", identity, results)
 
         # each planted fault must fail exactly its macro, in BIST_FAIL bit 4 * beam + macro
         for beam, macro, bit, value in faults:
             expected = 1 << (4 * beam + macro)
             runner.expect_pass(f"{label}_beam{beam}_macro{macro}_bit{bit}_stuck{value}", files, "bist_tb",
-                               plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"],
+                               identity + plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"],
                                results=results)
 
         # Each bad case expects another outcome than its fault gives, so it must fail the bench.
@@ -224,7 +226,8 @@ def bist(arguments):
             expected = 0 if expected_macro < 0 else 1 << expected_macro
             planted = f"beam{beam}_macro{macro}_bit{bit}_stuck{value}" if beam >= 0 else "no_fault"
             runner.expect_fail(f"{label}_{planted}_expect{expected:04x}", files, "bist_tb",
-                               plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"], results=results)
+                               identity + plant(beam, macro, bit, value) + [f"+expect_fail={expected:04x}"],
+                               results=results)
     return runner.finish()
 
 
@@ -279,18 +282,118 @@ def scan(arguments):
     return runner.finish()
 
 
+COUNTER_CELL = re.compile(r"\\u_core\.u_fifo\.drop_binary\[(\d+)\]")
+
+
+def counter_load(chip, beam, offset=0):
+    """Plusargs that place the drop counter's bits in their chain for a scan load, moved by an offset."""
+    chains = scan_chains.trace(chip, beam)
+    found = {}
+    for number, chain in chains.items():
+        for cell, (position, inverted) in zip(chain.top_cells, chain.places):
+            match = COUNTER_CELL.match(cell.name)
+            if match:
+                found.setdefault(int(match.group(1)), []).append((number, position, inverted))
+    if sorted(found) != list(range(16)) or any(len(places) != 1 for places in found.values()):
+        raise SystemExit(f"found drop count flops {sorted(found)} on the chains, expected bits 0 to 15 once each")
+    numbers = {places[0][0] for places in found.values()}
+    if len(numbers) != 1:
+        raise SystemExit(f"the drop count lies on chains {sorted(numbers)}, the load needs one")
+    number = numbers.pop()
+    chain = chains[number]
+    plusargs = [f"+load_chain={number}", f"+load_length={chain.length}", f"+load_inverted={int(chain.inverted)}"]
+    for bit, ((_, position, inverted),) in sorted(found.items()):
+        plusargs += [f"+bit{bit}_position={position + offset}", f"+bit{bit}_inverted={int(inverted)}"]
+    places = " ".join(str(found[bit][0][1] + offset) for bit in range(15, -1, -1))
+    return plusargs, f"chain {number} of {chain.length} cells, bits 15 to 0 at {places}"
+
+
+def bench_errors(log_path):
+    return [line for line in log_path.read_text(errors="replace").splitlines()
+            if re.search(r"\berror\b", line, re.IGNORECASE) and " ns " in line]
+
+
+def drops(arguments):
+    runner = Runner("drops", arguments)
+    bench = [BENCH / "spi_host.sv", BENCH / "drops_tb.sv"]
+    offset_file = CASES / "drop_load_offset.txt"
+    sets = netlist_sets(runner, arguments)
+    wrapping = [(label, [Path(chip), Path(beam)]) for label, chip, beam in arguments.revision1]
+    netlists = [path for _, files in sets + wrapping for path in files]
+    if not runner.require(netlists + KIT_MODELS + bench + [offset_file]):
+        return runner.finish()
+    offset = read_table(offset_file)[0][0]
+    results = [r"ns ID reads", r"DROP_COUNT \w{4} \(\d+\) after 300 words", r"after 1,000 fast words",
+               r"DROP_COUNT \w{4} \(\d+\) across bit 15", r"from fffc", r"at 65,500 words",
+               r"after 1,000 more words", r"after 200 fast words", r"20 words after the bus reset", r"errors$"]
+
+    def load_plusargs(label, chip, beam, offset=0):
+        log(f"drops: {label}: tracing the chains")
+        try:
+            plusargs, places = counter_load(chip, beam, offset)
+        except SystemExit as error:
+            runner.fail(f"{label}: cannot place the drop count: {error}")
+            return None
+        log(f"  drop count on {places}")
+        return plusargs
+
+    # counting and saturation on each set
+    for label, (chip, beam) in sets:
+        files = [chip, beam] + KIT_MODELS + bench
+        identity = [f"+id={arguments.id}"]
+        plusargs = load_plusargs(label, chip, beam)
+        if plusargs is not None:
+            runner.expect_pass(label, files, "drops_tb", identity + plusargs, results)
+
+        # the whole count, without a scan load
+        if arguments.full:
+            runner.expect_pass(f"{label}_full", files, "drops_tb", identity + ["+full_count"], results)
+
+        # A load that misses the counter must be caught at the load itself.
+        plusargs = load_plusargs(f"{label}, load offset {offset}", chip, beam, offset)
+        if plusargs is not None:
+            run = f"{label}_load_offset{offset}"
+            runner.expect_fail(run, files, "drops_tb", identity + plusargs, results)
+            errors = bench_errors(runner.work / f"{run}.log")
+            if not errors or "the scan load found" not in errors[0]:
+                runner.fail(f"{run} did not fail first at the load: {errors[:1]}")
+
+    # A revision 1 counter wraps, so the run must fail on its saturation reads alone.
+    for label, (chip, beam) in wrapping:
+        log(f"drops: {label} is revision 1 (ID db14)")
+        plusargs = load_plusargs(label, chip, beam)
+        if plusargs is not None:
+            run = f"{label}_wraps"
+            runner.expect_fail(run, [chip, beam] + KIT_MODELS + bench, "drops_tb", ["+id=db14"] + plusargs, results)
+            errors = bench_errors(runner.work / f"{run}.log")
+            others = [line for line in errors if "expected 0xffff" not in line]
+            if not errors or others:
+                runner.fail(f"{run} failed on other checks than the saturation: {others[:3]}")
+            else:
+                log(f"  all {len(errors)} errors are saturation reads")
+    return runner.finish()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["reset", "bist", "scan"])
+    parser.add_argument("check", choices=["reset", "bist", "scan", "drops"])
     parser.add_argument("--netlists", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
                         help="a name and the dbf_chip and dbf_beam netlists, once for each set")
+    parser.add_argument("--id", default="db14", help="ID register value that the benches expect (default %(default)s)")
+    parser.add_argument("--rtl", type=Path, default=ROOT, help="folder that holds the rtl/ of the reset run")
+    parser.add_argument("--revision1", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
+                        help="drops: revision 1 netlists, on which the saturation reads must fail")
+    parser.add_argument("--full", action="store_true", help="drops: also count to 0xFFFF by drops alone")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, default=BUILD, help="folder for logs and copies (default %(default)s)")
     arguments = parser.parse_args()
     arguments.netlists = [(label, Path(chip).absolute(), Path(beam).absolute())
                           for label, chip, beam in arguments.netlists]
+    arguments.revision1 = [(label, Path(chip).absolute(), Path(beam).absolute())
+                           for label, chip, beam in arguments.revision1]
     arguments.out = arguments.out.absolute()
-    return {"reset": reset, "bist": bist, "scan": scan}[arguments.check](arguments)
+    arguments.rtl = arguments.rtl.absolute()
+    return {"reset": reset, "bist": bist, "scan": scan, "drops": drops}[arguments.check](arguments)
 
 
 if __name__ == "__main__":

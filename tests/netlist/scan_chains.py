@@ -151,6 +151,7 @@ class Chain:
         self.top_cells = []
         self.block_cells = 0
         self.inverted = False
+        self.places = []
 
     @property
     def length(self):
@@ -212,6 +213,7 @@ def walk(module, loads, chain, net, tail, block=None):
             if item.name in visited:
                 raise SystemExit(f"{module.name}: chain {chain.number} loops at {item.name}")
             visited.add(item.name)
+            chain.places.append((chain.length, chain.inverted))
             chain.top_cells.append(item)
             net = item.pins["Q"][0]
         elif kind == "block" and block is not None:
