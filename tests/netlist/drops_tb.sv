@@ -339,6 +339,15 @@ module drops_tb;
       expect_range(15, 20, "20 words after the bus reset", count);
     end
 
+    // Hold from a load of all ones, which the chip reset then clears
+    if (load_chain >= 0) begin
+      step("scan load of all ones");
+      load_and_check(ALL_ONES, count);
+      step("clk_core stopped for 16 words");
+      drop_words(16);
+      expect_drops(ALL_ONES, "after 16 words from ffff");
+    end
+
     // The chip reset clears it
     step("chip reset");
     rst_n = 1'b0;

@@ -325,7 +325,8 @@ def drops(arguments):
     offset = read_table(offset_file)[0][0]
     results = [r"ns ID reads", r"DROP_COUNT \w{4} \(\d+\) after 300 words", r"after 1,000 fast words",
                r"DROP_COUNT \w{4} \(\d+\) across bit 15", r"from fffc", r"at 65,500 words",
-               r"after 1,000 more words", r"after 200 fast words", r"20 words after the bus reset", r"errors$"]
+               r"after 1,000 more words", r"after 200 fast words", r"20 words after the bus reset",
+               r"from ffff", r"after the chip reset", r"errors$"]
 
     def load_plusargs(label, chip, beam, offset=0):
         log(f"drops: {label}: tracing the chains")
