@@ -1043,3 +1043,166 @@ alone is the 1.2 one. Both ended with ``BENCH FAIL``:
      - ``ID reads 0xdb14``
 
 The 1.2 counter had wrapped once by the read after 65,600 words, where revision 2 holds 0xFFFF.
+
+Netlist runs of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist simulations of ``runs/netlist_sims.rst`` also run on the chip netlist of revision 2,
+``6_final.v`` of the ECO variant, together with the beam's final netlist. You start them with ``make
+netlist-sims-eco``, which runs ``netlist-reset-eco``, ``netlist-bist-eco``, ``netlist-scan-eco`` and
+``netlist-drops-eco`` and writes to ``build/netlist_sims_eco``. ``NETLIST_ECO_CHIP`` and
+``NETLIST_BEAM`` name other netlists, and ``NETLIST_CHIP`` names the 1.2 chip netlist on which the
+drop run must fail. The benches take the expected ``ID`` from ``+id``, which these targets set to
+0xDB24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it runs
+   * - ``netlist-reset-eco``
+     - The reset check on the patched RTL (``build/eco/src``, which ``make eco-sources`` writes) and on
+       the ECO netlist. The divider without reset is applied to a copy of the patched RTL and must
+       fail.
+   * - ``netlist-bist-eco``
+     - BIST with good memories, the 32 stuck bits of ``memory_faults.txt`` and the three bad cases.
+   * - ``netlist-scan-eco``
+     - The trace and the shift of all seven chains, with the cut and the bypass that must fail. The
+       trace follows the counter's new run like any other part of chain 5.
+   * - ``netlist-drops-eco``
+     - ``tests/netlist/drops_tb.sv``, written from the Revision 2 section of ``doc/interface.rst``,
+       as described below.
+
+In the drop run every beam stays disabled. The bench reads ``ID``, and no vector may be dropped in
+64 words at the nominal clocks. It then makes the FIFO drop vectors in both ways that the interface
+gives. With ``clk_core`` stopped for 300 words it expects 295 to 300 drops. With the bus at
+55.6 MHz for 1,000 words it expects the words less the grid slots of that time (core cycles divided
+by 12), from 6 below to 2 above, because the FIFO can take up to four of the words.
+
+Saturation at netlist level
+...........................
+
+``tests/netlist/run.py`` traces the chains and finds the 16 ``drop_binary`` flops and their places
+on chain 5. To load a count, the bench stops ``ebus_clk``, lets the core empty the FIFO, stops
+``clk_core``, raises ``test_mode`` and ``scan_en``, and pulses ``ebus_clk`` alone 2,160 times while it
+feeds ``scan_out`` back into ``scan_in``. Every other cell of chain 5 therefore ends where it
+started, while at the counter's places the bench feeds in the new count. The bits that leave from
+those places must equal the last ``DROP_COUNT`` read, which shows that the load reached the
+counter. ``test_mode`` must be high during the load, because the bus domain's reset synchronizer
+lies on the same chain, and in test mode the bus reset follows ``rst_n``. The chains of the other
+clocks are not clocked.
+
+After each load the bench returns to functional mode, restarts both clocks, and only real drops
+through the element bus change the count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Step
+     - Expected read
+     - ECO netlist
+   * - scan load of 0x7FFC, then 16 words with ``clk_core`` stopped
+     - 0x7FFC, then 0x8007 to 0x800C
+     - 0x7FFC, 0x800A
+   * - scan load of 0xFFFC, then 16 words with ``clk_core`` stopped
+     - 0xFFFC, then 0xFFFF
+     - 0xFFFC, 0xFFFF
+   * - 1,000 more words stopped, then 200 words at 55.6 MHz
+     - 0xFFFF both times
+     - 0xFFFF, 0xFFFF
+   * - ``BUS_RESET`` set, and in the first access after it is cleared
+     - 0 both times
+     - 0, 0
+   * - 20 words with ``clk_core`` stopped
+     - 15 to 20
+     - 18
+   * - scan load of 0xFFFF, then 16 words with ``clk_core`` stopped
+     - 0xFFFF, then 0xFFFF
+     - 0xFFFF, 0xFFFF
+   * - first access after a chip reset
+     - 0
+     - 0
+
+The second run, ``final_eco_full``, loads nothing. After the first part it stops ``clk_core`` until
+65,500 words have been sent in all and expects 65,495 to 65,500 drops, then 0xFFFF after 100 and
+1,000 more words and after 200 fast words, and then the bus reset and the chip reset as above. It
+simulates 5.48 ms of chip time in about 70 s, because only the bus domain switches while the core
+clock is stopped.
+
+The equivalence check of sign-off proves the ECO netlist equal to the synthesized patched RTL with
+``scan_en`` at 0, so the count saturates from every state, not only from the loaded ones. The
+simulations add what the proof leaves open: the function at the pins, through the Gray-code
+crossing and SPI, the counter's shift path with ``scan_en`` high, and 65,535 real drops.
+
+Two inputs must fail. ``tests/cases/netlist/drop_load_offset.txt`` moves the load one cell toward
+``scan_out``, and the run must fail first on the load's own check. The 1.2 chip netlist is run with
+``ID`` 0xDB14 and must fail on its 0xFFFF reads alone.
+
+Results of revision 2
+.....................
+
+``make -j4 netlist-sims-eco`` ran on commit ``68324da`` on 23 December 2026 from 18:58 to 19:01 UTC
+(3 min 36 s, four simulations at a time) and ended with ``NETLIST RESET PASS``, ``NETLIST BIST
+PASS``, ``NETLIST SCAN PASS`` and ``NETLIST DROPS PASS``. The netlists came from one build tree. The
+ECO chip netlist was written at 18:08 UTC by the ECO stage with the script of ``8a856fa`` (two
+inverters on the counter's new scan enable), the 1.2 chip netlist at 17:39 UTC and the beam's
+netlist at 15:57 UTC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Run
+     - Result
+     - Time (s)
+   * - reset, RTL of revision 2
+     - pass, ``ID`` 0xdb24, 155 symbols in each beam, 5,080 checks
+     - 1
+   * - reset, ECO netlist
+     - pass, the same lines
+     - 15
+   * - reset, divider without reset
+     - fails as it must, ``obus_clk is x`` at 213.8 ns
+     - under 1
+   * - BIST, good and 32 stuck bits
+     - pass, each fault failing its own macro alone
+     - 195
+   * - BIST, three bad cases
+     - fail as they must
+     - 20
+   * - scan, all chains
+     - pass, 6,273 cells in chains 0 to 3, then 2,172, 2,160 and 91, as in 1.2
+     - 6
+   * - scan, chain 4 cut and without a cell
+     - fail as they must, in the trace and in the shift
+     - 12
+   * - drops, scan loads
+     - pass, 298 drops after 300 words, 368 after 1,000 fast words and 928 grid slots
+     - 31
+   * - drops, whole count
+     - pass, 65,498 at 65,500 words
+     - 70
+   * - drops, load one cell off
+     - fails as it must, first with ``the scan load found 02e0 in the counter, DROP_COUNT read
+       0170``
+     - 30
+   * - drops, 1.2 chip
+     - fails as it must, on the four 0xFFFF reads alone
+     - 35
+
+The counter's bits lie at cells 2,105 to 2,120 of chain 5 in the ECO netlist, bit 15 first, and at
+16 cells between 2,036 and 2,120 in the 1.2 netlist. On the 1.2 chip the count read 0x000A after
+the drops from 0xFFFC and 0x000D after 16 words from 0xFFFF, so it wrapped both times. Two more
+runs on the 1.2 chip were made by hand (18:37 and 18:42 UTC, with the bench as it stood before
+``771ac0f``, which differs only in the load of all ones). The whole count read 65,498 at
+65,500 words and 0x003C after 100 more, and the bench with ``ID`` 0xDB24 failed on its ``ID`` read
+alone.
+
+The runs have no cell delays, so the timing of the spare cells rests on static timing. Scan is
+shifted and loaded, but no capture cycle runs. The load rotates one chain with the other clocks
+stopped, so it shows the counter's shift path and the return to functional mode, not a full
+pattern load. The counts with drops are checked to the windows above, not exactly. The chip reset
+is seen to clear the count from 0xFFFF only after a scan load, and ``BUS_RESET`` after real drops.
+Each run was made from seed 1 on this one ECO netlist.
