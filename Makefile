@@ -93,7 +93,7 @@ signoff:
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff
-	$(MAKE) eco-signoff eco-paths
+	$(MAKE) eco-signoff eco-paths netlist-sims-eco
 	$(MAKE) handoff-eco
 
 # what CI runs
