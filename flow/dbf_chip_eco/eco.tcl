@@ -286,6 +286,42 @@ foreach {bit from to} {0 u_high u_low 1 u_low u_high} {
 
 foreach inst $held { $inst setDoNotTouch 1 }
 
+# Clear the flow's metal fill on the signal layers around every touched net, so that the router
+# keeps its spacing to the new wires. The chip's fill of the final GDS fills the holes again.
+set margin [expr {5 * $dbu}]
+set areas {}
+dict for {name net} $touched {
+  set box ""
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getBBox]
+    if {$box eq ""} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+        [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    lappend areas [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+set cleared 0
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} continue
+  set rect [$fill getRect]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+      odb::dbFill_destroy $fill
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco: $cleared fill shapes cleared around the touched nets"
+
 # remove the wires of every touched net and route them again
 set count 0
 dict for {name net} $touched {
