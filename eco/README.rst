@@ -36,4 +36,20 @@ applied without fuzz. If any hunk does not apply, make removes the copy, prints 
 stops. ``designs/dbf_chip_eco.json`` names the patched files, and ``signoff/dbf_chip_eco.toml``
 runs sign-off on them with the limits of ``dbf_chip``.
 
-The layout of revision 2, the metal change on the 1.2 database, is not yet part of the project.
+Building the layout
+-------------------
+
+The metal change is ``flow/dbf_chip_eco/eco.tcl``, a stage on the routed 1.2 chip that writes the
+flow variant ``eco`` beside the 1.2 results (``doc/physical_chip.rst``, Revision 2 ECO).
+
+.. code-block:: sh
+
+   make eco-route        # the ECO stage on build/chip_flow/.../base/6_final.odb
+   make eco              # synthesis of the patched RTL, final report, GDS, fill and extraction
+   make eco-signoff      # the whole sign-off of signoff/dbf_chip_eco.toml
+   make eco-cases        # the stage refuses a used spare, a far one and a cell that is no spare
+   make eco-paths        # setup and hold of the changed paths in each mode and corner
+   make netlist-sims-eco # reset, BIST, scan and drop count runs on the ECO netlist
+   make handoff-eco      # the hand-off of revision 2, after make handoff
+
+``make signoff`` runs all of them after the 1.2 sign-off and hand-off.
