@@ -119,3 +119,25 @@ Trial of release 1.2
 out of ``make own-checks``) on 23 December 2026 from 13:08 UTC, with an empty build folder, while
 the release runs and a whole sign-off run shared the machine, passed 10 of 10 steps in 1,757 s
 (29.3 minutes). Own checks took 596 s, layout checks 726 s, route 271 s.
+
+Trial of ``2df073b`` (release 1.3)
+----------------------------------
+
+``bash .ci/run`` on a clean clone of ``2df073b`` with an empty build folder, from 19:28 UTC on
+23 December 2026, beside the record run's peak checks and the revision 2 sign-off on six threads.
+It now places the chip on the beam's routed views only, runs the ECO stage and its bad spares in
+the own checks, and the revision 2 bench in the background:
+
+.. code-block:: text
+
+   ci: place passed in 184 s
+   ci: route passed in 160 s
+   ci: layout-checks passed in 972 s
+   ci: own-checks passed in 685 s
+   ci: bench-chip passed in 764 s
+   ci: bench-chip-eco passed in 73 s
+   ci: wall time 2080 s
+   11 passed, 0 failed
+
+The 34.7 minutes lie above the 30-minute aim because the layout checks took twice their time
+beside the other runs. The trial was not repeated on an idle machine.
