@@ -764,6 +764,160 @@ its driver, so that legalization places the two side by side. A metal-only relea
 by moving bit 0 to its tie-low cell and bit 1 to its tie-high cell, in Metal1 and Metal2 beside the
 cells.
 
+Revision 2 ECO
+~~~~~~~~~~~~~~
+
+Revision 2 (``doc/interface.rst``, Revision 2) makes ``DROP_COUNT`` hold at 0xFFFF and ``ID`` read
+0xDB24. It is made in metal alone on the routed 1.2 chip. ``make eco-route`` runs
+``flow/dbf_chip_eco/eco.tcl`` on ``6_final.odb`` of the chip and writes ``6_1_fill.odb`` of the flow
+variant ``eco``, so the 1.2 results stay beside it. ``make eco`` then runs the flow's final report
+and GDS stages on that variant, the chip's metal fill and extraction at the three sign-off
+corners, and ``make eco-signoff`` judges it with ``signoff/dbf_chip_eco.toml``. No cell is added,
+moved or resized, filler cells included.
+
+The patched RTL (``eco/rev2.patch``) stops the bus-side count's increment when it is all ones.
+Synthesized (``make eco-synth``), that enable is a 16-input AND of the count, built of five
+``sg13g2_and4_1``, and a ``sg13g2_nor3_1`` with the drop, ahead of the increment. The groups within
+the group radius of 150 um of the counter's flops are two: group 3 (35 to 46 um) and group 25 (about
+100 um). Together they hold 4 NAND2, 4 NOR2, 2 MUX2 and 2 XOR2 cells, and a 16-input AND needs 15
+two-input gates, so the synthesized cone cannot be copied onto them. The ECO therefore reaches the
+same function through the counter's own scan multiplexers:
+
+- A saturating drop (a drop with every bit set) is the carry into bit 15 (``_08723_``, low when a
+  drop arrives with bits 0 to 14 set) together with bit 15. It costs one NOR2 and one inverter.
+- Bit 15's next value becomes "set, or carried into", one NAND2 on the same two signals.
+- Bits 0 to 14 get the scan enable "scan_en or saturate". In functional mode a saturating drop
+  then makes each of them load its scan input instead of its incremented value.
+- The counter's flops are stitched again as one run of their chain, bit 15 first and bit 0 last,
+  where bit 15 stood, so each lower bit's scan input is the bit above it, which is one whenever
+  the count saturates. The script checks the run's order, and that the stretch of the chain it
+  follows through flops and hold buffers keeps its start and its 24 flops. The netlist scan run
+  traces the whole chain (2,160 cells) and shifts it. Shift mode is unchanged, because scan_en
+  still selects every scan input.
+
+The sign-off command's equivalence check proves the ECO netlist equal to the synthesized patched
+RTL with ``scan_en`` at 0, register by register, and its RTL check compares it with the patched RTL.
+
+.. list-table:: Spares of revision 2 (ECO run of ``2df073b`` on the record build of ``e898620``)
+   :header-rows: 1
+   :widths: 18 10 28 22 22
+
+   * - Spare
+     - Distance
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_3_inv_0``
+     - 38.6 um
+     - bit 15 inverted
+     - bit 15
+     - ``eco_drop_msb_n``
+   * - ``spare_3_nor_0``
+     - 42.8 um
+     - saturate: a drop at all ones
+     - ``_08723_``, ``eco_drop_msb_n``
+     - ``eco_drop_saturate``
+   * - ``spare_3_nand_0``
+     - 39.5 um
+     - next bit 15: set, or carried into
+     - ``eco_drop_msb_n``, ``_08723_``
+     - ``eco_drop_msb_next`` (bit 15's D)
+   * - ``spare_3_nor_1``
+     - 44.4 um
+     - neither shift nor saturate
+     - scan enable of bit 14 (``net5511``), ``eco_drop_saturate``
+     - ``eco_drop_shift_n``
+   * - ``spare_3_inv_1``
+     - 46.2 um
+     - scan enable of bits 7 to 14
+     - ``eco_drop_shift_n``
+     - ``eco_drop_shift_high``
+   * - ``spare_25_inv_0``
+     - 110.2 um
+     - scan enable of bits 0 to 6
+     - ``eco_drop_shift_n``
+     - ``eco_drop_shift_low``
+
+The distance is from the spare to the nearest flop of the count. Two inverters share the 15 scan
+enable pins, because the kit's cells allow a fanout of 8, and the NOR2 takes the scan enable from
+the net that bit 14 leaves, so no scan enable buffer gains a load. The script names each spare that
+it takes and stops on a spare that already drives a load, on one beyond the group radius and on a
+cell that is no spare (``make eco-cases``, with the edits in ``tests/cases/eco``).
+
+The revision field moves from 0x1 to 0x2: the load of bit 0 (``_18444_``) moves from its tie-high
+to its tie-low cell, and the load of bit 1 (``_18458_``) from its tie-low to its tie-high cell.
+
+The ECO touches 54 nets, which lose their wires and are routed again: the 6 new nets, the carry into
+bit 15 and bit 15's old D net, 4 revision tie nets, 3 spare tie nets that lose loads, the 16 count
+bits, 11 scan chain nets that the re-stitch joins anew and 12 scan enable nets that lose count
+flops. Sign-off's frozen check counts 62 rerouted nets, so the detailed router moved 8 neighbours,
+within the goal of at most 64. Before routing, the script clears the flow's metal fill on Metal1 to
+Metal5 within 5 um of every touched net's cells (207 shapes), because the router does not keep its
+spacing to fill: a first run placed a Metal3 via enclosure 0.415 um from a fill shape, where the
+kit asks 0.42 um (``runs/eco_rev2.rst``). The chip's fill of the final GDS fills those holes again.
+The touched wires lie on Metal2 to Metal5 and Via1 to Via4, and Metal1 changes only by the
+enclosures of Via1 cuts on cell pins. TopMetal1, TopMetal2 and their vias, the supply grid, do
+not change. The incremental global route reported 3 gcell edges over the adjusted capacity by 3
+tracks, all with free tracks, and detailed routing ended with no violation and no antenna fault.
+Before the ECO, the 2,940 gcell edges of the box around the counter and its spares (2000 to 2250 by
+1730 to 1880 um) held 375 edges over the adjusted capacity and 143 over the real one, all on
+Metal4 and by one or two tracks, where supply via stacks block 8 to 10 of the 15 tracks
+(``make chip-route-usage`` with ``--region``). A metal-only change near the hub should therefore
+expect to find little free Metal4.
+
+.. list-table:: Worst slack of the changed paths (``make eco-paths``, ECO run of ``2df073b`` on the record build of ``e898620``), ns
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Path
+     - Setup, slow
+     - Hold, slow
+     - Setup, typical
+     - Hold, typical
+     - Setup, fast
+     - Hold, fast
+   * - through ``eco_drop_saturate`` and the scan enables
+     - +10.033
+     - +1.486
+     - +13.901
+     - +0.863
+     - +16.082
+     - +0.531
+   * - through ``eco_drop_msb_next``
+     - +10.654
+     - +0.992
+     - +14.272
+     - +0.577
+     - +16.307
+     - +0.350
+   * - into the re-stitched scan inputs (bits 0, 7, 14), shift mode
+     - +38.862
+     - +0.566
+     - +39.236
+     - +0.334
+     - +39.433
+     - +0.198
+
+All changed paths lie in the bus clock's 20 ns (functional) or the 40 ns shift cycle, and the chip's
+worst paths are those of 1.2 (setup +0.943 ns, hold +0.109 ns in sign-off). The new scan links run
+from one count flop straight to the next with no hold buffer and still keep about 0.2 ns of hold at
+the fast corner.
+
+What the spare scheme could not do, as the plan for the next base-layer revision:
+
+- Wide gates. A 16-input compare needs 15 two-input gates, and the groups in reach hold 10. Groups
+  with NAND4 and NOR4 cells, or a denser grid near the hub, would have allowed the synthesized cone
+  as it stands.
+- Tie-high cells. A group has only tie-low cells, so a logic one comes only through a spare
+  inverter.
+- Flops on other clocks. The spare flops hang on the core clock, so a bus-side register (a sticky
+  saturation bit, say) could not be added, and their reset pins are tied low, so even a core-side
+  one would need a reset route.
+- Track room. The hub and spine have Metal4 edges over their real capacity, so a larger change there
+  may not route in metal alone.
+- The scan multiplexer trick moves the count into one run of its chain, so test patterns of 1.2 must
+  be generated again for revision 2.
+
 Checking the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~
 

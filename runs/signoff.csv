@@ -33,3 +33,21 @@ dbf_chip,setup_slack_ns,0.942999
 dbf_chip,synth_cells,14066
 dbf_chip,timed_endpoints,27498
 dbf_chip,wire_length_um,1.75869e+06
+dbf_chip_eco,bench_dropped_vectors,0
+dbf_chip_eco,bench_power_from_ns,23603
+dbf_chip_eco,bench_power_to_ns,119533
+dbf_chip_eco,bench_sample_cycles,12
+dbf_chip_eco,cell_area_um2,470742
+dbf_chip_eco,core_area_um2,6.75857e+06
+dbf_chip_eco,die_area_um2,1.10458e+07
+dbf_chip_eco,excepted_endpoints,11528
+dbf_chip_eco,exceptions,36
+dbf_chip_eco,hold_slack_ns,0.108773
+dbf_chip_eco,max_delays_ns,46.45
+dbf_chip_eco,multicycles,6
+dbf_chip_eco,period_ns,6.45
+dbf_chip_eco,power_mw,224.362
+dbf_chip_eco,setup_slack_ns,0.942999
+dbf_chip_eco,synth_cells,14043
+dbf_chip_eco,timed_endpoints,27500
+dbf_chip_eco,wire_length_um,1.76015e+06

@@ -1,6 +1,75 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 1.3: clean run of ``e898620``
+-------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``e898620``
+(the beam's placed and routed views in folders of their own, and the router's share check in the
+run) with an empty build folder, on 23 December 2026 from 16:51 UTC, and ended with status 0 at
+19:48 UTC after 178 minutes, beside other runs. The layouts are those of 1.2: every figure that
+``runs/signoff.csv`` records came out as before, so the file did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   IR SPLIT ROUTER PASS: the chip drops within its 0.9% share at the sign-off load
+   mutant bounded: every case ended as expected
+   PEAK POWER PASS: the beam and the chip draw at most 1.034 times the workload's power at the peak
+   handoff: 97 files in build/handoff
+
+The own checks (equivalence of both levels, flat timing in both modes at both corners, netlist
+reset, BIST and scan runs, the bench mutants and every bad-input case), the unit tests and the
+floorplan check passed. ``make handoff`` ran last and rebuilt nothing: it checked the beam's views
+(``views: PASS, build/beam_flow/views holds the routed beam's views``) and collected 97 files.
+
+The router's solve of the chip at the sign-off load (``make ir-split-router``):
+
+.. code-block:: text
+
+   VDD over u_beam0    8.256 mV at (430.3, 901.5) TopMetal1
+   VSS top cells     9.309 mV at FILLER_177_70 (395.3, 1035.3) Metal1
+   VSS over u_beam0    9.232 mV at (450.3, 580.8) TopMetal1
+
+The peak reports (``build/power/peak/power.txt`` and ``ir.txt``), which give the README's peak
+ratios and the split of the two levels at 1.25 times the peak:
+
+.. code-block:: text
+
+   part       workload       peak   ratio  1.034 x workload   sign-off
+   top       33.286 mW  33.665 mW  1.0114         34.417 mW          -
+   u_beam0   48.851 mW  49.816 mW  1.0198         50.512 mW  48.506 mW
+   chip     228.690 mW 232.931 mW  1.0185        236.465 mW 224.360 mW
+   VDD top cells    10.600 mV at FILLER_179_70 (395.3, 1040.1) Metal1 in build/power/peak/ir/dbf_chip/router
+   VDD total        10.600 mV = max(10.600, 7.949 + 1.085), limit 24.0 mV
+   VSS top cells    11.811 mV at FILLER_177_70 (395.3, 1035.3) Metal1 in build/power/peak/ir/dbf_chip/router
+   VSS total        11.811 mV = max(11.811, 8.234 + 1.079), limit 24.0 mV
+
+Electromigration at 1.25 times the peak (``make em-check``):
+
+.. code-block:: text
+
+   EM PASS: worst 12.6% of the DC limit (VSS Metal1 wire), bar 70%
+   EM PASS: worst 24.1% of the DC limit (VDD Metal1 wire), bar 70%
+
+The drop across both levels at each copy (``make peak-ir-hier``):
+
+.. code-block:: text
+
+   VSS total                12.775 mV = 11.693 + 1.082, limit 24.0 mV
+   IR HIER PASS: u_beam0 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+   VSS total                11.946 mV = 10.864 + 1.082, limit 24.0 mV
+   IR HIER PASS: u_beam1 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+   VDD total                10.954 mV = 9.865 + 1.089, limit 24.0 mV
+   IR HIER PASS: u_beam2 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+   VDD total                10.283 mV = 9.194 + 1.089, limit 24.0 mV
+   IR HIER PASS: u_beam3 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+
+The revision 2 ECO, its sign-off and its hand-off ran afterwards on a copy of this build
+(``runs/eco_rev2.rst``), since ``e898620`` did not yet hold them.
+
 After 1.1: TopMetal2 straps of 18 um
 -----------------------------------
 

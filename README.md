@@ -11,26 +11,30 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-Release 1.2 widens the chip's TopMetal2 core straps from 10 to 18 um, which brings the chip's drop
-in the router's solve within its share, and adds the supply, bench and mutant checks listed in
-`doc/release.rst`. Release 1.1 had added spare cells and a metal-programmable revision code at both
-levels, decaps in the chip's free rows, a two-layer beam pin plan and beam timing views from each
-corner's own extraction. `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit
-`70bab97` beside the locked limits (23 December 2026) gave `SIGNOFF PASS` at `dbf_beam` and at
-`dbf_chip`, and ran the own checks after it. That run stopped at the drop across both levels on a fault of the
-crossing script, mended in `cd20a8b`, and that check and the peak power then passed at `01edc35` on
-the same layouts; the hand-off of the 1.2 layouts was not written (`runs/signoff_final.rst`), so `make handoff` after `make signoff` is open. The figures below come from
-that run unless the last column names another; `runs/signoff.csv` holds its recorded figures
-(commit `01edc35`). `signoff run --release` then gave `SIGNOFF PASS` at both levels,
-with `lock` and `record` compared, on a clean checkout of `01edc35` built there (`runs/release.rst`).
-The beam's layout is that of 1.1. A clean `make signoff` of `177676d`, with 1.1's layouts, ran to its
-end with every check passed and rebuilt 1.1's figures exactly.
+Release 1.3 is revision 2 of the chip, a functional change made in metal alone on the routed 1.2
+chip: `DROP_COUNT` holds at 0xFFFF instead of wrapping, and `ID` reads 0xDB24
+(`doc/interface.rst`, Revision 2). The RTL and bench change is a patch in `eco/` on a copy of the
+frozen sources, and `flow/dbf_chip_eco/eco.tcl` rewires six spare cells, the scan pins of the drop
+counter and two revision ties on the 1.2 database, with no cell added, moved or resized
+(`doc/physical_chip.rst`, Revision 2 ECO; `runs/eco_rev2.rst`). `make signoff` builds 1.2, signs it
+off, writes its hand-off, then builds, signs off and hands off revision 2.
+
+`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `e898620`
+(23 December 2026, from 16:51 UTC) gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip`, ran every
+own check, the bounded mutant checks, the peak checks and `make handoff` to its end, and rebuilt
+the figures of 1.2 exactly (`runs/signoff_final.rst`). The ECO's sign-off ran on a copy of that
+build (`runs/eco_rev2.rst`) and gave `SIGNOFF PASS` at `dbf_chip_eco`, 31 checks, with its netlist simulations and hand-off (`build/handoff_eco`). The figures below come from
+those runs unless the last column names another; `runs/signoff.csv` holds the recorded figures of
+all three.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/signoff_final.rst` |
 | Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | same |
-| Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | same |
+| Sign-off verdict, `dbf_chip_eco` (revision 2) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `runs/eco_rev2.rst` |
+| Revision 2: cells added, moved, resized | 0 | 0, 0, 0; 62 nets rerouted (54 touched, at most 64) | same |
+| Revision 2: setup and hold, `dbf_chip` | at least +0.933 ns, +0.099 ns (1.2 less 10 ps) | +0.943 ns, +0.109 ns, as 1.2 | same |
+| Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
 | Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.616 ns (1.0: +0.521) | same |
 | Hold, `dbf_beam` | no negative slack | +0.098 ns (1.0: +0.078) | same |
@@ -42,7 +46,7 @@ end with every check passed and rebuilt 1.1's figures exactly.
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
 | Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst`, `make ir-split-router` (`runs/ir_share_router.rst`) |
-| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` on the layouts of `70bab97` (`runs/ir_hierarchy.rst`) |
+| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` in the run of `e898620` (`runs/signoff_final.rst`, `runs/ir_hierarchy.rst`) |
 | Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 24.1%, from the router's network solved in the circuit simulator | same |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
@@ -51,7 +55,7 @@ end with every check passed and rebuilt 1.1's figures exactly.
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 29.3 min, 10 of 10 steps (trial on `03d854d`, beside other runs) | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 34.7 min, 11 of 11 steps (trial on `2df073b`, beside two other runs) | `runs/ci_wall_time.rst` |
 
 The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
 register to the array power average (`u_core.u_broadcast.bc_data[6]` to
@@ -79,9 +83,14 @@ Other weaknesses, none of them a miss of a sign-off check:
   chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
   framer's `last_beam` edit is proved equal; the chip's control figure rose from 80% to 90%
   (`doc/verification.rst`).
-- The chip control unit bench fails from one of twelve random start states, at an assertion in a
-  beam at the first core edge, because this simulation applies an asynchronous reset only on its
-  edge (`doc/verification.rst`).
+- Revision 2 saturates the drop count through the counter's own scan multiplexers and stitches
+  the counter as one run of its chain, because the two spare groups in reach hold too few gates
+  for a 16-input compare. Test patterns of 1.2 must be generated again for revision 2, and the
+  spare scheme's limits are the plan for the next base-layer revision (`doc/physical_chip.rst`,
+  Revision 2 ECO).
+- With every beam disabled the bus FIFO drops no vector at the rated clocks, since the broadcast
+  takes one every grid slot whatever `BEAM_ENABLE` holds. Drops need a stopped or slow core clock
+  or a fast bus (`doc/interface.rst`, Revision 2).
 - The drop across both levels spreads each beam's current evenly over its pins in the chip's solve.
   Solved with every cell drawing its own current through both grids (`make peak-ir-flat`, outside
   `make signoff`), the total at `u_beam0` was up to 0.05 mV higher, 12.82 mV of 24
@@ -98,7 +107,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names the synthesis, layo
 equivalence tools is in `tools/`.
 
 The project's sign-off is the installed `signoff` command, which the project needs but does not
-contain. Its configurations are `signoff/dbf_chip.toml` and `signoff/dbf_beam.toml`, and each
+contain. Its configurations are `signoff/dbf_chip.toml`, `signoff/dbf_beam.toml` and, for revision 2, `signoff/dbf_chip_eco.toml`, and each
 includes the locked limits of its level. Only its `SIGNOFF PASS` counts as signed off. An item that
 fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason. No
 check of the command is open there; its rows, under the name `jaipur`, are the open findings above.
@@ -111,7 +120,7 @@ The test command, which CI runs on a clean checkout, is:
 bash .ci/run
 ```
 
-It runs these make targets and prints a count of passed and failed steps. The two benches and the
+It runs these make targets and prints a count of passed and failed steps. The benches and the
 unit tests run in the background beside the layout flow:
 
 | Target | What it does |
@@ -124,7 +133,8 @@ unit tests run in the background beside the layout flow:
 | `make check-floorplan` | holds the placed DEFs to the floorplan and scan targets, and shows that bad floorplans are refused |
 | `make route` | clock trees, routing and final layout of both levels, without the chip's fill |
 | `make layout-checks` | the command's layout and timing checks on each final layout |
-| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off, route-usage and mutant-proof checks, and the bench cases that must catch each mutant edit |
+| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off, route-usage and mutant-proof checks, the bench cases that must catch each mutant edit, and the revision 2 ECO stage with the spares it must refuse |
+| `make bench-chip-eco` | the command's design and testbench checks on the patched copy of revision 2 |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
 each level, then the project's own checks, the IR split and the router's solve of the chip's share
@@ -132,7 +142,10 @@ at the sign-off load (`make ir-split-router`), the bounded mutant checks (`make
 mutant-bounded`, about an hour on one thread, outside CI), the power, drops and electromigration
 at the peak workload (`make peak-power`, which runs `make em-check`), the drop across both levels at
 the chip's crossings (`make peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`,
-into `build/handoff`). `make power-solvers` compares the drop and rail current of each supply
+into `build/handoff`). It then runs revision 2: the ECO stage, its final layout and sign-off
+(`make eco-signoff`), the timing of its changed paths (`make eco-paths`), its netlist simulations
+(`make netlist-sims-eco`) and its hand-off (`make handoff-eco`, into `build/handoff_eco`), as
+`eco/README.rst` describes. `make power-solvers` compares the drop and rail current of each supply
 solver on one row of cells.
 `make signoff SIGNOFF_OPTIONS=--record` also renews `runs/signoff.csv`. `doc/integration.rst` tells
 chip assembly and the board what they need, and `doc/release.rst` lists the deliverables.
