@@ -364,9 +364,11 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-Release 1.2 is signed off at both levels, and the README's Status section gives the run and its
-commit. The items below stay open for release 1.3. None of them fails a sign-off check. The first two
-stand in ``signoff/pending`` with their figures.
+Release 1.3 (revision 2) is signed off at both levels and as the ECO configuration
+``dbf_chip_eco``, and the README's Status section gives the runs and their commits. Its hand-off is
+``build/handoff_eco`` (``make handoff-eco``), the 1.2 hand-off with the chip's GDS, netlists, SPEF,
+sign-off report and netlist logs of revision 2. The items below stay open. None of them fails a
+sign-off check. The first two stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +404,15 @@ stand in ``signoff/pending`` with their figures.
      - The chip's solve spreads each beam's current evenly over its pins. A flat solve of all four
        beams puts the total at most 0.05 mV higher, 12.82 mV of the 24 mV limit at ``u_beam0``.
      - ``runs/ir_hierarchy.rst``
-   * - Chip control bench
-     - It fails from one of twelve random start states, because the simulation applies an
-       asynchronous reset only on its edge.
-     - ``doc/verification.rst``
-   * - Hand-off of the 1.2 layouts
-     - ``make handoff`` after ``make signoff`` has not been run on the recorded layouts.
-     - ``runs/signoff_final.rst``
+   * - Test patterns of revision 2
+     - The ECO stitches the drop counter as one run of its chain and gives bits 0 to 14 a scan
+       enable of scan_en or saturate, so the 1.2 patterns must be generated again. Shift mode is
+       unchanged.
+     - ``doc/physical_chip.rst``
+   * - Drops with the beams disabled
+     - At the rated clocks the bus FIFO drops no vector with every beam disabled, because the
+       broadcast takes one every grid slot. Drops need a stopped or slow core clock or a fast bus.
+     - ``doc/interface.rst``
 
 If you plan a metal-only change near the hub or at the east end of the spine, expect few free
 vertical tracks there. The connection of the sensor macro and the scan capture patterns are left to
