@@ -170,7 +170,8 @@ You therefore bring the chip up in this order:
 1. Hold ``rst_n`` low, with ``test_mode``, ``scan_en`` and ``scan_in`` low, while the supplies come up.
 2. Start ``clk_core`` and ``ebus_clk``. The ADCs may send data from now on.
 3. Release ``rst_n``. ``obus_clk`` starts within four core cycles, and the output bus is idle.
-4. Wait 100 ns or more, then start the first SPI frame. ``ID`` (0x0000) reads 0xDB14.
+4. Wait 100 ns or more, then start the first SPI frame. ``ID`` (0x0000) reads 0xDB24 in revision 2
+   (0xDB14 in release 1.2).
 5. Find the slip of the element bus with a raw capture of a known word
    (``doc/interface.rst``, Element bus). The bus framing restarts with every chip reset, so you repeat
    this after each one.
@@ -281,6 +282,13 @@ missing or out of date. It also regenerates the pin tables (``make pin-tables``)
 (``make handoff-sdc``). The reports of ``make peak-power``, ``make em-check``, ``make netlist-sims``
 and both sign-off runs must already exist, and a missing one stops it with an error, as does a SPEF
 whose recorded capacitance scale differs from the one given below. Nothing it writes is committed.
+
+The hand-off of revision 2 is ``build/handoff_eco`` (``make handoff-eco``, after ``make handoff``,
+``make eco-signoff`` and ``make netlist-sims-eco``). It is the 1.2 hand-off with the chip's filled
+GDS, both netlists, the three SPEF files and the sign-off report of the ECO in place of the base
+chip's, and the logs of the revision 2 netlist runs added under ``logs/netlist_eco``. The beam's
+views, the constraints and the pin tables are those of 1.2, which the ECO does not change. Its
+``MANIFEST`` marks every file of revision 2.
 
 .. list-table::
    :header-rows: 1
