@@ -1,12 +1,15 @@
 ===========================
-Jaipur-DBF 1.2 release note
+Jaipur-DBF 1.3 release note
 ===========================
 
-Jaipur-DBF 1.2 is the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V pad ring, the
-shared top logic and four copies of the hardened beam partition ``dbf_beam``, at 155 MHz. The RTL is
-the frozen one (``doc/spec.rst``, RTL freeze) but for the revision wrapper of the ``ID`` register,
-which still reads 0xDB14. Everything below is built from a clean checkout of the
-release commit with the tools in ``tools/README.rst``, and no build output is committed.
+Jaipur-DBF 1.3 is revision 2 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
+pad ring, the shared top logic and four copies of the hardened beam partition ``dbf_beam``, at
+155 MHz. It is the layout of release 1.2 with a functional change made in metal alone:
+``DROP_COUNT`` holds at 0xFFFF instead of wrapping, and ``ID`` reads 0xDB24
+(``doc/interface.rst``, Revision 2). The RTL and the flow of 1.2 are unchanged, so make still builds
+1.2, and revision 2 is a patch in ``eco/`` and an ECO stage on the routed 1.2 chip
+(``doc/physical_chip.rst``, Revision 2 ECO). Everything below is built from a clean checkout with
+the tools in ``tools/README.rst``, and no build output is committed.
 
 Deliverables
 ------------
@@ -52,13 +55,23 @@ Deliverables
    * - IR drop across both levels at the chip's crossings
      - ``make peak-ir-hier``
      - ``build/power``, recorded in ``runs/ir_hierarchy.rst``
+   * - Revision 2: GDS with seal ring and fill, final netlist, SPEF at three corners
+     - ``make eco``
+     - ``build/chip_eco/dbf_chip.gds``, ``build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/eco/6_final.v``
+       and ``build/chip_eco/dbf_chip_{slow,typ,fast}.spef``
+   * - Revision 2: sign-off, changed paths, netlist runs
+     - ``make eco-signoff eco-paths netlist-sims-eco``
+     - ``build/chip_eco/signoff``, ``build/chip_eco/paths`` and ``build/netlist_sims_eco``
+   * - Revision 2: hand-off, with ``MANIFEST``
+     - ``make handoff-eco``
+     - ``build/handoff_eco``
    * - Integration notes
      - none, committed
      - ``doc/integration.rst``
 
 ``make signoff`` rebuilds both levels from the RTL to the filled GDS and runs the sign-off command and
-the project's own checks that read its reports, and ends with ``make handoff``, which collects the
-views. The hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in
+the project's own checks that read its reports, then ``make handoff``, which collects the views, and
+then revision 2 with its sign-off and hand-off. The hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in
 the checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a second checkout
 that shares the build folder has newer sources and starts the flow again.
 
@@ -91,7 +104,15 @@ Sign-off
        ``signoff run --release`` at both levels on a clean checkout of ``01edc35`` built there
        (``runs/signoff_final.rst``, ``runs/release.rst``)
 
-The beam's layout and figures are the same in 1.1 and 1.2.
+   * - 1.3
+     - ``2df073b`` (the ECO) on the build of ``e898620``
+     - ``e898620``, ECO at ``2df073b``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``e898620``, then the ECO's
+       sign-off, netlist runs and hand-off on a copy of that build (``runs/signoff_final.rst``,
+       ``runs/eco_rev2.rst``). ``signoff run --release`` was not run for 1.3.
+
+The beam's layout and figures are the same in 1.1, 1.2 and 1.3, and the chip's base layers and
+margins are the same in 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +154,24 @@ The beam's layout and figures are the same in 1.1 and 1.2.
      - clean
      - clean
      - clean
+
+Changes in 1.3
+--------------
+
+- Revision 2: ``DROP_COUNT`` holds at 0xFFFF, and ``ID`` reads 0xDB24. Six spare cells and the
+  drop counter's own scan multiplexers give the saturation, the counter is stitched again as one
+  run of its chain, and revision bits 0 and 1 change tie cells. No cell is added, moved or resized,
+  and 62 nets were routed again (``runs/eco_rev2.rst``).
+- The beam's placed and routed views are written to folders of their own, the chip's synthesis,
+  clock trees, sign-off and hand-off depend on the routed views and refuse placed ones by their
+  content, and ``make signoff`` ran to its end with its hand-off.
+- ``make signoff`` runs the router's solve of the chip's share at the sign-off load
+  (``make ir-split-router``), and every chip solve carries each beam's whole power
+  (``runs/ir_share_router.rst``).
+- The chip control bench holds each beam's macro assertion until that beam's reset is seen, and
+  runs from random seeds 2, 4, 5 and 11 (``doc/verification.rst``).
+- ``make chip-route-usage`` reads the real track use of the chip's global route
+  (``runs/pin_plan.rst``).
 
 Changes in 1.2
 --------------
@@ -187,9 +226,9 @@ Open items
   3,399 edges are over, all on Metal4 (``runs/pin_plan.rst``).
 - ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
 
-The hand-off folder of the 1.2 layouts (``make handoff``) was not written in the recorded run
-(``runs/signoff_final.rst``). Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
+Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
 bounded result only, and ``pending_q`` of beam 0 is caught by the beam bench but cannot show at the
-chip's pins (``doc/verification.rst``). The chip control bench still fails from one of twelve random
-start states, a limit of the simulation (``doc/verification.rst``). The hierarchical IR check spreads
-each beam's current evenly over its pins in the chip's solve (``runs/ir_hierarchy.rst``).
+chip's pins (``doc/verification.rst``). The hierarchical IR check spreads each beam's current
+evenly over its pins in the chip's solve, which a flat solve puts at most 0.05 mV low
+(``runs/ir_hierarchy.rst``). Revision 2 needs new test patterns, since its counter runs as one
+stretch of its chain (``doc/physical_chip.rst``).
