@@ -1014,9 +1014,10 @@ sources (16:37 UTC) both ended with ``SIGNOFF PARTIAL``, and every check that ra
 ``drop_saturation`` passed with ``DROP_COUNT`` 65,498 after 65,500 words and 197 after 200 words, in
 11.6 s of wall time (one thread). It takes almost half of the bench's simulation time, which stays
 under the 40 s that sign-off asks of all runs together. The run also passed from three random start
-states (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 16:43 UTC). Coverage, mutants and gate
-simulation were not run on revision 2, and gate simulation will repeat this run four times on each
-netlist.
+states (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 16:43 UTC). The whole sign-off of
+revision 2 (``runs/eco_rev2.rst``, 23 December 2026, 19:24 to 20:26 UTC) then passed coverage (3 of
+3), mutants (2 of 2) and gate simulation (24 of 24 items, this run among them, 2,117 s) on the patched
+copy and the ECO netlist.
 
 The run was then built on the 1.2 RTL, with the build command that sign-off left in
 ``bench/build.log.cmd`` and the RTL paths pointed back at ``rtl/`` (16:43 UTC, in
