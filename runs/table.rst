@@ -264,3 +264,39 @@ named in the last column, in this folder.
      - 0
      - 470,742
      - ``chip_grid_drop.rst``
+   * - dbf_beam
+     - sign-off, clean checkout of ``e898620``
+     - +0.616
+     - 0
+     - +0.098
+     - tracks free
+     - 0
+     - 854,720
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - sign-off, clean checkout of ``e898620``
+     - +0.943
+     - 0
+     - +0.109
+     - 12,556 edges over adjusted capacity, 3,399 over real
+     - 0
+     - 470,742
+     - ``signoff_final.rst``
+   * - dbf_chip_eco
+     - revision 2 ECO of ``bc114c5``, DRC at fill
+     - +0.943
+     - 0
+     - +0.109
+     - 3 edges over adjusted capacity in the ECO's route
+     - 2 (M3Fil.c)
+     - 470,742
+     - ``eco_rev2.rst``
+   * - dbf_chip_eco
+     - revision 2 ECO of ``2df073b``, sign-off
+     - +0.943
+     - 0
+     - +0.109
+     - 3 edges over adjusted capacity in the ECO's route
+     - 0
+     - 470,742
+     - ``eco_rev2.rst``
