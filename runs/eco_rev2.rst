@@ -88,10 +88,10 @@ The ECO stage itself takes seconds: its detailed routing took 3 s.
    eco: revision bit 0: 1 load moved from u_high to u_low
    eco: revision bit 1: 1 load moved from u_low to u_high
    eco: 207 fill shapes cleared around the touched nets
-   [INFO GRT-0752] Incremental routing of 49 nets left an overflow of 11. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
    eco: antenna violations 0
+
+The incremental global route left 3 gcell edges over the adjusted capacity, by 3 tracks and all
+with free tracks, and detailed routing ended with no violation (``tools/logs/dbf_chip_eco_route.txt``).
 
 .. code-block:: text
 
