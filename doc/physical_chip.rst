@@ -863,7 +863,7 @@ Before the ECO, the 2,940 gcell edges of the box around the counter and its spar
 1730 to 1880 um) held 375 edges over the adjusted capacity and 143 over the real one, all on
 Metal4 and by one or two tracks, where supply via stacks block 8 to 10 of the 15 tracks
 (``scripts/route_usage.py --region 2000 1730 2250 1880`` on the reading of ``make chip-route-usage``
-of a clean build of ``daf8491``, whose chip placement is that of the record run). A metal-only change near the hub should therefore
+of the development build, whose routed chip DEF equals the record run's byte for byte). A metal-only change near the hub should therefore
 expect to find little free Metal4.
 
 .. list-table:: Worst slack of the changed paths (``make eco-paths``, ECO run of ``2df073b`` on the record build of ``e898620``), ns
