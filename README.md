@@ -159,7 +159,8 @@ chip assembly and the board what they need, and `doc/release.rst` lists the deli
 | `model/` | bit-exact reference models in Python |
 | `tests/` | unit benches, netlist simulations, the error-path measurement, test inputs (`tests/cases/`) |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, pad ring, grid, scan, clock tree, routing and fill scripts of each level |
+| `eco/` | the revision 2 patch of the RTL and bench, applied by make to a copy |
+| `flow/` | floorplan, pad ring, grid, scan, clock tree, routing and fill scripts of each level, and the revision 2 ECO stage (`flow/dbf_chip_eco`) |
 | `scripts/` | the project's own floorplan, power and flat-timing checks |
 | `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design descriptions for sign-off |
