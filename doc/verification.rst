@@ -1151,6 +1151,12 @@ ECO chip netlist was written at 18:08 UTC by the ECO stage with the script of ``
 inverters on the counter's new scan enable), the 1.2 chip netlist at 17:39 UTC and the beam's
 netlist at 15:57 UTC.
 
+The same four targets ran again on the ECO netlist of the revision 2 record run (the ECO of
+``2df073b``, which also clears fill beside the new wires, on the record build of ``e898620``,
+``runs/eco_rev2.rst``), after its sign-off, and again ended with ``NETLIST RESET PASS``, ``NETLIST
+BIST PASS``, ``NETLIST SCAN PASS`` and ``NETLIST DROPS PASS`` (23 December 2026, by 20:26 UTC).
+Their logs are in that hand-off under ``logs/netlist_eco``.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 42 18
