@@ -141,3 +141,7 @@ the own checks, and the revision 2 bench in the background:
 
 The 34.7 minutes lie above the 30-minute aim because the layout checks took twice their time
 beside the other runs. The trial was not repeated on an idle machine.
+
+A second trial on a clean clone of ``11a1031``, from 20:48 UTC with the machine otherwise idle,
+passed 11 of 11 steps in 1,968 s (32.8 minutes): layout checks 908 s, own checks 683 s, route 115 s,
+the revision 2 bench 75 s. The layout checks of both levels are now the longest step.

@@ -55,7 +55,7 @@ all three.
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 34.7 min, 11 of 11 steps (trial on `2df073b`, beside two other runs) | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 32.8 min, 11 of 11 steps (trial on `11a1031`) | `runs/ci_wall_time.rst` |
 
 The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
 register to the array power average (`u_core.u_broadcast.bc_data[6]` to
