@@ -184,7 +184,7 @@ def main():
         areas[area] = areas.get(area, 0) + 1
 
     print()
-    print(f"Edges over the adjusted capacity (the flow's route): "
+    print(f"Edges over the adjusted capacity (the router's own count): "
           f"{sum(count for count, _ in adjusted.values())}, by "
           f"{sum(excess for _, excess in adjusted.values())} tracks")
     print("  " + "  ".join(f"{layer} {adjusted[layer][0]}" for layer in layers))

@@ -58,8 +58,30 @@ proc routing_layers {} {
   return $layers
 }
 
-if {$step eq "saved"} {
+if {$step in {saved routed}} {
   read_db $::env(USAGE_DB)
+
+  # A routed database keeps the global routes of the nets that its last stage touched and no
+  # others, so its own global route is taken again for every net, on the flow's settings. The
+  # detailed wires and the metal fill are cleared first, so that no net keeps its old route.
+  if {$step eq "routed"} {
+    set block [ord::get_db_block]
+    set wires 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+    set fills 0
+    foreach fill [$block getFills] {
+      odb::dbFill_destroy $fill
+      incr fills
+    }
+    puts "route usage: cleared the wires of $wires nets and $fills fill shapes"
+    source $::env(FASTROUTE_TCL)
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  }
 
   # save the placement and the global routes for the second session
   write_def $folder/routed.def
