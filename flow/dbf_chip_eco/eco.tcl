@@ -1,64 +1,52 @@
 # Revision 2 metal ECO
 
-set block_file $::env(ECO_START)
-read_db $block_file
+read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set radius [expr {$::env(SPARE_RADIUS) * $dbu}]
-set touched [dict create]
-set held {}
+set used {}
 
 proc fail {message} {
   puts "eco: FAIL, $message"
   exit 1
 }
 
-proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] $net }
-}
-
-proc net_of {inst_name pin_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} { fail "no instance $inst_name" }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} { fail "no pin $inst_name/$pin_name" }
-  return [$iterm getNet]
-}
-
-# Move a pin to another net; both nets lose their wires later.
-proc move_pin {iterm net} {
-  touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  touch $net
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} { fail "cannot create net $name" }
-  $net setSigType SIGNAL
-  return $net
+# the connections of every signal net, to find the touched nets afterwards
+proc connections {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
 }
 
 # find the counter's flops by their register names
+set flop [dict create]
 set counter [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_core\.u_fifo\.drop_binary\\\[(\d+)\\\]} [$inst getName] -> bit]} {
-    dict set counter $bit $inst
-  }
+for {set bit 0} {$bit < 16} {incr bit} {
+  set cells [get_cells -quiet "u_core.u_fifo.drop_binary\\\[$bit\\\]*"]
+  if {[llength $cells] != 1} { fail "found [llength $cells] flops for drop count bit $bit" }
+  dict set flop $bit $cells
+  dict set counter $bit [sta::sta_to_db_inst $cells]
 }
-if {[dict size $counter] != 16} { fail "found [dict size $counter] drop count flops, expected 16" }
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Take a spare: it must be one of the spare groups' cells, drive nothing yet, and lie within
-# the group radius of the nearest counter flop.
-proc take_spare {name} {
+# Check a spare of the mapping table: one of the spare groups' cells, of the table's cell type,
+# driving nothing yet, within the group radius of the nearest counter flop.
+proc take_spare {name master} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || ![string match spare_* $name]} { fail "$name is not a spare cell" }
+  set found [[$inst getMaster] getName]
+  if {$found ne $master} { fail "spare $name is a $found, where the mapping table asks for a $master" }
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -68,36 +56,19 @@ proc take_spare {name} {
   }
   lassign [centre $inst] x y
   set nearest inf
-  dict for {bit flop} $::counter {
-    lassign [centre $flop] flop_x flop_y
+  dict for {bit counter_flop} $::counter {
+    lassign [centre $counter_flop] flop_x flop_y
     set nearest [expr {min($nearest, hypot($x - $flop_x, $y - $flop_y))}]
   }
   if {$nearest > $::radius} {
     fail [format "spare %s lies %.1f um from the counter, beyond the group radius of %.0f um" \
       $name [expr {$nearest / $::dbu}] [expr {$::radius / $::dbu}]]
   }
-  puts [format "eco: spare %s (%s) at %.1f um from the counter" $name [[$inst getMaster] getName] \
-    [expr {$nearest / $::dbu}]]
+  puts [format "eco: spare %s (%s) at %.1f um from the counter" $name $master [expr {$nearest / $::dbu}]]
 
-  # free its inputs from the spare tie; it is kept from repair again once wired
+  # free it for the edits below; it is kept from repair again at the end
   $inst setDoNotTouch 0
-  lappend ::held $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND CLOCK}} {
-      touch [$iterm getNet]
-      $iterm disconnect
-    }
-  }
-  return $inst
-}
-
-proc wire {inst pins} {
-  foreach {pin net} $pins {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet]; $iterm disconnect }
-    $iterm connect $net
-    touch $net
-  }
+  lappend ::used $inst
 }
 
 # The chain link of a flop: the load on its output that leads, through hold buffers only, to the
@@ -184,74 +155,119 @@ proc chain_length {start} {
 
 # count the chain from the drop count's top bit to its end, before the change
 set msb [dict get $counter 15]
-set msb_q [[$msb findITerm Q] getNet]
 set head [chain_head $msb]
 set before [chain_length $head]
 puts "eco: the chain of bit 15 starts at [$head getName] and holds [expr {$before + 1}] flops"
 
+# The rewiring rests on the polarity of bit 15's next value: an XNOR2 of bit 15 and the carry,
+# which is low when a drop arrives with bits 0 to 14 set. Stop on any other cone.
+set msb_q [get_nets -of_objects [get_pins -of_objects [dict get $flop 15] -filter "name == Q"]]
+set msb_d [get_pins -of_objects [dict get $flop 15] -filter "name == D"]
+set driver [get_pins -quiet -of_objects [get_nets -of_objects $msb_d] -filter "direction == output"]
+if {[llength $driver] != 1} { fail "bit 15's D has [llength $driver] drivers" }
+set carry_cell [get_cells -of_objects $driver]
+set carry_master [get_property $carry_cell ref_name]
+if {$carry_master ne "sg13g2_xnor2_1" || [get_property $driver name] ne "Y"} {
+  fail "bit 15's D comes from [get_full_name $driver], a $carry_master, where an sg13g2_xnor2_1 output Y is expected"
+}
+set input_a [get_nets -of_objects [get_pins -of_objects $carry_cell -filter "name == A"]]
+set input_b [get_nets -of_objects [get_pins -of_objects $carry_cell -filter "name == B"]]
+if {[get_full_name $input_a] eq [get_full_name $msb_q] && [get_full_name $input_b] ne [get_full_name $msb_q]} {
+  set carry_n $input_b
+} elseif {[get_full_name $input_b] eq [get_full_name $msb_q] && [get_full_name $input_a] ne [get_full_name $msb_q]} {
+  set carry_n $input_a
+} else {
+  fail "bit 15's XNOR2 [get_full_name $carry_cell] takes [get_full_name $input_a] and [get_full_name $input_b], not bit 15 once"
+}
+
+# Take the scan enable from bit 14, which leaves that net, so its fanout stays as it was.
+set scan_enable [get_nets -of_objects [get_pins -of_objects [dict get $flop 14] -filter "name == SCE"]]
+puts "eco: carry into bit 15 is [get_full_name $carry_n], scan enable [get_full_name $scan_enable]"
+
+set before_edits [connections]
 global_route -start_incremental
 
 # Saturation. The carry into bit 15 is low when a drop arrives with bits 0 to 14 set, so with
 # bit 15 also set the count would wrap. Bit 15 then takes one and the other bits load their scan
 # input, which after the re-stitch below is the bit above, also one.
-set carry_n [[[[[$msb findITerm D] getNet] getFirstOutput] getInst] findITerm B]
-set carry_n [$carry_n getNet]
-if {[$carry_n getName] eq [$msb_q getName]} {
-  set carry_n [[[[[$msb findITerm D] getNet] getFirstOutput] getInst] findITerm A]
-  set carry_n [$carry_n getNet]
-}
-# Take the scan enable from bit 14, which leaves that net, so its fanout stays as it was.
-set scan_enable [[[dict get $counter 14] findITerm SCE] getNet]
-puts "eco: carry into bit 15 is [$carry_n getName], scan enable [$scan_enable getName]"
-
-set msb_n [new_net eco_drop_msb_n]
-set saturate [new_net eco_drop_saturate]
-set msb_next [new_net eco_drop_msb_next]
-set shift_n [new_net eco_drop_shift_n]
-set shift_low [new_net eco_drop_shift_low]
-set shift_high [new_net eco_drop_shift_high]
 
 # inverse of bit 15
-wire [take_spare spare_3_inv_0] [list A $msb_q Y $msb_n]
+take_spare spare_3_inv_0 sg13g2_inv_2
+make_net eco_drop_msb_n
+connect_pin $msb_q [get_pins spare_3_inv_0/A]
+connect_pin eco_drop_msb_n [get_pins spare_3_inv_0/Y]
 
 # saturate: a drop arrives at all ones
-wire [take_spare spare_3_nor_0] [list A $carry_n B $msb_n Y $saturate]
+take_spare spare_3_nor_0 sg13g2_nor2_1
+make_net eco_drop_saturate
+connect_pin $carry_n [get_pins spare_3_nor_0/A]
+connect_pin eco_drop_msb_n [get_pins spare_3_nor_0/B]
+connect_pin eco_drop_saturate [get_pins spare_3_nor_0/Y]
 
 # next bit 15: set, or carried into
-wire [take_spare spare_3_nand_0] [list A $msb_n B $carry_n Y $msb_next]
-move_pin [$msb findITerm D] $msb_next
+take_spare spare_3_nand_0 sg13g2_nand2_1
+make_net eco_drop_msb_next
+connect_pin eco_drop_msb_n [get_pins spare_3_nand_0/A]
+connect_pin $carry_n [get_pins spare_3_nand_0/B]
+connect_pin eco_drop_msb_next [get_pins spare_3_nand_0/Y]
+connect_pin eco_drop_msb_next $msb_d
 
 # Scan enable of bits 0 to 14: shift, or saturate. Two inverters share the 15 pins, because the
 # kit's cells allow a fanout of 8. The second comes from the next group, beside bits 0 to 6.
-wire [take_spare spare_3_nor_1] [list A $scan_enable B $saturate Y $shift_n]
-wire [take_spare spare_3_inv_1] [list A $shift_n Y $shift_high]
-wire [take_spare spare_25_inv_0] [list A $shift_n Y $shift_low]
-for {set bit 0} {$bit < 15} {incr bit} {
-  move_pin [[dict get $counter $bit] findITerm SCE] [expr {$bit < 7 ? $shift_low : $shift_high}]
-}
+take_spare spare_3_nor_1 sg13g2_nor2_1
+make_net eco_drop_shift_n
+connect_pin $scan_enable [get_pins spare_3_nor_1/A]
+connect_pin eco_drop_saturate [get_pins spare_3_nor_1/B]
+connect_pin eco_drop_shift_n [get_pins spare_3_nor_1/Y]
+
+take_spare spare_3_inv_1 sg13g2_inv_2
+make_net eco_drop_shift_high
+connect_pin eco_drop_shift_n [get_pins spare_3_inv_1/A]
+connect_pin eco_drop_shift_high [get_pins spare_3_inv_1/Y]
+
+take_spare spare_25_inv_0 sg13g2_inv_2
+make_net eco_drop_shift_low
+connect_pin eco_drop_shift_n [get_pins spare_25_inv_0/A]
+connect_pin eco_drop_shift_low [get_pins spare_25_inv_0/Y]
+
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 0] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 1] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 2] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 3] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 4] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 5] -filter "name == SCE"]
+connect_pin eco_drop_shift_low [get_pins -of_objects [dict get $flop 6] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 7] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 8] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 9] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 10] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 11] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 12] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 13] -filter "name == SCE"]
+connect_pin eco_drop_shift_high [get_pins -of_objects [dict get $flop 14] -filter "name == SCE"]
 
 # Re-stitch the counter as one run of its chain, bit 15 first and bit 0 last, where bit 15
 # stood. Each lower bit leaves its place first and its neighbours are joined.
 for {set bit 0} {$bit < 15} {incr bit} {
-  set flop [dict get $counter $bit]
-  set link [chain_link $flop]
+  set scan_in [[dict get $counter $bit] findITerm SCD]
+  set link [chain_link [dict get $counter $bit]]
   if {$link eq ""} { fail "bit $bit ends its chain" }
-  set scan_in [$flop findITerm SCD]
-  move_pin $link [$scan_in getNet]
-  $scan_in disconnect
+  connect_pin [sta::db_to_sta_net [$scan_in getNet]] [sta::db_to_sta_pin $link]
+  disconnect_pin [sta::db_to_sta_net [$scan_in getNet]] [sta::db_to_sta_pin $scan_in]
 }
-move_pin [chain_link $msb] [[[dict get $counter 0] findITerm Q] getNet]
+connect_pin [get_nets -of_objects [get_pins -of_objects [dict get $flop 0] -filter "name == Q"]] \
+  [sta::db_to_sta_pin [chain_link $msb]]
 for {set bit 14} {$bit >= 0} {incr bit -1} {
-  set above [dict get $counter [expr {$bit + 1}]]
-  [[dict get $counter $bit] findITerm SCD] connect [[$above findITerm Q] getNet]
+  connect_pin [get_nets -of_objects [get_pins -of_objects [dict get $flop [expr {$bit + 1}]] -filter "name == Q"]] \
+    [get_pins -of_objects [dict get $flop $bit] -filter "name == SCD"]
 }
 
 # check the run and the chain's length
-set flop $msb
+set next $msb
 for {set bit 14} {$bit >= 0} {incr bit -1} {
-  set flop [next_flop $flop]
-  if {$flop eq "" || [$flop getName] ne [[dict get $counter $bit] getName]} {
-    fail "the chain after bit [expr {$bit + 1}] reaches [$flop getName]"
+  set next [next_flop $next]
+  if {$next eq "" || [$next getName] ne [[dict get $counter $bit] getName]} {
+    fail "the chain after bit [expr {$bit + 1}] reaches [$next getName]"
   }
 }
 set after_head [chain_head $msb]
@@ -261,38 +277,65 @@ if {$after_head ne $head || $after != $before} {
 }
 puts "eco: bits 15 to 0 run in order, and the chain still holds [expr {$after + 1}] flops from the same start"
 
-# Revision 2. Bit 0 moves from its tie-high to its tie-low cell and bit 1 the other way.
-foreach {bit from to} {0 u_high u_low 1 u_low u_high} {
-  set prefix "u_core.u_regfile.u_revision.g_bit\\\[$bit\\\]"
-  set old [net_of $prefix.$from [expr {$from eq "u_high" ? "L_HI" : "L_LO"}]]
-  foreach tie [list $prefix.$from $prefix.$to] {
-    [$block findInst $tie] setDoNotTouch 0
-    lappend held [$block findInst $tie]
+# Revision 2. Bit 0's load moves from its tie-high to its tie-low cell and bit 1's the other way.
+set revision {u_core.u_regfile.u_revision.g_bit\[%d\].%s}
+foreach {bit from from_pin to to_pin} {0 u_high L_HI u_low L_LO 1 u_low L_LO u_high L_HI} {
+  set from_cell [format $revision $bit $from]
+  set to_cell [format $revision $bit $to]
+  set old [get_nets -of_objects [get_pins $from_cell/$from_pin]]
+  set loads [get_pins -quiet -of_objects $old -filter "direction == input"]
+  if {[llength $loads] == 0} { fail "revision bit $bit has no load on [get_full_name $old]" }
+  [sta::sta_to_db_inst [get_cells $from_cell]] setDoNotTouch 0
+  [sta::sta_to_db_inst [get_cells $to_cell]] setDoNotTouch 0
+  lappend used [sta::sta_to_db_inst [get_cells $from_cell]] [sta::sta_to_db_inst [get_cells $to_cell]]
+  set new [get_nets -quiet -of_objects [get_pins $to_cell/$to_pin]]
+  if {$new eq ""} {
+    set new [make_net eco_revision_$bit]
+    connect_pin eco_revision_$bit [get_pins $to_cell/$to_pin]
   }
-  set target [[$block findInst $prefix.$to] findITerm [expr {$to eq "u_high" ? "L_HI" : "L_LO"}]]
-  set new [$target getNet]
-  if {$new eq "NULL"} {
-    set new [new_net eco_revision_$bit]
-    $target connect $new
-  }
-  set loads {}
-  foreach iterm [$old getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] == 0} { fail "revision bit $bit has no load on [$old getName]" }
-  foreach iterm $loads { move_pin $iterm $new }
+  foreach load $loads { connect_pin $new $load }
   puts "eco: revision bit $bit: [llength $loads] load moved from $from to $to"
 }
 
-foreach inst $held { $inst setDoNotTouch 1 }
+# Every input of a used spare must be driven, and its output must have a load.
+foreach inst $used {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getFirstOutput] eq "NULL")} {
+      fail "spare input $pin is open"
+    }
+    if {[$iterm isInputSignal] && [string match spare_*_low_* [$net getName]]} {
+      fail "spare input $pin is still on its tie [$net getName]"
+    }
+    if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+      fail "spare output $pin drives nothing"
+    }
+  }
+}
+foreach inst $used { $inst setDoNotTouch 1 }
+
+# the touched nets: new ones and every net whose pins changed
+set after_edits [connections]
+set touched {}
+dict for {name pins} $after_edits {
+  if {![dict exists $before_edits $name] || [dict get $before_edits $name] ne $pins} {
+    lappend touched $name
+  }
+}
+dict for {name pins} $before_edits {
+  if {![dict exists $after_edits $name]} { fail "net $name was removed" }
+}
 
 # Clear the flow's metal fill on the signal layers around every touched net, so that the router
 # keeps its spacing to the new wires. The chip's fill of the final GDS fills the holes again.
 set margin [expr {5 * $dbu}]
 set areas {}
-dict for {name net} $touched {
+foreach name $touched {
   set box ""
-  foreach iterm [$net getITerms] {
+  foreach iterm [[$block findNet $name] getITerms] {
     set pin [[$iterm getInst] getBBox]
     if {$box eq ""} {
       set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
@@ -323,12 +366,11 @@ foreach fill [$block getFills] {
 puts "eco: $cleared fill shapes cleared around the touched nets"
 
 # remove the wires of every touched net and route them again
-set count 0
-dict for {name net} $touched {
+foreach name $touched {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr count
 }
-puts "eco: $count nets touched: [lsort [dict keys $touched]]"
+puts "eco: [llength $touched] nets touched: [lsort $touched]"
 
 source $::env(COMMON_FLOW_DIR)/fastroute.tcl
 global_route -end_incremental
