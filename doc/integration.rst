@@ -394,9 +394,9 @@ sign-off check. The first two stand in ``signoff/pending`` with their figures.
      - ``runs/pin_plan.rst``
    * - Pad straps
      - ``flow/dbf_chip/pad_straps.tcl`` draws the supply pad straps and their via arrays through the
-       database, because no command draws a single strap of a given length. The chip signs off
-       with these straps.
-     - ``doc/physical_chip.rst``
+       database, because the grid ring's own pad connection, tried on the chip's floorplan, joins
+       no north pad and no VDD pad directly. The chip signs off with these straps.
+     - ``runs/pad_ring_connect.rst``
    * - Lane-1 active-error gate
      - The mutant that holds beam 0's lane-1 active-error clock gate open is caught by no run. It has
        a bounded result only: equal for 100 cycles from reset (``make mutant-bounded``).

@@ -292,8 +292,13 @@ the beams' TopMetal1 pins and to the top cells. ``flow/dbf_chip/power_grid.tcl``
 ``flow/dbf_chip/pad_straps.tcl`` joins the pads. The pad script first removes the grid's temporary
 TopMetal1 obstructions. For each supply pad in name order it then takes the pad pin shape nearest
 the core, finds the ring side of the pad's net, draws one strap between them and drops a TopVia2
-array wherever the strap must change layer. No command draws a single strap of a given length or
-removes an obstruction, so these steps work on the database.
+array wherever the strap must change layer. These steps work on the database, because no command
+removes an obstruction and the grid ring's own pad connection (``add_pdn_ring -connect_to_pads``)
+does not fit this grid. Tried on the chip's floorplan, it draws its straps on TopMetal2 over the
+pad ring's rails, so it joins nothing on the north edge, where the ring side is on TopMetal2. It
+also gives no VDD pad a strap of its own and pulls 44 of the 47 VDD TopMetal2 core straps back from
+the east and west ring sides (``runs/pad_ring_connect.rst``). The next base-layer revision can move
+the ring's north and south sides below TopMetal2 and try it again.
 
 .. list-table::
    :header-rows: 1
