@@ -11,6 +11,10 @@ pad ring, the shared top logic and four copies of the hardened beam partition ``
 (``doc/physical_chip.rst``, Revision 2 ECO). Everything below is built from a clean checkout with
 the tools in ``tools/README.rst``, and no build output is committed.
 
+1.3 is not released. Its sign-off ran at three commits and on a copy of a build, and the release
+runs of ``signoff run --release`` were not made. Release 1.3.1 repeats them in one run on the same
+layouts.
+
 Deliverables
 ------------
 

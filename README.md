@@ -11,6 +11,12 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
+Release 1.3 is not released. Its sign-off ran in parts, at three commits and on a copy of a build,
+and `signoff run --release` ran for none of `dbf_beam`, `dbf_chip` and `dbf_chip_eco`. Release 1.3.1
+closes that on the same layouts, with one `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout
+and the release runs of all three configurations; until those pass, no release stands after 1.2.
+The figures below are those of the 1.3 runs.
+
 Release 1.3 is revision 2 of the chip, a functional change made in metal alone on the routed 1.2
 chip: `DROP_COUNT` holds at 0xFFFF instead of wrapping, and `ID` reads 0xDB24
 (`doc/interface.rst`, Revision 2). The RTL and bench change is a patch in `eco/` on a copy of the
