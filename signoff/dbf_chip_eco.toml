@@ -18,16 +18,20 @@ gds = "build/chip_eco/dbf_chip.gds"
 start = "$start_layout"
 keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "The layers listed here are held unchanged. The ECO rewires six spare cells, the scan and scan-enable pins of the drop counter's flops and two revision tie loads, and routes the touched nets again on the chip's signal layers, Metal2 to Metal5, with Via1 down to the cell pins and Via2 to Via4 between them. Metal1 changes only by the enclosures of new and removed Via1 cuts on the cell pins. TopMetal1, TopMetal2 and their vias carry only the supply grid, which the ECO does not touch."
+reason = "The layers listed here are held unchanged. The ECO rewires six spare cells, the scan and scan-enable pins of the drop counter's flops and two revision tie loads, and routes the touched nets again on the chip's signal layers, Metal2 to Metal5, with Via1 down to the cell pins and Via2 to Via4 between them. Metal1 changes only by the enclosures of new and removed Via1 cuts on the cell pins. Before routing, the ECO clears the flow's fill shapes on Metal1 to Metal5 within 5 um of every touched net's cells (207 in the ECO run of 1.3), and the chip's fill of the final GDS draws fill there again. TopMetal1, TopMetal2 and their vias carry only the supply grid and its pad ties, which the ECO does not touch and its final stage does not draw again."
 
-# No cell is added, moved or resized. The ECO touches 54 nets (doc/physical_chip.rst, ECO); the
-# allowance of 10 covers neighbours that the detailed router moves to make room.
+# No cell is added, removed, moved or resized. The ECO touches 51 nets (doc/physical_chip.rst, ECO). The
+# goal of 64 rerouted nets, set for 54 touched in 1.3, covers neighbours that the detailed router moves.
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
