@@ -17,6 +17,7 @@ include flow/dbf_chip_eco/Makefile.inc
 include flow/routing/Makefile.inc
 include flow/images/Makefile.inc
 include flow/netlist_eco/Makefile.inc
+include flow/masks/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
@@ -93,7 +94,8 @@ signoff:
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff
-	$(MAKE) eco-signoff eco-paths netlist-sims-eco
+	$(MAKE) eco-signoff eco-paths netlist-sims-eco eco-route-usage
+	$(MAKE) mask-compare mask-compare-cases layout-hashes
 	$(MAKE) handoff-eco
 
 # what CI runs
