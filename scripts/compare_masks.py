@@ -228,7 +228,7 @@ for number, datatype in sorted(layers):
     if not extent.empty():
         box = extent.to_dtype(dbu)
         where = f" within ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f}) um"
-    progress(f"{name} {number}/{datatype} {kind}: {result}, XOR {area:.4f} um2, {moved_texts} texts{where}")
+    progress(f"{name} {number}/{datatype} {kind}: {result}, XOR {area:.4f} um2, {moved_texts} texts moved{where}")
 
 # judge the front end
 metal_changes = [entry for entry in results if entry[3] == "metal" and entry[4] == "differs"]
