@@ -146,11 +146,99 @@ Bad spares
    eco: FAIL, _18271_ is not a spare cell
    eco: FAIL, spare spare_3_inv_0 already drives eco_drop_msb_n
 
+Scan links in functional mode
+-----------------------------
+
+In functional mode a saturating drop makes bits 0 to 14 load their scan inputs, so each link from
+bit N+1 to the scan input of bit N is a functional path of the bus clock's 20 ns cycle as well as a
+shift path. ``make eco-paths`` now times all 15 links in both modes at each corner, finds the
+count's flops by their register names, and fails when a link has no constrained path or a slack
+is negative. It was run on a clean build of ``c8ac538`` (23 December 2026) from a checkout of
+``bc04cdf``, with ``ECO_RESULTS`` and ``BEAM_VIEW_DIR`` set to that build. The build stopped before
+the ECO's extraction, so its three SPEFs were written by ``scripts/extract.tcl`` from the build's
+ECO database, as ``make eco-spef`` does, into the folder given as ``ECO_BUILD``.
+
+.. code-block:: text
+
+   eco paths: func slow scan links worst setup +18.862 ns (bit 14) hold +0.544 ns (bit 1)
+   eco paths: func typ scan links worst setup +19.236 ns (bit 14) hold +0.324 ns (bit 1)
+   eco paths: func fast scan links worst setup +19.433 ns (bit 14) hold +0.195 ns (bit 1)
+   eco paths: shift slow scan links worst setup +38.862 ns (bit 14) hold +0.544 ns (bit 1)
+   eco paths: shift typ scan links worst setup +39.236 ns (bit 14) hold +0.324 ns (bit 1)
+   eco paths: shift fast scan links worst setup +39.433 ns (bit 14) hold +0.195 ns (bit 1)
+   eco paths: every scan link is constrained, and no slack is negative
+
+The bit named is the one whose scan input ends the link. Both modes clock the count by the bus
+clock's tree with the same uncertainty, so each link has the same hold slack in both, and its setup
+slack is 20 ns larger in shift mode, whose cycle is 40 ns. The slacks through the new nets match those of the record run. A
+copy of the functional constraints with a false path to the scan input of bit 3 made the script
+stop on ``scan input of bit 3 from bit 4, setup: unconstrained`` and the same for hold.
+
+Track use after the ECO
+-----------------------
+
+The ECO database holds the global routes of the touched nets only, so its track use is read after
+a global route of every net. ``make eco-route-usage`` (``flow/routing/Makefile.inc``) copies the
+final database of 1.2 and that of revision 2, clears their detailed wires and metal fill in the
+router, routes every net globally with the flow's layer adjustments and ``GLOBAL_ROUTE_ARGS``,
+and then counts as ``make chip-route-usage`` does, in the same box (2000 to 2250 by 1730 to
+1880 um). Every count flop and both spare groups lie inside it. No database of the build is
+written.
+
+The figure of 143 edges before the ECO was read on the flow's own saved route (``5_1_grt.odb``),
+which the flow made with timing and then repaired. The new reading routes once, without timing, so
+1.2 is read again the same way for the comparison. All three readings below come from the same
+clean build of ``c8ac538``. ``make eco-route-usage`` ran from a checkout of ``bc04cdf`` with
+``CHIP_RESULTS``, ``ECO_RESULTS`` and ``BEAM_VIEW_DIR`` set to that build.
+
+.. code-block:: text
+
+   route usage: 1.2, edges over the adjusted capacity in 2000 1730 2250 1880 um: 362, by 409 tracks;  Metal2 137  Metal3 58  Metal4 142  Metal5 25
+   route usage: 1.2, edges over the real capacity in 2000 1730 2250 1880 um: 133, by 137 tracks;  Metal2 0  Metal3 0  Metal4 133  Metal5 0
+   route usage: revision_2, edges over the adjusted capacity in 2000 1730 2250 1880 um: 359, by 396 tracks;  Metal2 134  Metal3 67  Metal4 144  Metal5 14
+   route usage: revision_2, edges over the real capacity in 2000 1730 2250 1880 um: 128, by 132 tracks;  Metal2 0  Metal3 0  Metal4 128  Metal5 0
+
+.. list-table:: Gcell edges of the ECO's region over their adjusted and real capacity (adjusted / real)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - 1.2, the flow's saved route
+     - 1.2, every net routed again
+     - Revision 2, every net routed again
+   * - Metal2
+     - 127 / 0
+     - 137 / 0
+     - 134 / 0
+   * - Metal3
+     - 61 / 0
+     - 58 / 0
+     - 67 / 0
+   * - Metal4
+     - 167 / 143
+     - 142 / 133
+     - 144 / 128
+   * - Metal5
+     - 20 / 0
+     - 25 / 0
+     - 14 / 0
+   * - All, tracks over
+     - 375 / 143, by 406 / 148
+     - 362 / 133, by 409 / 137
+     - 359 / 128, by 396 / 132
+
+The flow's saved route of this build gives exactly the figures of the earlier reading. Only Metal4
+has edges over its real capacity in the region, by one or two tracks, at the columns of supply via
+stacks, both before and after the ECO. Revision 2 has five such edges fewer than 1.2 routed the same
+way. The two routes of the same 1.2 layout differ by ten, so the ECO's change is within the spread
+of the global route itself. Over the whole chip the two new routes leave 3,552 (1.2) and 3,516
+(revision 2) Metal4 edges over their real capacity, against 3,399 in the flow's saved route.
+
 What was not run
 ----------------
 
 The saturation at netlist level rests on the equivalence proof and the netlist runs of
 ``doc/verification.rst``. Sign-off's gate simulation ran the bench on the ECO netlist without cell
-delays. The real track use of the region after the ECO was not read, because the ECO database
-holds the global routes of the touched nets only, and the reading needs them all. The region's
-reading before the ECO and the ECO's own global route report stand in for it.
+delays. The region's track use after the ECO rests on a global route of every net made for the reading,
+without timing, and not on the detailed routes. ``make eco-paths`` and ``make eco-route-usage``
+ran on the development build's databases, not on those of the record run.
