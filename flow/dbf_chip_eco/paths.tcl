@@ -36,24 +36,17 @@ proc worst_slack {delay args} {
   return $worst
 }
 
-# Report the worst setup and hold path through each new net. Shift mode holds the scan enables
-# constant, so a net without a constrained path fails nowhere, and only a negative slack fails.
+# Report the worst setup and hold path through each new net. A scan enable net is held constant
+# in shift mode, so only a negative slack fails here.
 set nets {eco_drop_saturate eco_drop_msb_next eco_drop_shift_low eco_drop_shift_high}
 foreach net $nets {
-  set figures {}
   foreach delay {max min} {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     puts "eco paths: through $net, $check"
     report_checks -path_delay $delay -through [get_nets $net] -format end -digits 3
     set slack [worst_slack $delay -through [get_nets $net]]
-    if {$slack eq "none"} {
-      lappend figures "$check no constrained path"
-      continue
-    }
-    lappend figures "$check [in_ns $slack] ns"
-    if {$slack < 0} { lappend failures "$check slack [in_ns $slack] ns through $net" }
+    if {$slack ne "none" && $slack < 0} { lappend failures "$check slack [in_ns $slack] ns through $net" }
   }
-  puts "eco paths: $mode $corner through $net: [join $figures {, }]"
 }
 
 # find the counter's flops by their register names
