@@ -311,3 +311,77 @@ Supply findings after release 1.1
      - The TopMetal2 core straps are 18 um wide instead of 10. The router then reads 8.36 and
        9.31 mV (0.70% and 0.78%).
      - ``runs/chip_grid_drop.rst``, whole sign-off run of ``70bab97``
+
+Revision 2 findings after release 1.3
+-------------------------------------
+
+Release 1.3 was read as chip integration reads an ECO. Each finding below is fixed or settled in
+release 1.3.1, on the layouts of 1.2: the beam and the base layers of the chip are unchanged, and
+the ECO's own metal changes only where a finding called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or state
+     - Covered by
+   * - E1
+     - The ECO's final stage sourced the chip's final report hook, which drew the pad ties again on
+       the 1.2 database that already held them: 1 east bridge and 59 north VSS links, each on top of
+       the first (TopMetal2 shapes of VDD 56 to 57, of VSS 111 to 170).
+     - minor
+     - The ECO's final stage runs without the hook and fails unless the supply shapes of the top
+       layers equal those of 1.2. It failed on the 1.3 database of a clean build of ``c8ac538``.
+       Sign-off's drop figures of that database equal those of the 1.2 chip.
+     - ``make eco-supply-shapes`` in ``make eco-gds`` (``runs/eco_rev2.rst``, Pad ties drawn twice)
+   * - E2
+     - The frozen check compares databases, and the GDS gets the chip's fill again, so nothing
+       showed that revision 2 changes metal and vias alone at the masks.
+     - serious
+     - An XOR of the filled 1.2 and revision 2 GDS for every layer and datatype fails on any
+       front-end difference, and the hand-off's ``MANIFEST`` lists the metal and via layers that
+       differ. A ``cells_removed`` goal of 0 joins the others, and the record run gives the SHA-256
+       of each level's final DEF and filled GDS.
+     - ``make mask-compare``, ``make mask-compare-cases``, ``make layout-hashes``
+       (``doc/physical_chip.rst``, Revision 2 ECO)
+   * - E3
+     - The ECO script took an input of whatever cell drove bit 15's D, which sets the carry's
+       polarity, and checked neither a spare's cell type nor that each used spare's inputs were
+       connected.
+     - serious
+     - The script stops unless the driver is an XNOR2 of bit 15 and the carry, unless each spare
+       is the mapping table's cell, and on a spare input that is open or still tied.
+     - ``make eco-cases`` (``tests/cases/eco``: wrong driver, wrong spare, open input)
+   * - E4
+     - The rewiring was written as procedures over database calls, and the hand-off recipe held
+       about 40 lines of inline shell.
+     - minor
+     - The rewiring is the router's netlist edits, one command per pin in the mapping table's
+       order. The touched nets are those whose pins changed (51, against 54 in 1.3), and the
+       hand-off is ``scripts/handoff_eco.sh``.
+     - ``make eco-signoff`` (equiv, frozen, goals), ``make handoff-eco`` (``runs/eco_rev2.rst``)
+   * - E5
+     - Each counter bit's scan input is now the bit above, selected in functional mode when the
+       count saturates, so the scan links are functional paths that only shift mode had timed.
+     - serious
+     - ``make eco-paths`` times all 15 links in both modes at each corner and fails on a link
+       that is unconstrained or negative.
+     - ``make eco-paths`` (``runs/eco_rev2.rst``, Scan links in functional mode)
+   * - E6
+     - The track use of the ECO's region after the ECO was not read, because the ECO database
+       holds the global routes of the touched nets only.
+     - minor
+     - The 1.2 and the revision 2 databases are both routed globally in full and read in the same
+       region.
+     - ``make eco-route-usage`` (``runs/eco_rev2.rst``, Track use after the ECO)
+   * - E7
+     - The pad-strap row said that no command draws a single strap of a given length, but the
+       grid ring has a pad connection that no run had tried.
+     - minor
+     - Tried on the chip's floorplan, the ring's pad connection joins no north pad and no VDD pad
+       directly and pulls 44 of the 47 VDD TopMetal2 core straps off the east and west ring sides,
+       so the pad straps stay and the row's reason says so.
+     - ``make -f flow/pad_trial/Makefile.inc pad-ring-trial`` (``runs/pad_ring_connect.rst``)
