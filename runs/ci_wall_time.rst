@@ -145,3 +145,25 @@ beside the other runs. The trial was not repeated on an idle machine.
 A second trial on a clean clone of ``11a1031``, from 20:48 UTC with the machine otherwise idle,
 passed 11 of 11 steps in 1,968 s (32.8 minutes): layout checks 908 s, own checks 683 s, route 115 s,
 the revision 2 bench 75 s. The layout checks of both levels are now the longest step.
+
+Trial of ``ce1c3db`` (release 1.3.1)
+------------------------------------
+
+``bash .ci/run`` on a clean clone of ``ce1c3db`` with an empty build folder, from 00:41 UTC on
+24 December 2026 at a lower priority (``nice -n 10``), beside the record run's chip sign-off on
+eight threads. The own checks now include the rewritten ECO stage and its six bad cases:
+
+.. code-block:: text
+
+   ci: place passed in 246 s
+   ci: route passed in 185 s
+   ci: layout-checks passed in 948 s
+   ci: own-checks passed in 714 s
+   ci: bench-beam passed in 762 s
+   ci: bench-chip passed in 856 s
+   ci: bench-chip-eco passed in 73 s
+   ci: wall time 2205 s
+   ci: failed steps: none
+
+All 11 steps passed. The 36.8 minutes lie above the 30-minute aim, with the layout checks again the
+longest step, and the trial was not repeated on an idle machine.
