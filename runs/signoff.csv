@@ -50,4 +50,4 @@ dbf_chip_eco,power_mw,224.362
 dbf_chip_eco,setup_slack_ns,0.942999
 dbf_chip_eco,synth_cells,14043
 dbf_chip_eco,timed_endpoints,27500
-dbf_chip_eco,wire_length_um,1.76015e+06
+dbf_chip_eco,wire_length_um,1.76017e+06
