@@ -798,12 +798,13 @@ same function through the counter's own scan multiplexers:
   the count saturates. The script checks the run's order, and that the stretch of the chain it
   follows through flops and hold buffers keeps its start and its 24 flops. The netlist scan run
   traces the whole chain (2,160 cells) and shifts it. Shift mode is unchanged, because scan_en
-  still selects every scan input.
+  still selects every scan input. In functional mode each link from a bit to the scan input of the
+  bit below is now a path of the bus clock, which ``make eco-paths`` times as such.
 
 The sign-off command's equivalence check proves the ECO netlist equal to the synthesized patched
 RTL with ``scan_en`` at 0, register by register, and its RTL check compares it with the patched RTL.
 
-.. list-table:: Spares of revision 2 (ECO run of ``2df073b`` on the record build of ``e898620``)
+.. list-table:: Spares of revision 2 (1.3.1 record run of ``d86b93c``, the same in the ECO run of 1.3)
    :header-rows: 1
    :widths: 18 10 28 22 22
 
@@ -845,25 +846,116 @@ RTL with ``scan_en`` at 0, register by register, and its RTL check compares it w
 
 The distance is from the spare to the nearest flop of the count. Two inverters share the 15 scan
 enable pins, because the kit's cells allow a fanout of 8, and the NOR2 takes the scan enable from
-the net that bit 14 leaves, so no scan enable buffer gains a load. The script names each spare that
-it takes and stops on a spare that already drives a load, on one beyond the group radius and on a
-cell that is no spare (``make eco-cases``, with the edits in ``tests/cases/eco``).
+the net that bit 14 leaves, so no scan enable buffer gains a load.
+
+The script is written as the router's netlist edits (``make_net``, ``connect_pin`` and
+``disconnect_pin`` on pins and nets found by query), one command per pin in the order of the table
+above. Before it edits anything it checks that bit 15's D comes from one ``sg13g2_xnor2_1`` of bit
+15 and the carry, because the rewiring relies on the carry being low when a drop carries into bit
+15. It names each spare that it takes and stops on a spare that already drives a load, on one beyond
+the group radius, on a cell that is no spare and on a spare of another cell type than the table's.
+After the edits every input of a used spare must be driven and off its spare tie. ``make
+eco-cases`` runs one edit of the script or its database for each of these six faults
+(``tests/cases/eco``), and each must stop on its reason.
 
 The revision field moves from 0x1 to 0x2: the load of bit 0 (``_18444_``) moves from its tie-high
 to its tie-low cell, and the load of bit 1 (``_18458_``) from its tie-low to its tie-high cell.
 
-The ECO touches 54 nets, which lose their wires and are routed again: the 6 new nets, the carry into
-bit 15 and bit 15's old D net, 4 revision tie nets, 3 spare tie nets that lose loads, the 16 count
-bits, 11 scan chain nets that the re-stitch joins anew and 12 scan enable nets that lose count
-flops. Sign-off's frozen check counts 62 rerouted nets, so the detailed router moved 8 neighbours,
-within the goal of at most 64. Before routing, the script clears the flow's metal fill on Metal1 to
-Metal5 within 5 um of every touched net's cells (207 shapes), because the router does not keep its
+The ECO touches 51 nets, those whose pins change, which lose their wires and are routed again: the
+6 new nets, the carry into bit 15 and bit 15's old D net, 4 revision tie nets, 3 spare tie nets
+that lose loads, 13 of the 16 count bits, 11 scan chain nets that the re-stitch joins anew and 12
+scan enable nets that lose count flops. Bits 4, 5 and 14 already fed the scan input of the bit
+below, so their nets keep their pins, and release 1.3 routed them again for nothing.
+In the 1.3.1 record run sign-off's frozen check counts 59 rerouted nets, so the
+detailed router moved 8 neighbours, within the goal of at most 64 (62 in 1.3). Before routing, the
+script clears the flow's metal fill on Metal1 to Metal5 within 5 um of every touched net's cells
+(207 shapes), because the router does not keep its
 spacing to fill: a first run placed a Metal3 via enclosure 0.415 um from a fill shape, where the
 kit asks 0.42 um (``runs/eco_rev2.rst``). The chip's fill of the final GDS fills those holes again.
 The touched wires lie on Metal2 to Metal5 and Via1 to Via4, and Metal1 changes only by the
-enclosures of Via1 cuts on cell pins. TopMetal1, TopMetal2 and their vias, the supply grid, do
-not change. The incremental global route reported 3 gcell edges over the adjusted capacity by 3
-tracks, all with free tracks, and detailed routing ended with no violation and no antenna fault.
+enclosures of Via1 cuts on cell pins. TopMetal1, TopMetal2 and their vias, the supply grid and its
+pad ties, do not change. The ECO's final stage runs the flow's final report without the chip's
+hook, because the 1.2 database already holds the pad ties and the keep-out that the hook draws and
+clears. In 1.3 the hook drew the 60 ties a second time on top of the first, which the stage now
+refuses by counting the top layers' supply shapes (``runs/eco_rev2.rst``). The incremental global
+route reported 3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks, and
+detailed routing ended with no violation and no antenna fault.
+
+``make mask-compare`` compares the filled GDS of 1.2 and of revision 2 layer by layer, flattened
+from the top cell, with an XOR of every layer and datatype (``scripts/compare_masks.py``), and fails
+on any difference on a layer other than Metal1 to Metal5, Via1 to Via4, TopMetal1, TopMetal2 and
+their vias. ``make mask-compare-cases`` shows it failing on a copy of the 1.2 GDS with one GatPoly
+shape moved by 0.3 um, and passing, with Metal3 listed, on one with a Metal3 shape moved. In the
+1.3.1 record run every one of the 20 front-end layers and datatypes (Activ, GatPoly, NWell, the
+implants, Cont, the Activ and GatPoly fill, the seal ring and the rest) was equal, and revision 2's
+masks differ from those of 1.2 on these layers alone:
+
+.. list-table:: Masks of revision 2 that differ from 1.2 (1.3.1 record run of ``d86b93c``, ``build/chip_eco/masks.txt``)
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Layer
+     - GDS
+     - XOR area (um2)
+     - Shapes, 1.2 / revision 2
+   * - Metal1 fill
+     - 8/22
+     - 209.9
+     - 164,670 / 164,641
+   * - Metal2
+     - 10/0
+     - 158.2
+     - 5,329,189 / 5,329,405
+   * - Metal2 fill
+     - 10/22
+     - 1,462.7
+     - 580,160 / 580,230
+   * - Via1
+     - 19/0
+     - 2.1
+     - 3,164,304 / 3,164,310
+   * - Via2
+     - 29/0
+     - 11.6
+     - 3,011,456 / 3,011,630
+   * - Metal3
+     - 30/0
+     - 397.2
+     - 2,965,418 / 2,965,798
+   * - Metal3 fill
+     - 30/22
+     - 1,189.7
+     - 319,814 / 319,841
+   * - Via3
+     - 49/0
+     - 4.2
+     - 1,611,749 / 1,611,875
+   * - Metal4
+     - 50/0
+     - 112.0
+     - 822,337 / 822,572
+   * - Metal4 fill
+     - 50/22
+     - 632.6
+     - 402,067 / 402,033
+   * - Via4
+     - 66/0
+     - 1.0
+     - 1,274,730 / 1,274,778
+   * - Metal5
+     - 67/0
+     - 53.2
+     - 362,400 / 362,466
+   * - Metal5 fill
+     - 67/22
+     - 46.6
+     - 372,917 / 372,907
+
+Metal1 drawing keeps its area: it gains 6 shapes, the enclosures of new Via1 cuts, each inside
+existing pin metal. The fill layers differ where the ECO cleared the flow's fill and the chip's fill
+drew again, and TopMetal1, TopMetal2 and their vias are equal shape for shape. The hand-off's
+``MANIFEST`` carries the same list (``make handoff-eco``). The record run's ``make layout-hashes``
+gives the SHA-256 of each level's final DEF and filled GDS (``runs/signoff_final.rst``).
 Before the ECO, the 2,940 gcell edges of the box around the counter and its spares (2000 to 2250 by
 1730 to 1880 um) held 375 edges over the adjusted capacity and 143 over the real one, all on
 Metal4 and by one or two tracks, where supply via stacks block 8 to 10 of the 15 tracks
@@ -871,7 +963,7 @@ Metal4 and by one or two tracks, where supply via stacks block 8 to 10 of the 15
 of the development build, whose routed chip DEF equals the record run's byte for byte). A metal-only change near the hub should therefore
 expect to find little free Metal4.
 
-.. list-table:: Worst slack of the changed paths (``make eco-paths``, ECO run of ``2df073b`` on the record build of ``e898620``), ns
+.. list-table:: Worst slack of the changed paths (``make eco-paths``, 1.3.1 record run of ``d86b93c``), ns
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
@@ -882,32 +974,41 @@ expect to find little free Metal4.
      - Hold, typical
      - Setup, fast
      - Hold, fast
-   * - through ``eco_drop_saturate`` and the scan enables
-     - +10.033
-     - +1.486
-     - +13.901
-     - +0.863
-     - +16.082
-     - +0.531
-   * - through ``eco_drop_msb_next``
-     - +10.654
-     - +0.992
-     - +14.272
-     - +0.577
-     - +16.307
-     - +0.350
-   * - into the re-stitched scan inputs (bits 0, 7, 14), shift mode
-     - +38.862
-     - +0.566
-     - +39.236
-     - +0.334
-     - +39.433
-     - +0.198
+   * - through ``eco_drop_saturate`` and the scan enables, functional mode
+     - +10.073
+     - +1.498
+     - +13.921
+     - +0.869
+     - +16.093
+     - +0.534
+   * - through ``eco_drop_msb_next``, functional mode
+     - +10.720
+     - +0.987
+     - +14.305
+     - +0.574
+     - +16.328
+     - +0.348
+   * - the 15 scan links of the count, functional mode
+     - +18.844
+     - +0.544
+     - +19.226
+     - +0.324
+     - +19.428
+     - +0.195
+   * - the 15 scan links of the count, shift mode
+     - +38.844
+     - +0.544
+     - +39.226
+     - +0.324
+     - +39.428
+     - +0.195
 
 All changed paths lie in the bus clock's 20 ns (functional) or the 40 ns shift cycle, and the chip's
 worst paths are those of 1.2 (setup +0.943 ns, hold +0.109 ns in sign-off). The new scan links run
-from one count flop straight to the next with no hold buffer and still keep about 0.2 ns of hold at
-the fast corner.
+from one count flop straight to the next with no hold buffer. Because a saturating drop selects
+them in functional mode, ``make eco-paths`` times each of the 15 links in both modes and fails on
+one that is unconstrained or negative. The worst keeps 0.195 ns of hold at the fast corner
+(bit 2 into bit 1).
 
 What the spare scheme could not do, as the plan for the next base-layer revision:
 

@@ -1017,7 +1017,10 @@ under the 40 s that sign-off asks of all runs together. The run also passed from
 states (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 16:43 UTC). The whole sign-off of
 revision 2 (``runs/eco_rev2.rst``, 23 December 2026, 19:24 to 20:26 UTC) then passed coverage (3 of
 3), mutants (2 of 2) and gate simulation (24 of 24 items, this run among them, 2,117 s) on the patched
-copy and the ECO netlist.
+copy and the ECO netlist. The sign-off of revision 2 in the 1.3.1 record run of ``d86b93c`` passed
+them again: coverage 3 of 3 (lines 99.754 %, branches 99.517 %), mutants 2 of 2 (28 of 30 caught,
+control 18 of 20) and gate simulation 24 of 24 items (840 s), ``final/test=drop_saturation``
+passing from three random starts and from all ones.
 
 The run was then built on the 1.2 RTL, with the build command that sign-off left in
 ``bench/build.log.cmd`` and the RTL paths pointed back at ``rtl/`` (16:43 UTC, in
@@ -1151,11 +1154,28 @@ ECO chip netlist was written at 18:08 UTC by the ECO stage with the script of ``
 inverters on the counter's new scan enable), the 1.2 chip netlist at 17:39 UTC and the beam's
 netlist at 15:57 UTC.
 
-The same four targets ran again on the ECO netlist of the revision 2 record run (the ECO of
-``2df073b``, which also clears fill beside the new wires, on the record build of ``e898620``,
-``runs/eco_rev2.rst``), after its sign-off, and again ended with ``NETLIST RESET PASS``, ``NETLIST
-BIST PASS``, ``NETLIST SCAN PASS`` and ``NETLIST DROPS PASS`` (23 December 2026, by 20:26 UTC).
-Their logs are in that hand-off under ``logs/netlist_eco``.
+In release 1.3.1 the four targets ran inside the record run of ``d86b93c``
+(``runs/signoff_final.rst``, 24 December 2026), on the ECO netlist that its own ECO stage wrote at
+02:56 UTC and the beam's netlist of 00:00 UTC from the same build, after the sign-off of revision 2.
+Its log holds, among the lines of each run:
+
+.. code-block:: text
+
+   drops: final_eco: tracing the chains
+     drop count on chain 5 of 2160 cells, bits 15 to 0 at 2105 2106 2107 2108 2109 2110 2111 2112 2113 2114 2115 2116 2117 2118 2119 2120
+   drops: final_eco
+     pass (43 s)
+   drops: final_eco_full
+     pass (90 s)
+   drops: final_eco_load_offset1, must fail
+     fails as it must (43 s)
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   NETLIST DROPS PASS
+
+Their logs are in the revision 2 hand-off under ``logs/netlist_eco``. The 1.3 runs named above
+were made on other builds and are kept as history.
 
 .. list-table::
    :header-rows: 1

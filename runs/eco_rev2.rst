@@ -146,6 +146,104 @@ Bad spares
    eco: FAIL, _18271_ is not a spare cell
    eco: FAIL, spare spare_3_inv_0 already drives eco_drop_msb_n
 
+Pad ties drawn twice
+--------------------
+
+The ECO's final stage ran the flow's final report with the chip's configuration, whose
+``PRE_FINAL_REPORT_TCL`` (``flow/dbf_chip/final_report_setup.tcl``) sources
+``flow/dbf_chip/pad_ties.tcl``. The ECO starts from the 1.2 ``6_final.odb``, which already holds
+the ties, and the tie script's ``crowded`` test looks only at the other supply net, so it drew every
+tie a second time on top of the first. A clean build of ``c8ac538``, whose ECO stage is that of
+1.3, printed the same two lines in the 1.2 final report and again in the ECO's:
+
+.. code-block:: text
+
+   pad ties: 1 east pad straps bridged to a core strap
+   pad ties: 59 links from the north VSS ring to the top core strap
+
+The ECO's final stage now runs with ``PRE_FINAL_REPORT_TCL`` empty, since the 1.2 database also
+holds the keep-out that the hook clears, and ends with ``make eco-supply-shapes``, which counts the
+special wires and vias of VDD and VSS on TopVia1, TopMetal1, TopVia2 and TopMetal2 in the 1.2 and
+the ECO ``6_final.odb`` (``scripts/supply_shapes.tcl``) and fails the stage when any count differs.
+Run on the ECO database of 1.3 from that build, it failed:
+
+.. code-block:: text
+
+   eco supply shapes: VDD TopMetal2 1.2     56  revision 2     57
+   eco supply shapes: VSS TopMetal2 1.2    111  revision 2    170
+   eco supply shapes: FAIL, the top layers' supply shapes differ from 1.2
+
+TopMetal1, TopVia1 and TopVia2 were equal, since the ties are TopMetal2 shapes alone. In the 1.3.1
+record run of ``d86b93c`` the final stage ran without the hook and the counts were equal:
+
+.. code-block:: text
+
+   eco supply shapes: VDD TopMetal2 1.2     56  revision 2     56
+   eco supply shapes: VSS TopMetal2 1.2    111  revision 2    111
+   eco supply shapes: equal to 1.2
+
+Each second tie lies exactly on the first, so the drawn area of TopMetal2 did not change. The mask
+comparison of that build's filled GDS counted 60 more TopMetal2 shapes in revision 2 and an XOR area
+of 0 on TopMetal2. The frozen check of 1.3, which compares the wires, vias and fill of its held
+layers with the start, passed its TopMetal2 item on that database, which fits a comparison of drawn
+geometry and not of shape counts. The command's own comparison was not examined further.
+
+Sign-off's drop solve of 1.3 did not count the ties twice in its figures. ``signoff run
+signoff/dbf_chip_eco.toml --only power,ir`` on the 1.3 ECO database of the same build read exactly
+the figures of the 1.2 chip, whose ties are drawn once:
+
+.. code-block:: text
+
+   drop/VDD  0.52717 % (at most 0.9), 6.33 mV at clkbuf_6_0_0__00138_ (394.997, 1039.05)
+   drop/VSS  0.54425 % (at most 0.9), 6.53 mV at clkbuf_6_0_0__00138_ (394.997, 1036.02)
+
+The project's own peak drop and electromigration solves (``make peak-power``, ``make
+peak-ir-hier``) read the 1.2 chip's database and never the ECO's, so the doubled ties did not
+reach them. In the 1.3.1 record run, with the ties drawn once, the ECO's sign-off read the same
+figures again (``drop/VDD`` 0.52717 %, 6.33 mV; ``drop/VSS`` 0.54425 %, 6.53 mV).
+
+Checks of the cone and the spares
+---------------------------------
+
+The stage took input B (or A) of whatever cell drove bit 15's D, and took spares by name alone.
+It now stops unless bit 15's D is driven by one ``sg13g2_xnor2_1`` at output Y with bit 15 on
+exactly one input, because the rewiring relies on the carry's polarity (low when a drop carries
+into bit 15). Each spare is checked against the mapping table's cell type (``sg13g2_inv_2``,
+``sg13g2_nor2_1``, ``sg13g2_nand2_1``), and after the edits every input of a used spare must be
+driven and off its spare tie, and every output must have a load. ``make eco-cases`` gained three
+edits, each run on the 1.2 database of a clean build of ``f37ffb1`` and each refused:
+
+.. code-block:: text
+
+   eco: FAIL, bit 15's D comes from _18271_/Y, a sg13g2_nand2_1, where an sg13g2_xnor2_1 output Y is expected
+   eco: FAIL, spare spare_3_nor_0 is a sg13g2_nand2_1, where the mapping table asks for a sg13g2_nor2_1
+   eco: FAIL, spare input spare_3_nor_0/A is still on its tie spare_3_low_0
+
+The first two edit the database as read, putting a NAND2 in place of the XNOR2 and of the NOR2
+spare. The third leaves out the command that connects the saturate NOR2's input A.
+
+Plain netlist edits
+-------------------
+
+The rewiring is now written as the router's netlist edits (``make_net``, ``connect_pin``,
+``disconnect_pin``, with ``get_pins`` and ``get_nets`` by query), one command per pin, in the order
+of the spares table of ``doc/physical_chip.rst``, with procedures kept for the spare check and the
+chain walk. The touched nets are no longer collected as the edits go: the stage records the pins of
+every signal net before and after the edits and takes the new nets and those whose pins changed.
+That gives 51 nets, against 54 in 1.3. The three left out are the nets of count bits 4, 5 and 14,
+each of which already fed the scan input of the bit below, so the re-stitch took that load off and
+put it back, their pins did not change, and 1.3 routed them again for nothing. The spares, the chain order and the fill cleared (207 shapes) are those of 1.3.
+In the 1.3.1 record run the stage took the same six spares at the same distances, touched 51 nets and
+cleared 207 fill shapes, and sign-off of revision 2 passed its equivalence (4,423 of 4,423
+registers), frozen (9 of 9) and goal checks with 59 rerouted nets (62 in 1.3) and setup and hold of
++0.943 and +0.109 ns, as in 1.2. The incremental global route left 3 gcell edges over the adjusted
+capacity by 3 tracks, all with free tracks, and detailed routing ended with no violation
+(``tools/logs/dbf_chip_eco_route.txt``). Revision 2's wire length is 1,760,173 um, against
+1.76015e+06 um recorded for 1.3.
+
+The inline shell of the ``handoff-eco`` recipe is now ``scripts/handoff_eco.sh``, which writes the
+same files and ``MANIFEST``, and adds the mask list of revision 2 from ``make mask-compare``.
+
 Scan links in functional mode
 -----------------------------
 
@@ -168,7 +266,22 @@ ECO database, as ``make eco-spef`` does, into the folder given as ``ECO_BUILD``.
    eco paths: shift fast scan links worst setup +39.433 ns (bit 14) hold +0.195 ns (bit 1)
    eco paths: every scan link is constrained, and no slack is negative
 
-The bit named is the one whose scan input ends the link. Both modes clock the count by the bus
+The 1.3.1 record run of ``d86b93c`` ran ``make eco-paths`` on its own ECO database and SPEFs, with
+the script of that commit (whose last line reads "positive slack"), and the new ECO route moved the
+setup of the worst links by a few ps:
+
+.. code-block:: text
+
+   eco paths: func slow scan links worst setup +18.844 ns (bit 14) hold +0.544 ns (bit 1)
+   eco paths: func typ scan links worst setup +19.226 ns (bit 14) hold +0.324 ns (bit 1)
+   eco paths: func fast scan links worst setup +19.428 ns (bit 14) hold +0.195 ns (bit 1)
+   eco paths: shift slow scan links worst setup +38.844 ns (bit 14) hold +0.544 ns (bit 1)
+   eco paths: shift typ scan links worst setup +39.226 ns (bit 14) hold +0.324 ns (bit 1)
+   eco paths: shift fast scan links worst setup +39.428 ns (bit 14) hold +0.195 ns (bit 1)
+   eco paths: every scan link is constrained with positive slack in both modes
+
+The worst link is bit 1's scan input at the fast corner in functional mode, with +0.195 ns of
+hold. The bit named is the one whose scan input ends the link. Both modes clock the count by the bus
 clock's tree with the same uncertainty, so each link has the same hold slack in both, and its setup
 slack is 20 ns larger in shift mode, whose cycle is 40 ns. The slacks through the new nets match those of the record run. A
 copy of the functional constraints with a false path to the scan input of bit 3 made the script
@@ -234,6 +347,9 @@ way. The two routes of the same 1.2 layout differ by ten, so the ECO's change is
 of the global route itself. Over the whole chip the two new routes leave 3,552 (1.2) and 3,516
 (revision 2) Metal4 edges over their real capacity, against 3,399 in the flow's saved route.
 
+The 1.3.1 record run of ``d86b93c`` read the same four lines on its own databases, with the new ECO
+route: 362 and 133 edges for 1.2, 359 and 128 for revision 2.
+
 What was not run
 ----------------
 
@@ -241,4 +357,5 @@ The saturation at netlist level rests on the equivalence proof and the netlist r
 ``doc/verification.rst``. Sign-off's gate simulation ran the bench on the ECO netlist without cell
 delays. The region's track use after the ECO rests on a global route of every net made for the reading,
 without timing, and not on the detailed routes. ``make eco-paths`` and ``make eco-route-usage``
-ran on the development build's databases, not on those of the record run.
+ran first on a development build and then in the 1.3.1 record run, whose figures are quoted
+above.
