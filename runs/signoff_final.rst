@@ -1,6 +1,150 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 1.3.1: clean run of ``d86b93c``
+---------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``d86b93c``
+with an empty build folder of its own, from 23:59 UTC on 23 December 2026, and ended with status 0
+at 04:10 UTC on 24 December after 251 minutes. One invocation built 1.2 and revision 2 from the
+committed files and ran, in this order: the layout flow of both levels, the sign-off of
+``dbf_beam`` and ``dbf_chip``, the own checks, the drop splits, the unit tests, the floorplan
+check, the bounded mutant cases, the peak power and drops, ``make handoff``, the ECO and the
+sign-off of ``dbf_chip_eco``, ``make eco-paths``, the netlist runs of revision 2, the ECO region's
+track use, the mask comparison and its cases, the layout hashes and ``make handoff-eco``. No build
+was copied and no time stamp was set. A CI trial shared the machine during the chip's sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   IR SPLIT ROUTER PASS: the chip drops within its 0.9% share at the sign-off load
+   ERROR PATH PASS: 10 cycles from y(m) leaving the combiner to the lane input register (limit 16)
+   mutant bounded: every case ended as expected
+   PEAK POWER PASS: the beam and the chip draw at most 1.034 times the workload's power at the peak
+   EM PASS: worst 12.6% of the DC limit (VSS Metal1 wire), bar 70%
+   EM PASS: worst 24.1% of the DC limit (VDD Metal1 wire), bar 70%
+   handoff: 97 files in build/handoff
+   SIGNOFF PASS dbf_chip_eco: 31 passed; not applicable: rebuilt, faults, record
+   eco supply shapes: equal to 1.2
+   eco paths: every scan link is constrained with positive slack in both modes
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   NETLIST DROPS PASS
+   masks: PASS, 13 metal and via layers differ, all 20 front-end layers are equal
+   mask cases: the moved front-end shape failed and the moved metal shape passed
+   layout hashes: 6 files in build/layout_hashes.txt
+   handoff eco: 97 files in build/handoff_eco
+
+Every figure of ``dbf_beam`` and ``dbf_chip`` in ``runs/signoff.csv`` came out as in 1.2 and 1.3, so
+the layouts are those of 1.2. Revision 2's wire length moved from 1.76015e+06 to 1.76017e+06 um,
+since the ECO now routes 51 nets where 1.3 routed 54 (``runs/eco_rev2.rst``).
+
+The sign-off reports give the figures that the README quotes:
+
+.. code-block:: text
+
+   dbf_beam   coverage lines     100 % (at least 90), 923 of 923 covered
+   dbf_beam   coverage branches  100 % (at least 90), 314 of 314 covered
+   dbf_beam   mutants all        93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+   dbf_beam   mutants control    90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   dbf_beam   power total        48.51 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   dbf_beam   size cells         45449 cells (at most 90000), buffers and ties aside; 60000 planned
+   dbf_chip   coverage lines     99.754 % (at least 90), 1619 of 1623 covered
+   dbf_chip   coverage branches  99.517 % (at least 90), 618 of 621 covered
+   dbf_chip   mutants all        93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   dbf_chip   mutants control    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   dbf_chip   power total        224.4 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   dbf_chip   ir drop/VDD        0.52717 % (at most 0.9), 6.33 mV at clkbuf_6_0_0__00138_
+   dbf_chip   ir drop/VSS        0.54425 % (at most 0.9), 6.53 mV at clkbuf_6_0_0__00138_
+
+``runs/signoff.csv`` records ``synth_cells`` as 46,843 for the beam (the synthesized netlist's
+cells; the size check above counts 45,449 without buffers and ties) and 14,066 for the chip.
+
+The chip bench's capacity and workload runs inside the chip's sign-off
+(``build/chip_flow/signoff/bench``):
+
+.. code-block:: text
+
+   135700.3 ns capacity: beam 0: 1144 vectors in 88560 ns, 12.002 cycles a vector
+   135700.3 ns capacity: beam 3: 1145 vectors in 88560 ns, 11.991 cycles a vector
+   FIGURE sample_cycles 12.00
+   139850.3 ns capacity: 130 vectors dropped
+   FIGURE dropped_vectors 0
+
+The capacity run drives the bus at 55.6 MHz on purpose, above the rated 50 MHz, and so drops
+vectors. The workload run at the rated clocks drops none (``FIGURE dropped_vectors 0``).
+
+Flat timing and the interface check (own checks):
+
+.. code-block:: text
+
+   flat timing: func slow: setup +0.540 ns, hold +0.311 ns
+   flat timing: func fast: setup +3.199 ns, hold +0.100 ns
+   flat timing: shift slow: setup +10.186 ns, hold +0.311 ns
+   flat timing: shift fast: setup +9.933 ns, hold +0.100 ns
+   interface timing: slow views: top_to_beam setup: 396 pairs, worst +1.081 ns
+   interface timing: slow flat: top_to_beam setup: 396 pairs, worst +1.078 ns
+
+The router's solve of the chip at the sign-off load, the peak split, and the drop across both
+levels at each copy, all as in 1.3:
+
+.. code-block:: text
+
+   VDD top cells     8.359 mV at FILLER_179_70 (395.3, 1040.1) Metal1
+   VSS top cells     9.309 mV at FILLER_177_70 (395.3, 1035.3) Metal1
+   u_beam0   48.851 mW  49.816 mW  1.0198         50.512 mW  48.506 mW
+   chip     228.690 mW 232.931 mW  1.0185        236.465 mW 224.360 mW
+   VDD total        10.600 mV = max(10.600, 7.949 + 1.085), limit 24.0 mV
+   VSS total        11.811 mV = max(11.811, 8.234 + 1.079), limit 24.0 mV
+   VDD total                11.543 mV = 10.454 + 1.089, limit 24.0 mV
+   VSS total                12.775 mV = 11.693 + 1.082, limit 24.0 mV
+   IR HIER PASS: u_beam0 fed at the chip's crossings within 24.0 mV at 1.25 x peak
+
+The last two totals are those of ``u_beam0``, the worst copy. The revision 2 part of the run is
+in ``runs/eco_rev2.rst``, and the release runs on the commit that records these figures are in
+``runs/release.rst``.
+
+``make layout-hashes`` (``build/layout_hashes.txt``):
+
+.. code-block:: text
+
+   a5533cef59993c52d1dad5af77b3f8dc32c095f056fd19ddb52d11e2a045dee2  build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.def
+   fbeaa419c995bfb4268a8778541e3bdb3f8b1dc41e2f00118e626e2b000a6a40  build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds
+   17c75021674c66f21648ca4142e74189921d73a3495259abdd88a4a33b55eaf8  build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/base/6_final.def
+   ed0aa7634261c637093accc3c9b58648dd5dfc65c35c0c49fb7c4cf6ead506f1  build/chip_flow/dbf_chip.gds
+   209d40245566a9411a9b47d2c3024e8881d2d48e74576ddf207f6e4cc4caabe5  build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/eco/6_final.def
+   6f84ed1e69d900cb2772beea5be07277d2536772bf32b1dd83ece22dc43ee63c  build/chip_eco/dbf_chip.gds
+
+The final DEFs of the beam, the 1.2 chip and revision 2 had these same hashes in a clean build of
+``f37ffb1`` made earlier that night, and the 1.2 DEFs also in a clean build of ``c8ac538``, so the
+flow writes the same layout from the same sources. The GDS hashes name this build alone: each GDS
+holds its write time in its cell headers, and the beam GDS of this run and of the ``f37ffb1`` build
+differ in 1,696 bytes, all within their first 0.8 MB. That the GDS holds the database's layout rests
+on sign-off's ``drc`` and ``lvs`` items ``gds/wires`` and ``gds/cells`` (0 shapes missing, 0 cells
+differing), and revision 2's masks on the comparison above.
+
+The run's checkout was then brought to ``eee4c51``, which commits these figures and changes only
+records, and ``make -n`` rebuilt nothing there:
+
+.. code-block:: text
+
+   make: Nothing to be done for 'place'.
+   make: Nothing to be done for 'route'.
+   make: Nothing to be done for 'chip-gds'.
+   make: Nothing to be done for 'beam-routed-views'.
+   make: Nothing to be done for 'eco-synth'.
+   make: Nothing to be done for 'eco-route'.
+   make: Nothing to be done for 'eco-final'.
+   make: Nothing to be done for 'eco-gds'.
+   make: Nothing to be done for 'eco-spef'.
+
+That dry run was ``make -n -o build/eco/sources.sha256`` on those targets, after the digest of
+``rtl/``, ``tb/`` and ``eco/rev2.patch`` was checked equal to ``build/eco/sources.sha256``, since the
+digest's rule runs at every call and a dry run cannot see that it leaves the file alone.
+
 Release 1.3: clean run of ``e898620``
 -------------------------------------
 
