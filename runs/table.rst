@@ -300,3 +300,30 @@ named in the last column, in this folder.
      - 0
      - 470,742
      - ``eco_rev2.rst``
+   * - dbf_chip
+     - grid trial of the ring's pad connection, floorplan of ``c8ac538``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``pad_ring_connect.rst``
+   * - dbf_beam, dbf_chip
+     - 1.3.1 record run of ``d86b93c``, sign-off
+     - +0.616, +0.943
+     - 0
+     - +0.098, +0.109
+     - -
+     - 0
+     - 854,720, 470,742
+     - ``signoff_final.rst``
+   * - dbf_chip_eco
+     - revision 2 ECO in the 1.3.1 record run of ``d86b93c``, sign-off
+     - +0.943
+     - 0
+     - +0.109
+     - 3 edges over adjusted capacity in the ECO's route
+     - 0
+     - 470,742
+     - ``eco_rev2.rst``
