@@ -372,10 +372,12 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-Release 1.3 (revision 2) is not released. Its sign-off of both levels, of the ECO configuration
-``dbf_chip_eco`` and its hand-off ran at different commits and on a copy of a build, and no
-release run was made. Release 1.3.1 repeats them as one run on the same layouts, and the README's
-Status section says which runs stand. The revision 2 hand-off is
+Release 1.3.1 (revision 2) is signed off at both levels and as the ECO configuration
+``dbf_chip_eco``, from one ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout, and
+``signoff run --release`` passed for all three on commit ``eee4c51`` (``runs/release.rst``).
+Release 1.3 was not released, since its parts ran at different commits and on a copy of a build.
+The hand-off's ``MANIFEST`` lists the metal and via layers of revision 2 that differ from 1.2, and
+every front-end layer is equal. The revision 2 hand-off is
 ``build/handoff_eco`` (``make handoff-eco``), the 1.2 hand-off with the chip's GDS, netlists, SPEF,
 sign-off report and netlist logs of revision 2. The items below stay open. None of them fails a
 sign-off check. The first two stand in ``signoff/pending`` with their figures.

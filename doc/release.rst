@@ -1,8 +1,8 @@
-===========================
-Jaipur-DBF 1.3 release note
-===========================
+=============================
+Jaipur-DBF 1.3.1 release note
+=============================
 
-Jaipur-DBF 1.3 is revision 2 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
+Jaipur-DBF 1.3.1 is revision 2 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
 pad ring, the shared top logic and four copies of the hardened beam partition ``dbf_beam``, at
 155 MHz. It is the layout of release 1.2 with a functional change made in metal alone:
 ``DROP_COUNT`` holds at 0xFFFF instead of wrapping, and ``ID`` reads 0xDB24
@@ -11,9 +11,11 @@ pad ring, the shared top logic and four copies of the hardened beam partition ``
 (``doc/physical_chip.rst``, Revision 2 ECO). Everything below is built from a clean checkout with
 the tools in ``tools/README.rst``, and no build output is committed.
 
-1.3 is not released. Its sign-off ran at three commits and on a copy of a build, and the release
-runs of ``signoff run --release`` were not made. Release 1.3.1 repeats them in one run on the same
-layouts.
+Release 1.3.1 is commit ``eee4c51``. It holds the figures of one ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean clone of ``d86b93c``, whose code it shares, and ``signoff run
+--release`` passed there for ``dbf_beam``, ``dbf_chip`` and ``dbf_chip_eco``
+(``runs/signoff_final.rst``, ``runs/release.rst``). 1.3 was not released: its sign-off ran at three
+commits and on a copy of a build, and no release run was made.
 
 Deliverables
 ------------
@@ -66,7 +68,10 @@ Deliverables
    * - Revision 2: sign-off, changed paths, netlist runs
      - ``make eco-signoff eco-paths netlist-sims-eco``
      - ``build/chip_eco/signoff``, ``build/chip_eco/paths`` and ``build/netlist_sims_eco``
-   * - Revision 2: hand-off, with ``MANIFEST``
+   * - Revision 2: masks against 1.2, layer by layer, and the layouts' SHA-256
+     - ``make mask-compare layout-hashes``
+     - ``build/chip_eco/masks.txt`` and ``build/layout_hashes.txt``
+   * - Revision 2: hand-off, with ``MANIFEST`` and the mask list
      - ``make handoff-eco``
      - ``build/handoff_eco``
    * - Integration notes
@@ -114,9 +119,16 @@ Sign-off
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``e898620``, then the ECO's
        sign-off, netlist runs and hand-off on a copy of that build (``runs/signoff_final.rst``,
        ``runs/eco_rev2.rst``). ``signoff run --release`` was not run for 1.3.
+   * - 1.3.1
+     - ``eee4c51``
+     - ``d86b93c``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``d86b93c``, building 1.2
+       and revision 2 in one run, then ``signoff run --release`` for the three configurations in
+       that checkout brought to ``eee4c51``, which changes only records (``runs/signoff_final.rst``,
+       ``runs/release.rst``)
 
-The beam's layout and figures are the same in 1.1, 1.2 and 1.3, and the chip's base layers and
-margins are the same in 1.2 and 1.3.
+The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
+and margins are the same in 1.2, 1.3 and 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +170,26 @@ margins are the same in 1.2 and 1.3.
      - clean
      - clean
      - clean
+
+Changes in 1.3.1
+----------------
+
+The layouts are those of 1.3, and the ECO's metal differs only where the stage changed.
+
+- The ECO's final stage no longer draws the pad ties a second time on top of the first, and fails
+  unless the top layers' supply shapes equal those of 1.2 (``make eco-supply-shapes``).
+- ``make mask-compare`` compares the filled GDS of 1.2 and revision 2 for every layer and datatype
+  and fails on any front-end difference. The hand-off's ``MANIFEST`` lists the metal and via
+  layers that differ, and sign-off of revision 2 has a ``cells_removed`` goal of 0.
+- The ECO script is written as netlist edits, one command per pin, checks the carry cell, each
+  spare's type and every spare input, and routes 51 touched nets (59 rerouted, against 62).
+  ``make eco-cases`` refuses six bad cases.
+- ``make eco-paths`` times every scan link of the drop count in functional and shift mode, and
+  ``make eco-route-usage`` reads the ECO region's track use after a global route of every net.
+- The pad-strap row's reason rests on a trial of the grid ring's pad connection
+  (``runs/pad_ring_connect.rst``).
+- One ``make signoff`` builds and signs off 1.2 and revision 2 with both hand-offs, and the release
+  runs passed for all three configurations.
 
 Changes in 1.3
 --------------

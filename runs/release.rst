@@ -1,6 +1,31 @@
 Release runs
 ============
 
+Version 1.3.1
+-------------
+
+``signoff run --release`` ran for ``dbf_beam``, ``dbf_chip`` and ``dbf_chip_eco`` in the checkout of the
+1.3.1 record run (``runs/signoff_final.rst``), brought from ``d86b93c`` to ``eee4c51``, which commits
+that run's figures and changes only records, so make rebuilt nothing there (the dry run is in
+``runs/signoff_final.rst``). The three runs went side by side on 24 December 2026 from 03:47 UTC,
+each with four jobs and an output folder of its own under ``build/release``, with
+``SIGNOFF_SDC_PROCS`` set as ``tools/flow.mk`` sets it. They overlapped the record run's last steps
+(the netlist runs of revision 2, the mask comparison and ``make handoff-eco``), which read the same
+build and write nothing that sign-off reads.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dbf_chip_eco: 32 passed; not applicable: rebuilt, faults
+
+The beam's run ended at 04:22, the chip's at 04:39 and revision 2's at 04:47 UTC. Each passed
+``lock`` and ``record`` (18, 20 and 20 items), so the figures lie within the bands of
+``runs/signoff.csv`` as committed in ``eee4c51``: setup +0.616 / hold +0.098 ns at the beam and
++0.943 / +0.109 ns at the chip and at revision 2. Revision 2 also passed its goals (10 of 10), with
+no cell added, removed, moved or resized and 59 nets rerouted. Release 1.3.1 is commit ``eee4c51``;
+the commits after it add records only.
+
 Version 1.2
 -----------
 

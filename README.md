@@ -11,34 +11,33 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-Release 1.3 is not released. Its sign-off ran in parts, at three commits and on a copy of a build,
-and `signoff run --release` ran for none of `dbf_beam`, `dbf_chip` and `dbf_chip_eco`. Release 1.3.1
-closes that on the same layouts, with one `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout
-and the release runs of all three configurations; until those pass, no release stands after 1.2.
-The figures below are those of the 1.3 runs.
-
-Release 1.3 is revision 2 of the chip, a functional change made in metal alone on the routed 1.2
+Release 1.3.1 is revision 2 of the chip, a functional change made in metal alone on the routed 1.2
 chip: `DROP_COUNT` holds at 0xFFFF instead of wrapping, and `ID` reads 0xDB24
 (`doc/interface.rst`, Revision 2). The RTL and bench change is a patch in `eco/` on a copy of the
 frozen sources, and `flow/dbf_chip_eco/eco.tcl` rewires six spare cells, the scan pins of the drop
-counter and two revision ties on the 1.2 database, with no cell added, moved or resized
-(`doc/physical_chip.rst`, Revision 2 ECO; `runs/eco_rev2.rst`). `make signoff` builds 1.2, signs it
-off, writes its hand-off, then builds, signs off and hands off revision 2.
+counter and two revision ties on the 1.2 database, with no cell added, removed, moved or resized
+(`doc/physical_chip.rst`, Revision 2 ECO; `runs/eco_rev2.rst`). `make signoff` builds 1.2, signs
+it off, writes its hand-off, then builds, signs off and hands off revision 2, with the comparison
+of its masks against 1.2.
 
-`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `e898620`
-(23 December 2026, from 16:51 UTC) gave `SIGNOFF PASS` at `dbf_beam` and at `dbf_chip`, ran every
-own check, the bounded mutant checks, the peak checks and `make handoff` to its end, and rebuilt
-the figures of 1.2 exactly (`runs/signoff_final.rst`). The ECO's sign-off ran on a copy of that
-build (`runs/eco_rev2.rst`) and gave `SIGNOFF PASS` at `dbf_chip_eco`, 31 checks, with its netlist simulations and hand-off (`build/handoff_eco`). The figures below come from
-those runs unless the last column names another; `runs/signoff.csv` holds the recorded figures of
-all three.
+Release 1.3 was not released: its sign-off ran in parts, at three commits and on a copy of a
+build, and no release run was made. Release 1.3.1 closes that on the same layouts.
+`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `d86b93c`
+(23 December 2026, from 23:59 UTC) gave `SIGNOFF PASS` at `dbf_beam`, `dbf_chip` and
+`dbf_chip_eco` and ran every own check, the bounded mutant checks, the peak checks, `make
+eco-paths`, both netlist simulation sets, the mask comparison and its cases, `make handoff` and
+`make handoff-eco` to its end (`runs/signoff_final.rst`, `runs/eco_rev2.rst`). Its figures are
+committed in `eee4c51`, and `signoff run --release` then passed for all three configurations on
+that commit (`runs/release.rst`). The figures below come from the record run of `d86b93c` unless
+the last column names another, and `runs/signoff.csv` holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/signoff_final.rst` |
-| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks | same |
-| Sign-off verdict, `dbf_chip_eco` (revision 2) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks | `runs/eco_rev2.rst` |
-| Revision 2: cells added, moved, resized | 0 | 0, 0, 0; 62 nets rerouted (54 touched, at most 64) | same |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; release run `SIGNOFF PASS`, 31 checks | same |
+| Sign-off verdict, `dbf_chip_eco` (revision 2) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; release run `SIGNOFF PASS`, 32 checks | same |
+| Revision 2: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 59 nets rerouted (51 touched, at most 64) | `runs/eco_rev2.rst` |
+| Revision 2: masks against 1.2 | every front-end layer equal | 20 front-end layers and datatypes equal; 13 metal and via layers and datatypes differ | same (`make mask-compare`) |
 | Revision 2: setup and hold, `dbf_chip` | at least +0.933 ns, +0.099 ns (1.2 less 10 ps) | +0.943 ns, +0.109 ns, as 1.2 | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
@@ -47,21 +46,21 @@ all three.
 | Setup and hold, `dbf_chip` | no negative slack | +0.943 ns, +0.109 ns (1.1: +0.875, +0.152; 1.0: +0.989, +0.132) | same |
 | Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.540 ns (slow), hold +0.100 ns (fast) | same (`make flat-timing`) |
 | Interface paths, beam views against flat timing | - | within 4 ps at every corner | same (`make interface-timing`) |
-| Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `tests/error_path/run.py` |
-| Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | bench `test=workload` |
-| Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | bench `test=capacity` |
+| Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `runs/signoff_final.rst` (`make unit-tests`) |
+| Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | same (chip sign-off's bench, `test=workload`) |
+| Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | same (`test=capacity`) |
 | Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
 | Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst`, `make ir-split-router` (`runs/ir_share_router.rst`) |
-| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` in the run of `e898620` (`runs/signoff_final.rst`, `runs/ir_hierarchy.rst`) |
+| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` (`runs/signoff_final.rst`, `runs/ir_hierarchy.rst`) |
 | Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 24.1%, from the router's network solved in the circuit simulator | same |
 | Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
-| Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `make bench-beam`, `make bench-chip` at `b106410` (`doc/verification.rst`) |
+| Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `runs/signoff_final.rst` (each level's sign-off) |
 | Power, `dbf_chip` workload, typical corner | - | 224.4 mW | same |
-| Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 | sign-off figure `synth_cells` |
+| Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 synthesized (45,449 without buffers and ties) | same (`synth_cells` in `runs/signoff.csv`, size check) |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
 | Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 32.8 min, 11 of 11 steps (trial on `11a1031`) | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 36.8 min, 11 of 11 steps (trial on `ce1c3db` beside the record run; 32.8 min on an idle machine at `11a1031`) | `runs/ci_wall_time.rst` |
 
 The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
 register to the array power average (`u_core.u_broadcast.bc_data[6]` to
@@ -78,7 +77,10 @@ Open findings, each also a row in `signoff/pending`:
   the router's layer adjustment leaves (11,774 in 1.1, 13,197 in 1.0). Detailed routing is clean.
   `make chip-route-usage` measures both, and the remedy is planned for the next base-layer revision
   (`runs/pin_plan.rst`).
-- `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database.
+- `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database. The grid
+  ring's own pad connection, tried on the chip's floorplan, joins no north pad and no VDD pad
+  directly, so the straps stay until the next base-layer revision moves the ring below TopMetal2
+  (`runs/pad_ring_connect.rst`).
 
 Other weaknesses, none of them a miss of a sign-off check:
 
@@ -97,6 +99,10 @@ Other weaknesses, none of them a miss of a sign-off check:
 - With every beam disabled the bus FIFO drops no vector at the rated clocks, since the broadcast
   takes one every grid slot whatever `BEAM_ENABLE` holds. Drops need a stopped or slow core clock
   or a fast bus (`doc/interface.rst`, Revision 2).
+- In the pad connection trial the grid check of the router flagged three pad cells of the top row
+  (`u_pad_scan_out_4_2`, `u_pad_scan_out_5_3`, `u_pad_scan_out_6_4`) as not joined to the core
+  supply, in the flow's own floorplan database too. Sign-off's grid check passes, and the cause was
+  not looked into (`runs/pad_ring_connect.rst`).
 - The drop across both levels spreads each beam's current evenly over its pins in the chip's solve.
   Solved with every cell drawing its own current through both grids (`make peak-ir-flat`, outside
   `make signoff`), the total at `u_beam0` was up to 0.05 mV higher, 12.82 mV of 24
