@@ -456,3 +456,42 @@ the 500 ps that sign-off allows with the memories on the tree.
    The routed block in R0, with the memory row at the bottom and the pins at the top right. Drawn
    by ``make beam-routed-image`` (``flow/dbf_beam/draw.tcl``) on 22 December 2026 from the final
    layout of the 46,847-cell netlist.
+
+Revision 3 layout plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Through 1.3.1 the beam filled its free sites with plain fill cells after detailed routing, since
+decap cells placed there break rule M1.b against the router's Metal1, and the beam had no decap. In
+revision 3 the beam places decap cells before detailed routing, as the chip does, so that the router
+keeps its Metal1 clear of them. Fill cells close only the gaps that no decap fits.
+
+The beam's netlist and placement are unchanged by this, so utilization, scan and spares stay as
+they are. On the 1.3.1 placement the free area is 174,964 sites (317,455 um2), and the decaps take
+about 88% of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Capacitance (pF)
+   * - ``sg13g2_decap_8`` (12.70 um2, 35.5 fF)
+     - 19,051
+     - 241,948
+     - 676
+   * - ``sg13g2_decap_4`` (7.26 um2, 17.9 fF)
+     - 5,299
+     - 38,471
+     - 95
+   * - Total
+     - 24,350
+     - 280,421
+     - 771
+
+The capacitance of each cell is from the circuit simulator on the kit's cell netlists (typical
+models, 1.2 V, 25 C). The beam switches about 217 pF a cycle at the workload (48.5 mW at 1.2 V and
+155 MHz) and its clock network about 49 pF, so the decaps hold about 3.5 times a cycle's charge.
+Their leakage is about 0.02 mW. The beam's drop and electromigration are measured again with them
+(``runs/dbf_beam_decaps.rst``).

@@ -1191,3 +1191,114 @@ Every pair of a group moves by about the same amount, and the view puts the beam
 few picoseconds later than flat timing does. The views are therefore slightly optimistic for setup
 into a beam and for hold out of it. Where such a path keeps less than 5 ps on the views, you need
 flat timing to decide it.
+
+Revision 3 layout plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 is a base-layer revision. It takes revision 2's function into the RTL and changes the
+grid over the top logic, the hold repair, the spare groups and the beam's fill. The die, the core,
+the beam outline, the pad ring and the locked limits stay as they are. The figures below were read
+on a copy of the 1.3.1 record build (its floorplan and its global route) unless a line says
+otherwise. The runs that settle each item are named in ``runs/table.rst``.
+
+Spine and east-column tracks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Through 1.3.1 the grid joined every Metal1 rail to every TopMetal1 strap it crosses with a via
+stack as wide as the 10 um strap, 24 cuts on each level. The VDD and VSS straps cover 20 um of every
+28 um, so on the vertical layers (Metal2 and Metal4) the stacks closed 20 of every 28 um to signal
+wires. A gcell of 7.2 um holds 15 vertical tracks, and the router counts the tracks left free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region (um)
+     - Tracks blocked of 15, full stacks
+     - Tracks blocked of 15, 4-cut stacks
+     - Vertical wires per edge, 1.3.1 route (95th percentile, worst)
+   * - Spine over the hub, x 590 to 2259, y 1711 to 1891
+     - 10.6
+     - 2.6
+     - Metal4 10, 13
+   * - East column, y 1300 to 2300
+     - 10.5
+     - 2.1
+     - Metal4 11, 14
+
+With full stacks an edge kept 4.4 free Metal4 tracks on average where the busiest edges carried 10
+to 14 wires, which is where the 3,399 edges over the real capacity of 1.3.1 lie. Revision 3 limits
+each rail-to-strap stack to four cuts a level (1.5 um wide), which leaves 12.4 free tracks in the
+spine and 12.9 in the east column. Every rail still joins every strap it crosses, and the straps,
+the ring, the beams' feed and the pad straps are unchanged.
+
+What the grid gives up is the stack's resistance: about 22 ohm from Metal1 to TopMetal1 instead of
+about 3.7. One VDD stack feeds 28 um of a rail pair, about 9 uA at 1.25 times peak in the hub, so a
+stack adds about 0.2 mV. The chip's share of the drop is 0.9% (10.8 mV), and the router's solve of
+1.2 left 1.49 mV of it on VSS, at the west strip beside ``u_beam0``, where the drop is that of the
+straps and not of the stacks. The change stands if sign-off's drop and the router's solve at the
+sign-off load stay within 10.8 mV and electromigration within 70% at 1.25 times peak. Otherwise
+the stacks grow to six cuts, or keep full width in the capture strips, where the signal tracks are
+not short.
+
+If edges over the real capacity remain, the hub's fence gets longer before any logic moves: a fence
+over the whole spine beside the channel (2,040 x 180 um) takes the hub's 205,374 um2 of cells at
+about 56% instead of 68%. Logic moves into the empty rows of the east column (y 363 to 1421 um and
+2180 to 2878 um, about 530,000 um2) only after that, and never the broadcast register, the power
+averages (the chip's worst setup path runs between them) or the beam resets, whose 1.5 ns window
+after the beam clock needs them next to the beams' pin corners.
+
+The global route of 1.3.1 also counted Metal4 at 17.4 tracks a gcell instead of 15. In the saved
+databases every layer keeps the track grid of ``flow/common/tracks.tcl`` (0.48 x 0.42 um up to
+Metal5, 2.28 um on TopMetal1, 4.0 um on TopMetal2). The closer count is the global router's
+capacity. Once a congested first route has run several extra rounds, the router derives the upper
+layers' capacity again at the least pitch that the rules allow. Revision 3 keeps the router to the
+track grid, and its logs must show no such change.
+
+Hold on the bus side of the input FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chip's worst hold path in 1.2 and 1.3.1 (+0.109 ns at the fast corner) runs from
+``u_core.u_deser.history[11][1]`` to the scan input of ``u_core.u_fifo.g_entry[1].stored[357]``. The
+flow's last hold repair, at global route, left it at +0.201 ns, over its 0.2 ns margin, and nothing
+timed the chip after detailed routing. The 0.092 ns lost between the two is clock wire: the capture
+clock runs through the entry's clock gate and six more tree levels, whose routed wires and vias
+sign-off's extraction reads at two to three times the estimate, and the platform's wire estimate
+gives a via 2 ohm where the technology LEF gives 20 ohm a cut. Corner mixing is not the cause,
+since ``ebus_clk`` is a primary clock and a session with the fast corner alone gives the same
++0.201 ns.
+
+Revision 3 adds a hold stage after detailed routing. The routed chip is extracted with the kit's
+extraction rules, hold is timed in both modes at the fast corner and setup at the slow one, and a
+delay cell goes in front of each hold endpoint under 0.15 ns where its slow-corner setup slack stays
+over 1.0 ns. The stage then routes the touched nets again and repeats, at most three rounds. The
+0.15 ns target is 0.132 ns (the release 1.0 figure, which revision 3 must reach) and a guard for
+the fill, metal fill and last reroute that come after the stage. The guard is the spread between
+the stage's extraction and sign-off's at the same endpoints, and the target rises by any spread
+over 18 ps.
+
+Pad connection
+^^^^^^^^^^^^^^
+
+The grid ring's own pad connection was tried a second time, with the ring on TopMetal1 on all four
+sides and the TopMetal1 core straps ending at the core, so that the ring does not take them off. The
+north side then gets 44 VDD and 47 VSS straps over its pad cells, but the connection draws a strap
+over a pad at W / (2n + 2) of the pad's width, 13.33 um for an 80 um pad and two grid nets, and none
+at all over a pad whose supply pin reaches TopMetal2, which every VDD core pad has. The pad straps
+that ``flow/dbf_chip/pad_straps.tcl`` draws are 30 um wide on every supply pad, so revision 3 keeps
+them unless the second attempt's drop and electromigration come out better
+(``runs/pad_ring_connect.rst``).
+
+The router's grid check of the floorplan flags three cells named ``u_pad_scan_out_4_2``, ``_5_3``
+and ``_6_4``. They are not pads but tie-low cells that the floorplan's tie repair puts beside each
+``scan_out`` pad, whose input the netlist holds low until the chains are stitched. They stand
+unlegalized at the core's top edge over ``u_beam3``, where no row or rail runs, and the scan stitch
+after global placement removes them, so no later database holds them.
+
+Layout files
+^^^^^^^^^^^^
+
+Every GDS that the flow writes carries its write time in the library header and in each cell
+header, so two builds of the same database gave different SHA-256 sums. Revision 3 writes every GDS
+that the project makes or hands to sign-off with the time fields cleared, and ``make
+layout-hashes`` fails on a GDS that still holds a time. The final DEFs hold no date.

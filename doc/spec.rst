@@ -22,6 +22,18 @@ gives that reason. The die outline that the utilizations give is 3101 x 3562 um 
 2380.8 x 2838.8 um, and the beam partition is 1000.32 x 1307.88 um (``doc/physical_chip.rst`` and
 ``doc/physical_beam.rst`` derive both).
 
+Revision 3
+----------
+
+Revision 3 is the next base-layer tape-out. Its RTL holds revision 2's function: ``DROP_COUNT``
+saturates at 0xFFFF, and ``ID`` reads 0xDB34 with the revision field at 3 (``doc/interface.rst``,
+Revision 3). Its layout narrows the grid's via stacks over the top logic so that the spine and the
+east column keep their Metal4 tracks, repairs hold on the routed chip, gives every spare group
+tie cells, four-input gates and flops on each clock domain, and places decap cells in the beam. The
+die, the core, the beam outline and the pad ring are those of 1.2. The plan and its sizes are in
+``doc/physical_chip.rst`` and ``doc/physical_beam.rst`` (Revision 3 layout plan), and release 1.3.1
+(commit ``eee4c51``) builds revision 2 on the 1.2 layouts.
+
 Data formats and rates
 ----------------------
 
