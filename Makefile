@@ -20,7 +20,7 @@ include flow/netlist_eco/Makefile.inc
 include flow/masks/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
-        route layout-checks own-checks signoff
+        route layout-checks layout-checks-beam layout-checks-chip own-checks signoff
 
 all: place
 
@@ -73,8 +73,12 @@ route: beam-final beam-routed-views chip-final
 # and is not in signoff/pending stops CI: unconstrained endpoints, constraints matching nothing,
 # illegal macros, unconnected supplies, unrouted nets, router DRC and negative slack.
 LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,constrained,sdc,exceptions,clocks,electrical,crossings,structure
-layout-checks:
+layout-checks: layout-checks-beam layout-checks-chip
+
+layout-checks-beam:
 	$(SIGNOFF) run signoff/dbf_beam.toml --only $(LAYOUT_CHECKS) -j $(JOBS) --out build/signoff_ci/dbf_beam_layout
+
+layout-checks-chip:
 	$(SIGNOFF) run signoff/dbf_chip.toml --only $(LAYOUT_CHECKS) -j $(JOBS) --out build/signoff_ci/dbf_chip_layout
 
 # the project's own checks on the routed levels, each with its bad inputs
