@@ -80,7 +80,8 @@
       "+test=reset_phases",
       "+test=bist_fault +memory_fault=2,1,5,0",
       "+test=bist_fault +memory_fault=2,1,5,1",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=drop_saturation"
     ]
   },
   "spec": "doc/spec.rst",

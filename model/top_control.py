@@ -52,7 +52,7 @@ class Register:
 REGISTERS = (
     Register(0x0000, "ID", (
         Field("DEVICE", 15, 8, "RO", 0xDB),
-        Field("REVISION", 7, 4, "RO", 0x1),
+        Field("REVISION", 7, 4, "RO", 0x3),
         Field("LANES", 3, 0, "RO", LANES))),
     Register(0x0001, "CONTROL", (
         Field("BUS_RESET", 0, 0, "RW"),
@@ -228,7 +228,7 @@ def read_hex(path):
 
 def self_check():
     print("top_control: register reset values")
-    assert reset_value(0x0000) == 0xDB10 | LANES
+    assert reset_value(0x0000) == 0xDB30 | LANES
     assert reset_value(0x0200) == 0
     assert decode(0x0100 + 0x40 * 3 + 63) == ("beam", 3, 63)
     assert written_value(BY_NAME["CONTROL"], 0, 0xFFFF) == 0x00F3

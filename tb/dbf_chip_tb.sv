@@ -113,17 +113,20 @@ module dbf_chip_tb;
   real bus_period_ns = 20.0;
   real bus_stretch_ns = 0.0;
   logic bus_clock_on = 1'b1;
+  logic core_clock_on = 1'b1;
   real watchdog_ns = 400000.0;
   int errors = 0;
   int lanes = 4;
   int current_slip = 0;
 
-  // Core clock
+  // Core clock; when stopped it stays low
   initial begin
     clk_core = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (core_clock_on || clk_core) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -362,6 +365,7 @@ module dbf_chip_tb;
       "reset_phases": run_reset_phases();
       "bist_fault": run_bist_fault();
       "test_mode": run_test_mode();
+      "drop_saturation": run_drop_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -93,7 +93,7 @@
     step("read-only registers and reset values");
     reg_read(REG_ID, value);
     lanes = int'(value[3:0]);
-    if (value[15:4] !== 12'hDB1 || !(lanes >= 2 && lanes <= 4)) begin
+    if (value[15:4] !== 12'hDB3 || !(lanes >= 2 && lanes <= 4)) begin
       fail($sformatf("ID reads 0x%04x", value));
     end
     reg_write(REG_ID, 16'h0000);
@@ -1729,4 +1729,68 @@
     watch_output_bus();
     wait_symbols(0, u_obus.symbol_count[0] + 32);
     check_frames(1);
+  endtask
+
+  // Drop count saturation run
+
+  // The grid takes a vector every slot whether or not a beam is enabled, so at 50 MHz the FIFO
+  // never fills. Stopping clk_core stops the reader, and every word after the fourth is dropped.
+  task automatic drop_words(input int words);
+    wait_cycles(16);
+    core_clock_on = 1'b0;
+    wait_words(words);
+    core_clock_on = 1'b1;
+    wait_cycles(16);
+  endtask
+
+  // Read DROP_COUNT and check it against the words sent with clk_core stopped
+  task automatic check_drops(input int low, input int high, input string what);
+    logic [15:0] value;
+    reg_read(REG_DROP_COUNT, value);
+    step($sformatf("DROP_COUNT %0d %s", value, what));
+    if (int'(value) < low || int'(value) > high) begin
+      fail($sformatf("DROP_COUNT %s read 0x%04x, expected %0d to %0d", what, value, low, high));
+    end
+  endtask
+
+  task automatic run_drop_saturation();
+    watchdog_ns = 5600000.0;
+
+    chip_reset();
+    reg_check(REG_ID, 16'hDB34, "ID");
+    u_bus.source = u_bus.SOURCE_RANDOM;
+
+    // No drops while the grid runs
+    step("every beam disabled, clk_core running");
+    wait_words(64);
+    reg_check(REG_DROP_COUNT, 16'h0000, "DROP_COUNT with clk_core running");
+
+    // Count up to just below the top
+    step("clk_core stopped for 65,500 words");
+    drop_words(65500);
+    check_drops(65500 - 5, 65500, "after 65,500 words");
+
+    // Cross the top, then go on dropping
+    step("clk_core stopped for 100 more words");
+    drop_words(100);
+    reg_check(REG_DROP_COUNT, 16'hFFFF, "DROP_COUNT after 65,600 words");
+    step("clk_core stopped for 1,000 more words");
+    drop_words(1000);
+    reg_check(REG_DROP_COUNT, 16'hFFFF, "DROP_COUNT after 66,600 words");
+
+    // The bus reset clears it, and it counts again from 0
+    step("bus reset");
+    reg_write(REG_CONTROL, BUS_RESET);
+    reg_check(REG_DROP_COUNT, 16'h0000, "DROP_COUNT during the bus reset");
+    reg_write(REG_CONTROL, 16'h0000);
+    reg_check(REG_DROP_COUNT, 16'h0000, "DROP_COUNT in the first access after the bus reset");
+    step("clk_core stopped for 200 words");
+    drop_words(200);
+    check_drops(200 - 5, 200, "200 words after the bus reset");
+
+    // The chip reset clears it
+    step("chip reset");
+    chip_reset();
+    reg_check(REG_DROP_COUNT, 16'h0000, "DROP_COUNT in the first access after the chip reset");
+    reg_check(REG_ID, 16'hDB34, "ID after the chip reset");
   endtask

@@ -1,7 +1,7 @@
 // Metal-programmable revision code
 
 module dbf_revision #(
-  parameter logic [3:0] CODE = 4'h1
+  parameter logic [3:0] CODE = 4'h3
 ) (
   output logic [3:0] revision
 );

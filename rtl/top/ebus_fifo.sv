@@ -121,12 +121,14 @@ module ebus_fifo
   end
 
   // count dropped vectors in Gray code
+  // The count holds at all ones instead of wrapping. Only the binary count's enable stops it, so
+  // the Gray code still changes one bit at a time on its way into the core.
   always_ff @(posedge ebus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       drop_binary <= '0;
       drop_gray <= '0;
     end else begin
-      if (write_drop) begin
+      if (write_drop && (drop_binary != '1)) begin
         drop_binary <= drop_binary + DROP_BITS'(1);
       end
       drop_gray <= drop_binary ^ (drop_binary >> 1);

@@ -115,7 +115,7 @@ module chip_tb;
     #(200.0);
 
     $display("chip_tb: identification and a beam register through the pads");
-    expect_read(15'h0000, 16'hDB14, "ID");
+    expect_read(15'h0000, 16'hDB34, "ID");
     expect_read(15'h0100, 16'h0007, "beam 0 CONTROL reset value");
     for (int b = 0; b < 4; b++) begin
       spi_write(15'(16'h0101 + 16'h0040 * b), 16'(16'h0020 + b));

@@ -291,7 +291,7 @@ module control_tb;
     logic [15:0] value;
     logic        toggle_before;
     $display("spi: identification and read-write registers");
-    expect_read(15'h0000, 16'hDB14, "ID");
+    expect_read(15'h0000, 16'hDB34, "ID");
     spi_write(15'h0001, 16'hFFF3);
     expect_read(15'h0001, 16'h00F3, "CONTROL");
     spi_write(15'h0001, 16'h0000);
