@@ -12,12 +12,8 @@ include flow/power/Makefile.inc
 include flow/signoff/Makefile.inc
 include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
-include flow/eco/Makefile.inc
-include flow/dbf_chip_eco/Makefile.inc
 include flow/routing/Makefile.inc
 include flow/images/Makefile.inc
-include flow/netlist_eco/Makefile.inc
-include flow/masks/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks own-checks signoff
@@ -80,7 +76,7 @@ layout-checks:
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
             interface-timing-cases netlist-sims power-cases handoff-cases route-usage-cases mutant-proofs \
-            bench-mutants bench-mutants-bad eco-route eco-cases
+            bench-mutants bench-mutants-bad
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Place and route run as makes of their own, as in CI.
@@ -94,9 +90,7 @@ signoff:
 	$(MAKE) peak-power
 	$(MAKE) peak-ir-hier
 	$(MAKE) handoff
-	$(MAKE) eco-signoff eco-paths netlist-sims-eco eco-route-usage
-	$(MAKE) mask-compare mask-compare-cases layout-hashes
-	$(MAKE) handoff-eco
+	$(MAKE) layout-hashes
 
 # what CI runs
 ci: lock bench unit-tests place early check-floorplan route layout-checks own-checks

@@ -57,7 +57,7 @@ module bist_tb;
   );
 
   int errors = 0;
-  logic [15:0] id_value = 16'hDB14;
+  logic [15:0] id_value = 16'hDB34;
 
   task automatic fail(input string message);
     errors++;

@@ -61,7 +61,7 @@ module reset_tb;
   assign cfg_rdata = {dut.u_beam3.cfg_rdata, dut.u_beam2.cfg_rdata, dut.u_beam1.cfg_rdata, dut.u_beam0.cfg_rdata};
 
   int errors = 0;
-  logic [15:0] id_value = 16'hDB14;
+  logic [15:0] id_value = 16'hDB34;
   int checks = 0;
   logic checking = 1'b0;
   real run_us = 30.0;

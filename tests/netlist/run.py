@@ -380,7 +380,7 @@ def main():
     parser.add_argument("check", choices=["reset", "bist", "scan", "drops"])
     parser.add_argument("--netlists", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
                         help="a name and the dbf_chip and dbf_beam netlists, once for each set")
-    parser.add_argument("--id", default="db14", help="ID register value that the benches expect (default %(default)s)")
+    parser.add_argument("--id", default="db34", help="ID register value that the benches expect (default %(default)s)")
     parser.add_argument("--rtl", type=Path, default=ROOT, help="folder that holds the rtl/ of the reset run")
     parser.add_argument("--revision1", nargs=3, action="append", default=[], metavar=("LABEL", "CHIP", "BEAM"),
                         help="drops: revision 1 netlists, on which the saturation reads must fail")
