@@ -170,8 +170,8 @@ You therefore bring the chip up in this order:
 1. Hold ``rst_n`` low, with ``test_mode``, ``scan_en`` and ``scan_in`` low, while the supplies come up.
 2. Start ``clk_core`` and ``ebus_clk``. The ADCs may send data from now on.
 3. Release ``rst_n``. ``obus_clk`` starts within four core cycles, and the output bus is idle.
-4. Wait 100 ns or more, then start the first SPI frame. ``ID`` (0x0000) reads 0xDB24 in revision 2
-   (0xDB14 in release 1.2).
+4. Wait 100 ns or more, then start the first SPI frame. ``ID`` (0x0000) reads 0xDB34 in revision 3
+   (0xDB24 in revision 2 and 0xDB14 in revision 1, ``doc/interface.rst``).
 5. Find the slip of the element bus with a raw capture of a known word
    (``doc/interface.rst``, Element bus). The bus framing restarts with every chip reset, so you repeat
    this after each one.
@@ -283,12 +283,9 @@ missing or out of date. It also regenerates the pin tables (``make pin-tables``)
 and both sign-off runs must already exist, and a missing one stops it with an error, as does a SPEF
 whose recorded capacitance scale differs from the one given below. Nothing it writes is committed.
 
-The hand-off of revision 2 is ``build/handoff_eco`` (``make handoff-eco``, after ``make handoff``,
-``make eco-signoff`` and ``make netlist-sims-eco``). It is the 1.2 hand-off with the chip's filled
-GDS, both netlists, the three SPEF files and the sign-off report of the ECO in place of the base
-chip's, and the logs of the revision 2 netlist runs added under ``logs/netlist_eco``. The beam's
-views, the constraints and the pin tables are those of 1.2, which the ECO does not change. Its
-``MANIFEST`` marks every file of revision 2.
+The hand-off of revision 2 (release 1.3.1) is built at commit ``eee4c51`` by ``make handoff-eco``
+into ``build/handoff_eco``: the 1.2 hand-off with the chip's files of the ECO in place of the base
+chip's. Later commits hold no ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +316,9 @@ views, the constraints and the pin tables are those of 1.2, which the ECO does n
    * - ``reports/em_dbf_beam.txt``, ``reports/em_dbf_chip.txt``
      - electromigration of each level at 1.25 times the peak workload, from the branch currents of the
        router's network solved in the circuit simulator (``make em-check``, run by ``make peak-power``)
-   * - ``logs/netlist/reset.txt``, ``bist.txt``, ``scan.txt`` and the folders beside them
-     - the netlist simulations of reset, memory BIST and scan shift, with the simulator's log of
-       each run on the final netlists (``make netlist-sims``)
+   * - ``logs/netlist/reset.txt``, ``bist.txt``, ``scan.txt``, ``drops.txt`` and the folders beside them
+     - the netlist simulations of reset, memory BIST, scan shift and drop count saturation, with the
+       simulator's log of each run on the final netlists (``make netlist-sims``)
    * - ``signoff/dbf_beam_report.json``, ``signoff/dbf_chip_report.json``
      - the sign-off report of each level, with its verdict (``make beam-signoff``, ``make chip-signoff``)
    * - ``tables/pads.csv``, ``tables/beam_pins.csv`` and their ``.rst``
@@ -377,9 +374,8 @@ Release 1.3.1 (revision 2) is signed off at both levels and as the ECO configura
 ``signoff run --release`` passed for all three on commit ``eee4c51`` (``runs/release.rst``).
 Release 1.3 was not released, since its parts ran at different commits and on a copy of a build.
 The hand-off's ``MANIFEST`` lists the metal and via layers of revision 2 that differ from 1.2, and
-every front-end layer is equal. The revision 2 hand-off is
-``build/handoff_eco`` (``make handoff-eco``), the 1.2 hand-off with the chip's GDS, netlists, SPEF,
-sign-off report and netlist logs of revision 2. The items below stay open. None of them fails a
+every front-end layer is equal. The revision 2 hand-off is built at ``eee4c51`` (``make
+handoff-eco``). The items below stay open. None of them fails a
 sign-off check. The first two stand in ``signoff/pending`` with their figures.
 
 .. list-table::

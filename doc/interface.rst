@@ -190,7 +190,7 @@ W1P        0           1 starts      a one-cycle request, 0 does nothing
    Address  Register           Bits  Kind  Reset  Field
    =======  =================  ====  ====  =====  =======================================================
    0x0000   ``ID``             15:8  RO    0xDB   device code
-                               7:4   RO    0x2    revision, 0x1 in revision 1
+                               7:4   RO    0x3    revision (``Revision 3`` below)
                                3:0   RO    L      lane count (4)
    0x0001   ``CONTROL``        0     RW    0      ``BUS_RESET``: bus domain in reset
                                1     RW    0      ``FRAMER_RESET``: framer in reset
@@ -221,7 +221,7 @@ W1P        0           1 starts      a one-cycle request, 0 does nothing
    0x000F   ``VECTOR_COUNT3``  15:0  RO    0      vectors taken by beam 3, wraps
    =======  =================  ====  ====  =====  =======================================================
 
-``ID`` reads 0xDB24 with four lanes, and 0xDB14 in revision 1. The ``VECTOR_COUNT`` registers are
+``ID`` reads 0xDB34 with four lanes. The ``VECTOR_COUNT`` registers are
 reset by the chip reset alone. A vector counts in ``VECTOR_COUNT``
 *b* when its first group is passed to beam *b*, so the count read at two
 times gives you the beam's core cycles per combined sample. ``RAW_SELECT`` keeps its old value
@@ -349,3 +349,21 @@ every 80 ns, so at the nominal clocks nothing is dropped. Vectors are dropped wh
 runs faster than 51.7 MHz or ``clk_core`` slower than 150 MHz, and every vector is dropped while
 ``clk_core`` is stopped. With the bus at 50 MHz and the core clock stopped, the count reaches
 0xFFFF after 5.2 ms.
+
+Revision 3
+----------
+
+Revision 3 is a new set of masks with the function of revision 2. It differs from revision 2 only
+in the revision field of ``ID``, which reads 3 (``ID`` 0xDB34). ``DROP_COUNT`` holds at 0xFFFF as
+described above for revision 2. If your software serves all three revisions, read ``ID`` first and
+take ``DROP_COUNT`` as a count that wraps only when the revision field reads 1.
+
+.. table:: Revisions as seen at the registers (four lanes)
+
+   ========  ========  =====================================================
+   Revision  ``ID``    ``DROP_COUNT`` after 65,535 drops
+   ========  ========  =====================================================
+   1         0xDB14    wraps to 0 on the next drop
+   2         0xDB24    holds at 0xFFFF until ``BUS_RESET`` or ``rst_n``
+   3         0xDB34    holds at 0xFFFF until ``BUS_RESET`` or ``rst_n``
+   ========  ========  =====================================================

@@ -760,270 +760,45 @@ that it refuses. Sign-off's structure check takes their constant outputs as they
 stand. The equivalence check and sign-off's equivalence and RTL checks compare the final netlist with
 the spares in it.
 
-The ``ID`` register's revision field (bits 7:4, 0x1 in releases 1.0 and 1.1) comes from
+The ``ID`` register's revision field (bits 7:4, 0x3 in revision 3) comes from
 ``rtl/top/dbf_revision.sv``. Each of its four bits has a tie-high and a tie-low cell of its own, and
 the RTL connects the bit to the one that gives the code. Synthesis keeps all eight cells. The chip's
 floorplan hook ``flow/dbf_chip/revision_ties.tcl`` marks them dont-touch before the flow removes
 unloaded cells and repairs tie fanout, and the global placement hook moves each bit's unused tie onto
-its driver, so that legalization places the two side by side. A metal-only release can then read 0x2
-by moving bit 0 to its tie-low cell and bit 1 to its tie-high cell, in Metal1 and Metal2 beside the
-cells.
+its driver, so that legalization places the two side by side. A metal-only release can then change
+the code by moving a bit's load between its two ties, in Metal1 and Metal2 beside the cells, as
+revision 2 did from 0x1 to 0x2. Revision 3 sets the code 0x3 in the RTL.
 
 Revision 2 ECO
 ~~~~~~~~~~~~~~
 
-Revision 2 (``doc/interface.rst``, Revision 2) makes ``DROP_COUNT`` hold at 0xFFFF and ``ID`` read
-0xDB24. It is made in metal alone on the routed 1.2 chip. ``make eco-route`` runs
-``flow/dbf_chip_eco/eco.tcl`` on ``6_final.odb`` of the chip and writes ``6_1_fill.odb`` of the flow
-variant ``eco``, so the 1.2 results stay beside it. ``make eco`` then runs the flow's final report
-and GDS stages on that variant, the chip's metal fill and extraction at the three sign-off
-corners, and ``make eco-signoff`` judges it with ``signoff/dbf_chip_eco.toml``. No cell is added,
-moved or resized, filler cells included.
+Revision 2 (``doc/interface.rst``, Revision 2) was made in metal alone on the routed 1.2 chip and
+released as 1.3.1. Its ECO stage, configuration and patch were removed after that release, because
+the RTL now holds revision 2's function and no later database can take the ECO. Commit
+``eee4c51`` builds revision 2: ``make signoff`` on a clean checkout of that commit builds 1.2, runs
+the ECO stage (``flow/dbf_chip_eco/eco.tcl``), signs it off with ``signoff/dbf_chip_eco.toml`` and
+writes its hand-off, as ``runs/eco_rev2.rst`` and ``runs/release.rst`` record.
 
-The patched RTL (``eco/rev2.patch``) stops the bus-side count's increment when it is all ones.
-Synthesized (``make eco-synth``), that enable is a 16-input AND of the count, built of five
-``sg13g2_and4_1``, and a ``sg13g2_nor3_1`` with the drop, ahead of the increment. The groups within
-the group radius of 150 um of the counter's flops are two: group 3 (35 to 46 um) and group 25 (about
-100 um). Together they hold 4 NAND2, 4 NOR2, 2 MUX2 and 2 XOR2 cells, and a 16-input AND needs 15
-two-input gates, so the synthesized cone cannot be copied onto them. The ECO therefore reaches the
-same function through the counter's own scan multiplexers:
+The ECO saturated the drop count through the counter's own scan multiplexers. Six spares of two
+groups, the scan enables of the count's flops and a re-stitch of the count as one run of its chain
+made a saturating drop load all ones, and two revision tie loads moved. No cell was added, moved or
+resized, 51 nets were touched and 59 rerouted, and every front-end mask stayed equal to 1.2.
 
-- A saturating drop (a drop with every bit set) is the carry into bit 15 (``_08723_``, low when a
-  drop arrives with bits 0 to 14 set) together with bit 15. It costs one NOR2 and one inverter.
-- Bit 15's next value becomes "set, or carried into", one NAND2 on the same two signals.
-- Bits 0 to 14 get the scan enable "scan_en or saturate". In functional mode a saturating drop
-  then makes each of them load its scan input instead of its incremented value.
-- The counter's flops are stitched again as one run of their chain, bit 15 first and bit 0 last,
-  where bit 15 stood, so each lower bit's scan input is the bit above it, which is one whenever
-  the count saturates. The script checks the run's order, and that the stretch of the chain it
-  follows through flops and hold buffers keeps its start and its 24 flops. The netlist scan run
-  traces the whole chain (2,160 cells) and shifts it. Shift mode is unchanged, because scan_en
-  still selects every scan input. In functional mode each link from a bit to the scan input of the
-  bit below is now a path of the bus clock, which ``make eco-paths`` times as such.
+Keep these points in mind for the next metal change:
 
-The sign-off command's equivalence check proves the ECO netlist equal to the synthesized patched
-RTL with ``scan_en`` at 0, register by register, and its RTL check compares it with the patched RTL.
-
-.. list-table:: Spares of revision 2 (1.3.1 record run of ``d86b93c``, the same in the ECO run of 1.3)
-   :header-rows: 1
-   :widths: 18 10 28 22 22
-
-   * - Spare
-     - Distance
-     - Function
-     - Inputs
-     - Output
-   * - ``spare_3_inv_0``
-     - 38.6 um
-     - bit 15 inverted
-     - bit 15
-     - ``eco_drop_msb_n``
-   * - ``spare_3_nor_0``
-     - 42.8 um
-     - saturate: a drop at all ones
-     - ``_08723_``, ``eco_drop_msb_n``
-     - ``eco_drop_saturate``
-   * - ``spare_3_nand_0``
-     - 39.5 um
-     - next bit 15: set, or carried into
-     - ``eco_drop_msb_n``, ``_08723_``
-     - ``eco_drop_msb_next`` (bit 15's D)
-   * - ``spare_3_nor_1``
-     - 44.4 um
-     - neither shift nor saturate
-     - scan enable of bit 14 (``net5511``), ``eco_drop_saturate``
-     - ``eco_drop_shift_n``
-   * - ``spare_3_inv_1``
-     - 46.2 um
-     - scan enable of bits 7 to 14
-     - ``eco_drop_shift_n``
-     - ``eco_drop_shift_high``
-   * - ``spare_25_inv_0``
-     - 110.2 um
-     - scan enable of bits 0 to 6
-     - ``eco_drop_shift_n``
-     - ``eco_drop_shift_low``
-
-The distance is from the spare to the nearest flop of the count. Two inverters share the 15 scan
-enable pins, because the kit's cells allow a fanout of 8, and the NOR2 takes the scan enable from
-the net that bit 14 leaves, so no scan enable buffer gains a load.
-
-The script is written as the router's netlist edits (``make_net``, ``connect_pin`` and
-``disconnect_pin`` on pins and nets found by query), one command per pin in the order of the table
-above. Before it edits anything it checks that bit 15's D comes from one ``sg13g2_xnor2_1`` of bit
-15 and the carry, because the rewiring relies on the carry being low when a drop carries into bit
-15. It names each spare that it takes and stops on a spare that already drives a load, on one beyond
-the group radius, on a cell that is no spare and on a spare of another cell type than the table's.
-After the edits every input of a used spare must be driven and off its spare tie. ``make
-eco-cases`` runs one edit of the script or its database for each of these six faults
-(``tests/cases/eco``), and each must stop on its reason.
-
-The revision field moves from 0x1 to 0x2: the load of bit 0 (``_18444_``) moves from its tie-high
-to its tie-low cell, and the load of bit 1 (``_18458_``) from its tie-low to its tie-high cell.
-
-The ECO touches 51 nets, those whose pins change, which lose their wires and are routed again: the
-6 new nets, the carry into bit 15 and bit 15's old D net, 4 revision tie nets, 3 spare tie nets
-that lose loads, 13 of the 16 count bits, 11 scan chain nets that the re-stitch joins anew and 12
-scan enable nets that lose count flops. Bits 4, 5 and 14 already fed the scan input of the bit
-below, so their nets keep their pins, and release 1.3 routed them again for nothing.
-In the 1.3.1 record run sign-off's frozen check counts 59 rerouted nets, so the
-detailed router moved 8 neighbours, within the goal of at most 64 (62 in 1.3). Before routing, the
-script clears the flow's metal fill on Metal1 to Metal5 within 5 um of every touched net's cells
-(207 shapes), because the router does not keep its
-spacing to fill: a first run placed a Metal3 via enclosure 0.415 um from a fill shape, where the
-kit asks 0.42 um (``runs/eco_rev2.rst``). The chip's fill of the final GDS fills those holes again.
-The touched wires lie on Metal2 to Metal5 and Via1 to Via4, and Metal1 changes only by the
-enclosures of Via1 cuts on cell pins. TopMetal1, TopMetal2 and their vias, the supply grid and its
-pad ties, do not change. The ECO's final stage runs the flow's final report without the chip's
-hook, because the 1.2 database already holds the pad ties and the keep-out that the hook draws and
-clears. In 1.3 the hook drew the 60 ties a second time on top of the first, which the stage now
-refuses by counting the top layers' supply shapes (``runs/eco_rev2.rst``). The incremental global
-route reported 3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks, and
-detailed routing ended with no violation and no antenna fault.
-
-``make mask-compare`` compares the filled GDS of 1.2 and of revision 2 layer by layer, flattened
-from the top cell, with an XOR of every layer and datatype (``scripts/compare_masks.py``), and fails
-on any difference on a layer other than Metal1 to Metal5, Via1 to Via4, TopMetal1, TopMetal2 and
-their vias. ``make mask-compare-cases`` shows it failing on a copy of the 1.2 GDS with one GatPoly
-shape moved by 0.3 um, and passing, with Metal3 listed, on one with a Metal3 shape moved. In the
-1.3.1 record run every one of the 20 front-end layers and datatypes (Activ, GatPoly, NWell, the
-implants, Cont, the Activ and GatPoly fill, the seal ring and the rest) was equal, and revision 2's
-masks differ from those of 1.2 on these layers alone:
-
-.. list-table:: Masks of revision 2 that differ from 1.2 (1.3.1 record run of ``d86b93c``, ``build/chip_eco/masks.txt``)
-   :header-rows: 1
-   :widths: 30 16 27 27
-
-   * - Layer
-     - GDS
-     - XOR area (um2)
-     - Shapes, 1.2 / revision 2
-   * - Metal1 fill
-     - 8/22
-     - 209.9
-     - 164,670 / 164,641
-   * - Metal2
-     - 10/0
-     - 158.2
-     - 5,329,189 / 5,329,405
-   * - Metal2 fill
-     - 10/22
-     - 1,462.7
-     - 580,160 / 580,230
-   * - Via1
-     - 19/0
-     - 2.1
-     - 3,164,304 / 3,164,310
-   * - Via2
-     - 29/0
-     - 11.6
-     - 3,011,456 / 3,011,630
-   * - Metal3
-     - 30/0
-     - 397.2
-     - 2,965,418 / 2,965,798
-   * - Metal3 fill
-     - 30/22
-     - 1,189.7
-     - 319,814 / 319,841
-   * - Via3
-     - 49/0
-     - 4.2
-     - 1,611,749 / 1,611,875
-   * - Metal4
-     - 50/0
-     - 112.0
-     - 822,337 / 822,572
-   * - Metal4 fill
-     - 50/22
-     - 632.6
-     - 402,067 / 402,033
-   * - Via4
-     - 66/0
-     - 1.0
-     - 1,274,730 / 1,274,778
-   * - Metal5
-     - 67/0
-     - 53.2
-     - 362,400 / 362,466
-   * - Metal5 fill
-     - 67/22
-     - 46.6
-     - 372,917 / 372,907
-
-Metal1 drawing keeps its area: it gains 6 shapes, the enclosures of new Via1 cuts, each inside
-existing pin metal. The fill layers differ where the ECO cleared the flow's fill and the chip's fill
-drew again, and TopMetal1, TopMetal2 and their vias are equal shape for shape. The hand-off's
-``MANIFEST`` carries the same list (``make handoff-eco``). The record run's ``make layout-hashes``
-gives the SHA-256 of each level's final DEF and filled GDS (``runs/signoff_final.rst``).
-Before the ECO, the 2,940 gcell edges of the box around the counter and its spares (2000 to 2250 by
-1730 to 1880 um) held 375 edges over the adjusted capacity and 143 over the real one, all on
-Metal4 and by one or two tracks, where supply via stacks block 8 to 10 of the 15 tracks
-(``scripts/route_usage.py --region 2000 1730 2250 1880`` on the reading of ``make chip-route-usage``
-of the development build, whose routed chip DEF equals the record run's byte for byte). A metal-only change near the hub should therefore
-expect to find little free Metal4.
-
-.. list-table:: Worst slack of the changed paths (``make eco-paths``, 1.3.1 record run of ``d86b93c``), ns
-   :header-rows: 1
-   :widths: 34 11 11 11 11 11 11
-
-   * - Path
-     - Setup, slow
-     - Hold, slow
-     - Setup, typical
-     - Hold, typical
-     - Setup, fast
-     - Hold, fast
-   * - through ``eco_drop_saturate`` and the scan enables, functional mode
-     - +10.073
-     - +1.498
-     - +13.921
-     - +0.869
-     - +16.093
-     - +0.534
-   * - through ``eco_drop_msb_next``, functional mode
-     - +10.720
-     - +0.987
-     - +14.305
-     - +0.574
-     - +16.328
-     - +0.348
-   * - the 15 scan links of the count, functional mode
-     - +18.844
-     - +0.544
-     - +19.226
-     - +0.324
-     - +19.428
-     - +0.195
-   * - the 15 scan links of the count, shift mode
-     - +38.844
-     - +0.544
-     - +39.226
-     - +0.324
-     - +39.428
-     - +0.195
-
-All changed paths lie in the bus clock's 20 ns (functional) or the 40 ns shift cycle, and the chip's
-worst paths are those of 1.2 (setup +0.943 ns, hold +0.109 ns in sign-off). The new scan links run
-from one count flop straight to the next with no hold buffer. Because a saturating drop selects
-them in functional mode, ``make eco-paths`` times each of the 15 links in both modes and fails on
-one that is unconstrained or negative. The worst keeps 0.195 ns of hold at the fast corner
-(bit 2 into bit 1).
-
-What the spare scheme could not do, as the plan for the next base-layer revision:
-
-- Wide gates. A 16-input compare needs 15 two-input gates, and the groups in reach hold 10. Groups
-  with NAND4 and NOR4 cells, or a denser grid near the hub, would have allowed the synthesized cone
-  as it stands.
-- Tie-high cells. A group has only tie-low cells, so a logic one comes only through a spare
-  inverter.
-- Flops on other clocks. The spare flops hang on the core clock, so a bus-side register (a sticky
-  saturation bit, say) could not be added, and their reset pins are tied low, so even a core-side
-  one would need a reset route.
-- Track room. The hub and spine have Metal4 edges over their real capacity, so a larger change there
-  may not route in metal alone.
-- The scan multiplexer trick moves the count into one run of its chain, so test patterns of 1.2 must
-  be generated again for revision 2.
+- The synthesized cone of revision 2 (a 16-input AND of five ``sg13g2_and4_1`` and a
+  ``sg13g2_nor3_1``) needed 15 two-input gates where the groups in reach held 10. Groups need
+  four-input gates, tie-high cells and flops on each clock domain with a usable reset.
+- The router does not keep its spacing to the flow's metal fill, so clear the fill within 5 um of
+  every touched net's cells before routing and fill the GDS again afterwards.
+- Run the final report stage without the chip's hook, which would draw the 60 pad ties a second
+  time, and compare the top layers' supply shapes with the base database.
+- A change near the hub finds little free Metal4: the box around the drop counter held 143 gcell
+  edges over the real capacity before the ECO.
+- Compare the masks of the revision with those of the base layer by layer, so that a front-end
+  change is seen before tape-out (``scripts/compare_masks.py`` at ``eee4c51``).
+- Time every new path in both modes. A scan link that a functional signal selects is a functional
+  path.
 
 Checking the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~

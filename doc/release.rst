@@ -11,6 +11,12 @@ pad ring, the shared top logic and four copies of the hardened beam partition ``
 (``doc/physical_chip.rst``, Revision 2 ECO). Everything below is built from a clean checkout with
 the tools in ``tools/README.rst``, and no build output is committed.
 
+Commit ``eee4c51`` builds revision 2. After it, the RTL takes in revision 2's function for
+revision 3 (``ID`` 0xDB34, ``doc/interface.rst``, Revision 3), and the ECO stage, its configuration
+and ``eco/`` were removed, since no later database can take them. To build release 1.3.1 again,
+check out ``eee4c51`` and run ``make signoff`` there. The targets of revision 2 below exist only at
+that commit.
+
 Release 1.3.1 is commit ``eee4c51``. It holds the figures of one ``make signoff
 SIGNOFF_OPTIONS=--record`` on a clean clone of ``d86b93c``, whose code it shares, and ``signoff run
 --release`` passed there for ``dbf_beam``, ``dbf_chip`` and ``dbf_chip_eco``
@@ -55,23 +61,26 @@ Deliverables
    * - Sign-off of both levels, IR drop and electromigration at the peak workload
      - ``make signoff``
      - ``build/beam_flow/signoff``, ``build/chip_flow/signoff`` and ``build/power/em``
-   * - Netlist simulations of reset, scan shift and memory BIST
+   * - Netlist simulations of reset, scan shift and memory BIST (and, after 1.3.1, the drop count)
      - ``make netlist-sims``
      - ``build/netlist_sims``, logs also in ``build/handoff``
    * - IR drop across both levels at the chip's crossings
      - ``make peak-ir-hier``
      - ``build/power``, recorded in ``runs/ir_hierarchy.rst``
-   * - Revision 2: GDS with seal ring and fill, final netlist, SPEF at three corners
+   * - Revision 2 (at ``eee4c51``): GDS with seal ring and fill, final netlist, SPEF at three corners
      - ``make eco``
      - ``build/chip_eco/dbf_chip.gds``, ``build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/eco/6_final.v``
        and ``build/chip_eco/dbf_chip_{slow,typ,fast}.spef``
-   * - Revision 2: sign-off, changed paths, netlist runs
+   * - Revision 2 (at ``eee4c51``): sign-off, changed paths, netlist runs
      - ``make eco-signoff eco-paths netlist-sims-eco``
      - ``build/chip_eco/signoff``, ``build/chip_eco/paths`` and ``build/netlist_sims_eco``
-   * - Revision 2: masks against 1.2, layer by layer, and the layouts' SHA-256
-     - ``make mask-compare layout-hashes``
-     - ``build/chip_eco/masks.txt`` and ``build/layout_hashes.txt``
-   * - Revision 2: hand-off, with ``MANIFEST`` and the mask list
+   * - Revision 2 (at ``eee4c51``): masks against 1.2, layer by layer
+     - ``make mask-compare``
+     - ``build/chip_eco/masks.txt``
+   * - SHA-256 of each level's final DEF and GDS, the chip's filled
+     - ``make layout-hashes``
+     - ``build/layout_hashes.txt``
+   * - Revision 2 (at ``eee4c51``): hand-off, with ``MANIFEST`` and the mask list
      - ``make handoff-eco``
      - ``build/handoff_eco``
    * - Integration notes
@@ -80,8 +89,9 @@ Deliverables
 
 ``make signoff`` rebuilds both levels from the RTL to the filled GDS and runs the sign-off command and
 the project's own checks that read its reports, then ``make handoff``, which collects the views, and
-then revision 2 with its sign-off and hand-off. The hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in
-the checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a second checkout
+the layout hashes. At ``eee4c51`` it then builds revision 2 with its sign-off and hand-off. The
+hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in the
+checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a second checkout
 that shares the build folder has newer sources and starts the flow again.
 
 Sign-off
@@ -268,3 +278,12 @@ chip's pins (``doc/verification.rst``). The hierarchical IR check spreads each b
 evenly over its pins in the chip's solve, which a flat solve puts at most 0.05 mV low
 (``runs/ir_hierarchy.rst``). Revision 2 needs new test patterns, since its counter runs as one
 stretch of its chain (``doc/physical_chip.rst``).
+
+Lessons of the revision 2 ECO
+-----------------------------
+
+The spares in reach of the drop counter could not map the synthesized cone, so the ECO went through
+the counter's scan multiplexers and changed its chain. For the next metal change, spare groups need
+four-input gates, tie-high cells and flops of every clock domain, the router's wires need the
+metal fill cleared around them, and the masks need a comparison with the base. The full list is in
+``doc/physical_chip.rst`` (Revision 2 ECO).

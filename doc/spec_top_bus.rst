@@ -95,7 +95,9 @@ reader can see it. The entries are written through one clock gate each.
 
 A delivered word is written if the FIFO is not full. Otherwise the whole vector is dropped, and a
 16-bit drop counter advances. The counter crosses to the core in Gray code and ``drop_count`` is its
-binary value there. It wraps at 65,536 and is cleared by the bus soft reset.
+binary value there. It holds at 0xFFFF and is cleared by the bus soft reset. The binary count's
+enable alone stops it at all ones, while the Gray register still loads every bus cycle, so the code
+that crosses changes one bit at a time as before.
 
 The reader takes a vector only when the synchronized write pointer shows one (``read_ready``). An
 accepted read loads the entry into ``read_vector`` through a clock gate and frees the entry.

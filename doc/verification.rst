@@ -62,7 +62,8 @@ Structure
        ``model/top_control.py``
 
 Clocks run at the periods of the constraints: ``clk_core`` 6.45 ns, ``ebus_clk`` 20 ns and
-``spi_sck`` 100 ns. Only the ``capacity`` run changes a period (``ebus_clk`` 18 ns). ``rst_n`` falls
+``spi_sck`` 100 ns. Only the ``capacity`` run changes a period (``ebus_clk`` 18 ns), and only
+``drop_saturation`` stops ``clk_core``. ``rst_n`` falls
 0.1 ns after time 0, before the first clock edge, and ``spi_csn`` rises 1 ns after time 0. A
 two-state simulator applies an asynchronous reset only on its edge, so a reset held from time 0
 would leave the flops at their start values. The bench changes
@@ -142,6 +143,10 @@ Runs
    * - ``test_mode``
      - The ``test_mode`` side of the reset multiplexers: the release of the core and bus resets, the
        SPI shift reset, and the bus and framer soft resets, each compared with functional mode.
+   * - ``drop_saturation``
+     - Every beam disabled and ``clk_core`` stopped while random words arrive, so that the bus FIFO
+       drops them. ``DROP_COUNT`` must count to 0xFFFF and hold there, and the bus reset and the
+       chip reset must clear it (Drop count saturation, below).
 
 How the checks work
 -------------------
@@ -951,19 +956,15 @@ sets, good memories read ``BIST_PASS`` 0xffff and ``BIST_FAIL`` 0x0000, and each
 failed its own macro alone, from 0x0001 (beam 0, macro 0) to 0x8000 (beam 3, macro 3). The three bad
 cases failed on both sets as they must.
 
-Revision 2
-----------
+Drop count saturation
+---------------------
 
-The bench of revision 2 is the bench above with ``eco/rev2.patch`` applied (``eco/README.rst``). The
-``spi`` run then expects revision 2 in ``ID``, and the run ``drop_saturation`` is added. You run all
-twelve runs on the patched copy with ``make bench-chip-eco``, which reads ``designs/dbf_chip_eco.json``
-through ``signoff/dbf_chip_eco.toml``.
-
-``drop_saturation`` leaves every beam disabled and sends random words at 50 MHz. The grid takes a
-vector every slot while ``clk_core`` runs, so the FIFO fills only while the bench holds ``clk_core``
-low, and every word after its fourth entry is then dropped. This is the only run that stops a
-clock, and it drops every vector through the element bus, with nothing forced or preset in the
-chip. The run checks these reads, each as soon as ``clk_core`` runs again:
+``DROP_COUNT`` holds at 0xFFFF from revision 2 on (``doc/interface.rst``, Revision 2), and the run
+``drop_saturation`` shows it at the pins. It leaves every beam disabled and sends random words at
+50 MHz. The grid takes a vector every slot while ``clk_core`` runs, so the FIFO fills only while the
+bench holds ``clk_core`` low, and every word after its fourth entry is then dropped. This is the
+only run that stops a clock, and it drops every vector through the element bus, with nothing forced
+or preset in the chip. The run checks these reads, each as soon as ``clk_core`` runs again:
 
 .. list-table::
    :header-rows: 1
@@ -972,7 +973,7 @@ chip. The run checks these reads, each as soon as ``clk_core`` runs again:
    * - Point of the run
      - Expected read
    * - first frame after the chip reset
-     - ``ID`` 0xDB24
+     - ``ID`` 0xDB34
    * - 64 words with ``clk_core`` running
      - ``DROP_COUNT`` 0
    * - 65,500 words with ``clk_core`` stopped
@@ -984,114 +985,49 @@ chip. The run checks these reads, each as soon as ``clk_core`` runs again:
    * - 200 words with ``clk_core`` stopped
      - ``DROP_COUNT`` 195 to 200
    * - first frame after a chip reset in mid-traffic
-     - ``DROP_COUNT`` 0, ``ID`` 0xDB24
+     - ``DROP_COUNT`` 0, ``ID`` 0xDB34
 
 The run simulates 5.40 ms of chip time, almost all of it the 66,800 words sent with the core clock
-stopped, at 80 ns each, so it cannot be much shorter at the bus rate. Because the core clock is stopped for most of it, the run
-takes only 8,479 core cycles.
+stopped, at 80 ns each, so it cannot be much shorter at the bus rate. Because the core clock is
+stopped for most of it, the run takes only 8,479 core cycles. The ``spi`` run also reads ``ID`` and
+expects the revision field 3.
 
-On 23 December 2026, on commit ``bb28b92``, ``make bench-chip-eco`` (16:36 UTC) and ``signoff run
-signoff/dbf_chip.toml --only lock,design,bench -j 4 --out build/signoff_chip_bench`` on the frozen
-sources (16:37 UTC) both ended with ``SIGNOFF PARTIAL``, and every check that ran passed:
+In release 1.3.1 the run belonged to the patched bench of revision 2, and it was seen to fail on
+the RTL of 1.2 (on commit ``bb28b92``, 23 December 2026). The 1.2 RTL failed on its ``ID`` reads and
+on ``DROP_COUNT`` after 65,600 words (0x003C, the count had wrapped once) and after 66,600 words
+(0x0421). The 1.2 RTL with the revision code alone changed failed on the two ``DROP_COUNT`` reads
+alone.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
+On 24 December 2026, on the RTL and bench of commit ``e7e8aea``, ``make bench-chip JOBS=3`` (05:34 to
+05:52 UTC) passed lock, design (14 of 14), bench (17 of 17), coverage (3 of 3) and mutants (2 of 2)
+(``runs/revision3_function.rst``). ``drop_saturation`` read ``DROP_COUNT`` 65,498 after 65,500 words
+and 197 after 200 words. All twelve runs gave ``rtl_simulation_s`` = 34.1 on a machine with a load
+of 14, where the eleven runs of the 1.3.1 record took 15.4. Coverage and mutants equal those of
+revision 2's sign-off in 1.3.1: 99.754% of lines, 99.517% of branches, 28 of 30 mutants caught and
+18 of 20 in control logic, with the same four survivors. A copy of the RTL whose counter wraps
+again failed ``drop_saturation`` on its two 0xFFFF reads alone (0x003C after 65,600 words and
+0x0421 after 66,600), and passed ``spi``.
 
-   * - Sources
-     - Checks
-     - ``rtl_simulation_s``
-     - Bench check, wall time
-   * - revision 2, ``build/eco/src``
-     - lock, design (14 of 14), bench (17 of 17)
-     - 24.9
-     - 43 s
-   * - release 1.2, ``rtl/`` and ``tb/``
-     - lock, design (14 of 14), bench (16 of 16)
-     - 15.0
-     - 34 s
+Netlist runs of the drop count
+------------------------------
 
-``drop_saturation`` passed with ``DROP_COUNT`` 65,498 after 65,500 words and 197 after 200 words, in
-11.6 s of wall time (one thread). It takes almost half of the bench's simulation time, which stays
-under the 40 s that sign-off asks of all runs together. The run also passed from three random start
-states (``+verilator+rand+reset+2`` with seeds 3, 5 and 7, 16:43 UTC). The whole sign-off of
-revision 2 (``runs/eco_rev2.rst``, 23 December 2026, 19:24 to 20:26 UTC) then passed coverage (3 of
-3), mutants (2 of 2) and gate simulation (24 of 24 items, this run among them, 2,117 s) on the patched
-copy and the ECO netlist. The sign-off of revision 2 in the 1.3.1 record run of ``d86b93c`` passed
-them again: coverage 3 of 3 (lines 99.754 %, branches 99.517 %), mutants 2 of 2 (28 of 30 caught,
-control 18 of 20) and gate simulation 24 of 24 items (840 s), ``final/test=drop_saturation``
-passing from three random starts and from all ones.
+``make netlist-sims`` runs ``netlist-drops`` beside the reset, BIST and scan runs of
+``runs/netlist_sims.rst``, on the chip's and the beam's final netlists, and writes its logs to
+``build/netlist_sims/drops``. The bench is ``tests/netlist/drops_tb.sv``, written from the Revision 2
+section of ``doc/interface.rst``. The benches take the expected ``ID`` from ``+id``, which is 0xDB34
+unless ``--id`` of ``tests/netlist/run.py`` sets another.
 
-The run was then built on the 1.2 RTL, with the build command that sign-off left in
-``bench/build.log.cmd`` and the RTL paths pointed back at ``rtl/`` (16:43 UTC, in
-``build/eco/bad``). A second copy took only the revision hunk of the patch, so that the counter
-alone is the 1.2 one. Both ended with ``BENCH FAIL``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 60
-
-   * - Sources
-     - Errors
-     - Errors printed
-   * - 1.2 RTL, ``drop_saturation``
-     - 4
-     - ``ID (0x0000) read 0xdb14, expected 0xdb24``, ``DROP_COUNT after 65,600 words (0x0007) read
-       0x003c, expected 0xffff``, the same after 66,600 words with 0x0421, and ``ID`` again after
-       the chip reset
-   * - 1.2 RTL with ``CODE`` 2, ``drop_saturation``
-     - 2
-     - the two ``DROP_COUNT`` errors alone
-   * - 1.2 RTL, ``spi``
-     - 1
-     - ``ID reads 0xdb14``
-
-The 1.2 counter had wrapped once by the read after 65,600 words, where revision 2 holds 0xFFFF.
-
-Netlist runs of revision 2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The netlist simulations of ``runs/netlist_sims.rst`` also run on the chip netlist of revision 2,
-``6_final.v`` of the ECO variant, together with the beam's final netlist. You start them with ``make
-netlist-sims-eco``, which runs ``netlist-reset-eco``, ``netlist-bist-eco``, ``netlist-scan-eco`` and
-``netlist-drops-eco`` and writes to ``build/netlist_sims_eco``. ``NETLIST_ECO_CHIP`` and
-``NETLIST_BEAM`` name other netlists, and ``NETLIST_CHIP`` names the 1.2 chip netlist on which the
-drop run must fail. The benches take the expected ``ID`` from ``+id``, which these targets set to
-0xDB24.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Target
-     - What it runs
-   * - ``netlist-reset-eco``
-     - The reset check on the patched RTL (``build/eco/src``, which ``make eco-sources`` writes) and on
-       the ECO netlist. The divider without reset is applied to a copy of the patched RTL and must
-       fail.
-   * - ``netlist-bist-eco``
-     - BIST with good memories, the 32 stuck bits of ``memory_faults.txt`` and the three bad cases.
-   * - ``netlist-scan-eco``
-     - The trace and the shift of all seven chains, with the cut and the bypass that must fail. The
-       trace follows the counter's new run like any other part of chain 5.
-   * - ``netlist-drops-eco``
-     - ``tests/netlist/drops_tb.sv``, written from the Revision 2 section of ``doc/interface.rst``,
-       as described below.
-
-In the drop run every beam stays disabled. The bench reads ``ID``, and no vector may be dropped in
-64 words at the nominal clocks. It then makes the FIFO drop vectors in both ways that the interface
-gives. With ``clk_core`` stopped for 300 words it expects 295 to 300 drops. With the bus at
-55.6 MHz for 1,000 words it expects the words less the grid slots of that time (core cycles divided
-by 12), from 6 below to 2 above, because the FIFO can take up to four of the words.
-
-Saturation at netlist level
-...........................
+Every beam stays disabled. The bench reads ``ID``, and no vector may be dropped in 64 words at the
+nominal clocks. It then makes the FIFO drop vectors in both ways that the interface gives. With
+``clk_core`` stopped for 300 words it expects 295 to 300 drops. With the bus at 55.6 MHz for 1,000
+words it expects the words less the grid slots of that time (core cycles divided by 12), from 6
+below to 2 above, because the FIFO can take up to four of the words.
 
 ``tests/netlist/run.py`` traces the chains and finds the 16 ``drop_binary`` flops and their places
-on chain 5. To load a count, the bench stops ``ebus_clk``, lets the core empty the FIFO, stops
-``clk_core``, raises ``test_mode`` and ``scan_en``, and pulses ``ebus_clk`` alone 2,160 times while it
-feeds ``scan_out`` back into ``scan_in``. Every other cell of chain 5 therefore ends where it
-started, while at the counter's places the bench feeds in the new count. The bits that leave from
+on the bus clock's chain (chain 5, of 2,160 cells in 1.3.1). To load a count, the bench stops
+``ebus_clk``, lets the core empty the FIFO, stops ``clk_core``, raises ``test_mode`` and ``scan_en``,
+and pulses ``ebus_clk`` alone once for each cell of that chain while it feeds ``scan_out`` back into
+``scan_in``. Every other cell of the chain therefore ends where it started, while at the counter's places the bench feeds in the new count. The bits that leave from
 those places must equal the last ``DROP_COUNT`` read, which shows that the load reached the
 counter. ``test_mode`` must be high during the load, because the bus domain's reset synchronizer
 lies on the same chain, and in test mode the bus reset follows ``rst_n``. The chains of the other
@@ -1102,134 +1038,56 @@ through the element bus change the count:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 60 40
 
    * - Step
      - Expected read
-     - ECO netlist
    * - scan load of 0x7FFC, then 16 words with ``clk_core`` stopped
      - 0x7FFC, then 0x8007 to 0x800C
-     - 0x7FFC, 0x800A
    * - scan load of 0xFFFC, then 16 words with ``clk_core`` stopped
      - 0xFFFC, then 0xFFFF
-     - 0xFFFC, 0xFFFF
    * - 1,000 more words stopped, then 200 words at 55.6 MHz
      - 0xFFFF both times
-     - 0xFFFF, 0xFFFF
    * - ``BUS_RESET`` set, and in the first access after it is cleared
      - 0 both times
-     - 0, 0
    * - 20 words with ``clk_core`` stopped
      - 15 to 20
-     - 18
    * - scan load of 0xFFFF, then 16 words with ``clk_core`` stopped
      - 0xFFFF, then 0xFFFF
-     - 0xFFFF, 0xFFFF
    * - first access after a chip reset
      - 0
-     - 0
 
-The second run, ``final_eco_full``, loads nothing. After the first part it stops ``clk_core`` until
+The second run, ``final_full``, loads nothing. After the first part it stops ``clk_core`` until
 65,500 words have been sent in all and expects 65,495 to 65,500 drops, then 0xFFFF after 100 and
 1,000 more words and after 200 fast words, and then the bus reset and the chip reset as above. It
-simulates 5.48 ms of chip time in about 70 s, because only the bus domain switches while the core
+simulates 5.48 ms of chip time in about 90 s, because only the bus domain switches while the core
 clock is stopped.
 
-The equivalence check of sign-off proves the ECO netlist equal to the synthesized patched RTL with
-``scan_en`` at 0, so the count saturates from every state, not only from the loaded ones. The
-simulations add what the proof leaves open: the function at the pins, through the Gray-code
-crossing and SPI, the counter's shift path with ``scan_en`` high, and 65,535 real drops.
+The equivalence check proves the final netlist equal to the RTL with ``scan_en`` at 0, so the count
+saturates from every state, not only from the loaded ones. The simulations add what the proof leaves
+open: the function at the pins, through the Gray-code crossing and SPI, the counter's shift path
+with ``scan_en`` high, and 65,535 real drops.
 
 Two inputs must fail. ``tests/cases/netlist/drop_load_offset.txt`` moves the load one cell toward
-``scan_out``, and the run must fail first on the load's own check. The 1.2 chip netlist is run with
-``ID`` 0xDB14 and must fail on its 0xFFFF reads alone.
+``scan_out``, and the run must fail first on the load's own check. ``NETLIST_WRAPPING`` names a
+label and the chip and beam netlists of a counter that wraps, such as revision 1's, which is run
+with ``ID`` 0xDB14 and must fail on its 0xFFFF reads alone:
 
-Results of revision 2
-.....................
+.. code-block:: sh
 
-``make -j4 netlist-sims-eco`` ran on commit ``68324da`` on 23 December 2026 from 18:58 to 19:01 UTC
-(3 min 36 s, four simulations at a time) and ended with ``NETLIST RESET PASS``, ``NETLIST BIST
-PASS``, ``NETLIST SCAN PASS`` and ``NETLIST DROPS PASS``. The netlists came from one build tree. The
-ECO chip netlist was written at 18:08 UTC by the ECO stage with the script of ``8a856fa`` (two
-inverters on the counter's new scan enable), the 1.2 chip netlist at 17:39 UTC and the beam's
-netlist at 15:57 UTC.
+   make netlist-drops NETLIST_WRAPPING="final_1.2 CHIP.v BEAM.v"
 
-In release 1.3.1 the four targets ran inside the record run of ``d86b93c``
-(``runs/signoff_final.rst``, 24 December 2026), on the ECO netlist that its own ECO stage wrote at
-02:56 UTC and the beam's netlist of 00:00 UTC from the same build, after the sign-off of revision 2.
-Its log holds, among the lines of each run:
+No netlist of revision 3 exists yet. On 24 December 2026 the target of commit ``38e9cc5`` ran on
+copies of the 1.3.1 record build's netlists (``runs/revision3_function.rst``). On the 1.2 chip
+netlist, whose counter wraps, ``make netlist-drops`` ended with ``NETLIST DROPS FAIL`` as it must:
+``ID`` read 0xDB14, the count read 0x000A after the drops from 0xFFFC and 0x003C after 65,600 words.
+The same script with ``--id db24`` on revision 2's ECO netlist, and the 1.2 netlist as
+``--revision1``, ended with ``NETLIST DROPS PASS``: 65,498 drops at 65,500 words, 0xFFFF after
+every saturating step, the load one cell off refused at the load, and the 1.2 netlist failing on its
+four 0xFFFF reads alone.
 
-.. code-block:: text
-
-   drops: final_eco: tracing the chains
-     drop count on chain 5 of 2160 cells, bits 15 to 0 at 2105 2106 2107 2108 2109 2110 2111 2112 2113 2114 2115 2116 2117 2118 2119 2120
-   drops: final_eco
-     pass (43 s)
-   drops: final_eco_full
-     pass (90 s)
-   drops: final_eco_load_offset1, must fail
-     fails as it must (43 s)
-   NETLIST RESET PASS
-   NETLIST BIST PASS
-   NETLIST SCAN PASS
-   NETLIST DROPS PASS
-
-Their logs are in the revision 2 hand-off under ``logs/netlist_eco``. The 1.3 runs named above
-were made on other builds and are kept as history.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 42 18
-
-   * - Run
-     - Result
-     - Time (s)
-   * - reset, RTL of revision 2
-     - pass, ``ID`` 0xdb24, 155 symbols in each beam, 5,080 checks
-     - 1
-   * - reset, ECO netlist
-     - pass, the same lines
-     - 15
-   * - reset, divider without reset
-     - fails as it must, ``obus_clk is x`` at 213.8 ns
-     - under 1
-   * - BIST, good and 32 stuck bits
-     - pass, each fault failing its own macro alone
-     - 195
-   * - BIST, three bad cases
-     - fail as they must
-     - 20
-   * - scan, all chains
-     - pass, 6,273 cells in chains 0 to 3, then 2,172, 2,160 and 91, as in 1.2
-     - 6
-   * - scan, chain 4 cut and without a cell
-     - fail as they must, in the trace and in the shift
-     - 12
-   * - drops, scan loads
-     - pass, 298 drops after 300 words, 368 after 1,000 fast words and 928 grid slots
-     - 31
-   * - drops, whole count
-     - pass, 65,498 at 65,500 words
-     - 70
-   * - drops, load one cell off
-     - fails as it must, first with ``the scan load found 02e0 in the counter, DROP_COUNT read
-       0170``
-     - 30
-   * - drops, 1.2 chip
-     - fails as it must, on the four 0xFFFF reads alone
-     - 35
-
-The counter's bits lie at cells 2,105 to 2,120 of chain 5 in the ECO netlist, bit 15 first, and at
-16 cells between 2,036 and 2,120 in the 1.2 netlist. On the 1.2 chip the count read 0x000A after
-the drops from 0xFFFC and 0x000D after 16 words from 0xFFFF, so it wrapped both times. Two more
-runs on the 1.2 chip were made by hand (18:37 and 18:42 UTC, with the bench as it stood before
-``771ac0f``, which differs only in the load of all ones). The whole count read 65,498 at
-65,500 words and 0x003C after 100 more, and the bench with ``ID`` 0xDB24 failed on its ``ID`` read
-alone.
-
-The runs have no cell delays, so the timing of the spare cells rests on static timing. Scan is
-shifted and loaded, but no capture cycle runs. The load rotates one chain with the other clocks
-stopped, so it shows the counter's shift path and the return to functional mode, not a full
-pattern load. The counts with drops are checked to the windows above, not exactly. The chip reset
-is seen to clear the count from 0xFFFF only after a scan load, and ``BUS_RESET`` after real drops.
-Each run was made from seed 1 on this one ECO netlist.
+The runs have no cell delays, so the counter's timing rests on static timing. Scan is shifted and
+loaded, but no capture cycle runs. The load rotates one chain with the other clocks stopped, so it
+shows the counter's shift path and the return to functional mode, not a full pattern load. The
+counts with drops are checked to the windows above, not exactly. The chip reset is seen to clear
+the count from 0xFFFF only after a scan load, and ``BUS_RESET`` after real drops.
