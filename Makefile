@@ -83,18 +83,10 @@ own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases fla
             bench-mutants bench-mutants-bad
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
-# Place and route run as makes of their own, as in CI.
+# Each step is a make of its own, as in CI. The bounded mutant checks and the beam's sign-off run
+# beside the layout (scripts/make_signoff.sh).
 signoff:
-	$(MAKE) place
-	$(MAKE) route
-	$(MAKE) beam-signoff
-	$(MAKE) chip-signoff
-	$(MAKE) own-checks ir-split ir-split-router unit-tests check-floorplan
-	$(MAKE) mutant-bounded
-	$(MAKE) peak-power
-	$(MAKE) peak-ir-hier
-	$(MAKE) handoff
-	$(MAKE) layout-hashes
+	MAKE="$(MAKE)" bash scripts/make_signoff.sh
 
 # what CI runs
 ci: lock bench unit-tests place early check-floorplan route layout-checks own-checks
