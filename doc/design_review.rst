@@ -318,6 +318,8 @@ Revision 2 findings after release 1.3
 Release 1.3 was read as chip integration reads an ECO. Each finding below is fixed or settled in
 release 1.3.1, on the layouts of 1.2: the beam and the base layers of the chip are unchanged, and
 the ECO's own metal changes only where a finding called for it.
+The ECO stage and the targets named in the last column left the build with revision 3, whose
+RTL holds revision 2's function. They run at commit ``eee4c51`` (release 1.3.1).
 
 .. list-table::
    :header-rows: 1

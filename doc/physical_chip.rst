@@ -1052,6 +1052,48 @@ the fill, metal fill and last reroute that come after the stage. The guard is th
 the stage's extraction and sign-off's at the same endpoints, and the target rises by any spread
 over 18 ps.
 
+Spare groups
+^^^^^^^^^^^^
+
+Revision 2 could not be built from the spares of 1.2. Its saturating drop count needs a compare of
+16 bits, and the two groups within reach held only two-input gates, so the change went through the
+counter's own scan multiplexers. Revision 3's groups are sized from that change: the bus FIFO is
+synthesized as revision 1 and as revision 2, and the difference, counted by cell type, is what
+every group must be able to build within 150 um of any register. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 4, 2
+     - wide compares, such as a 16-bit all-ones test in five gates
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 8, 4, 6
+     - enables and their polarity
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
+     - 2, 1, 1
+     - count and select logic, a repeater
+   * - ``sg13g2_dfrbp_1``
+     - 2 on each clock of a register within reach
+     - a state bit, on the clock and reset of its domain
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - one of each at least
+     - the constants of a revision code or a held input
+
+A flop's clock pin is wired to its domain's clock when the group is made, so that the tree builder
+balances it with that domain's registers and a metal change only has to join its D, Q and reset.
+Each register's clock is traced back through buffers and clock gates to its root (``clk_core``,
+``ebus_clk`` or ``spi_sck``), and a group gets flops of every domain that has a register within its
+reach, so a flop of the bus or the SPI domain sits only where that domain's registers are. The
+output bus is driven by registers of the core clock. Groups are set 140 um apart at most, so that
+legalization's moves keep every register within 150 um of a whole group. A script of the project
+checks, on both levels' placed layouts, that the spares within 150 um of every register can build
+the synthesized difference by cell type and domain.
+
 Pad connection
 ^^^^^^^^^^^^^^
 
