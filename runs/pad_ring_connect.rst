@@ -154,7 +154,7 @@ corner where needed. The pad ring's rails join every pad cell, so in both cases 
 check finds every pad cell on the grid. Without either connection (the control) it reports all 419
 pad cells of the ring as cut off. The same three top cells of the top row (``u_pad_scan_out_4_2``,
 ``u_pad_scan_out_5_3``, ``u_pad_scan_out_6_4``) have no via from their rails in every case, the
-flow's own floorplan included. They are not part of this trial.
+flow's own floorplan included. The second attempt below finds their cause.
 
 The measure of the ring connection, edge by edge::
 
@@ -226,3 +226,200 @@ The trial stops after the grid. No placement, routing, DRC, drop or electromigra
 on any case, so the rail resistances above are estimates and the new straps over the pad cells
 have not been checked against the kit's rules. The pictures drawn of the north-east corner and the
 west edge were for inspection only and are not kept.
+
+Second attempt: the ring below TopMetal2
+----------------------------------------
+
+The first attempt proposed moving the ring's north and south sides below TopMetal2 and trying the
+pad connection again. This attempt puts all four ring sides on TopMetal1 and, so that the ring no
+longer drops the top-logic TopMetal1 straps, ends those straps at the core edge, where they are fed
+through the TopMetal2 straps that cross them. It then solves the drops and currents of the released
+layout with that grid in place of the pad straps.
+
+Run
+~~~
+
+The chip floorplan was built from commit ``a93ae0d`` with the beam build of the 1.3.1 record run
+copied in (``make chip-floorplan FLOW_THREADS=2``, 13 seconds). Its ``2_floorplan.def`` is equal
+byte for byte to that of the 1.3.1 record build, so this is the released floorplan. The pad
+connection sees only the pad ring, the ring band and the core edge, and the target repeats in
+seconds on a later floorplan. The same target as before, with three new cases, ran on it in 23
+seconds::
+
+   make -f flow/pad_trial/Makefile.inc pad-ring-trial FLOW_THREADS=2 PAD_TRIAL_DIR=build/pad_trial
+
+The cases of the first attempt gave its figures again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Grid
+   * - ``inside_grid``
+     - ring on TopMetal1 on all four sides, TopMetal1 straps ending at the core, no pad connection,
+       as a control
+   * - ``inside_pads``
+     - the same with ``-connect_to_pads``
+   * - ``inside_pads_power``
+     - the same with VDD as the inner ring (``-starts_with POWER``)
+
+For the drops, ``make -f flow/pad_trial/Makefile.inc pad-ring-ir`` builds a case's grid again on a
+copy of the final database, after removing its VDD and VSS wiring (grid, pad straps and ties), and
+writes its DEF. The grid it builds there is shape for shape the one built on the floorplan. It then
+solves both that DEF and the released ``6_final.def`` in the router the way ``make
+ir-split-router`` and ``make em-check`` do: at the sign-off load, against the chip's share of
+10.8 mV, and at 1.25 times the peak for electromigration. ``scripts/pad_ring_drops.py`` is the
+check of ``make ir-split-router``, except that it does not hold the DEF to the checksum that the
+chip's sign-off read. The inputs were those of the 1.3.1 record build (its final layout, both
+sign-off runs and the peak powers), read in place::
+
+   make -f flow/pad_trial/Makefile.inc pad-ring-ir FLOW_THREADS=2 PAD_IR_CASE=inside_pads \
+     PAD_IR_RESULTS=<record build>/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/base \
+     PAD_IR_CHIP_RUN=<record build>/chip_flow/signoff PAD_IR_BEAM_RUN=<record build>/beam_flow/signoff \
+     PAD_IR_BEAM_LEF=<record build>/beam_flow/views/dbf_beam.lef PAD_IR_PEAK=<record build>/power/peak/power/peak
+
+Each case takes about 12 minutes, most of it in the circuit simulator. The released layout solved
+this way gave the record's figures again (8.359 and 9.309 mV at the top cells, 24.1% for
+electromigration). The pad cells' own pin metal is part of the solved network, so the path along
+the pad ring's rails is counted: the reports list currents in the 18 um Metal3 and Metal5 rails of
+the pad cells.
+
+Straps
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Pad straps (flow)
+     - ``inside_pads``
+     - ``inside_pads_power``
+   * - Straps over north pad cells, VDD and VSS
+     - 3 and 3, 30 um
+     - 44 and 47
+     - 44 and 47
+   * - Own strap of each VSS pad
+     - 30 um
+     - 13.33 um, 54 cuts at the pad, 42 at the ring
+     - 13.33 um
+   * - Own strap of each VDD pad
+     - 30 um
+     - none, 45 um along the rail to the nearest strap
+     - none
+   * - VDD TopMetal2 core straps on the ring
+     - 47 of 47
+     - 3 of 47
+     - 25 of 47
+   * - VSS TopMetal2 core straps on the ring
+     - 47 of 47
+     - 27 of 47
+     - 7 of 47
+   * - TopMetal1 strap shapes, VDD and VSS
+     - 157 and 158
+     - 157 and 158
+     - 157 and 158
+
+In the control ``inside_grid`` all 47 VDD and 48 VSS TopMetal2 straps land, so the straps are cut by
+the pad connection and not by the ring's layers. Ending the TopMetal1 straps at the core keeps all
+of them (the first attempt's ``ring_tm1_pads`` kept 2 of 157), and the north edge now gets straps
+over its pad cells. The straps over the pad cells are 13.33 um over an 80 um pad with both nets, 20
+um over a VDD pad, which has a strap of VSS only, and 3.33 um over a 20 um filler. That is the cell
+width divided into 2n + 2 parts for n grid nets, so even a lone strap over a pad is 20 um, short of
+the 30 um of the pad straps. No VDD pad gets a strap, on any edge and in any case: the connection
+draws on the routing layer above a pad's highest pin layer, and the VDD pad's supply pin reaches
+TopMetal2, the top layer. The straps over the pad cells take the TopMetal2 between the pad cells and
+the ring along the whole east and west edges, and a core strap that would meet one of the other net
+is cut short of the ring. The outer ring's net loses most, and putting VDD inside only moves that
+loss to VSS.
+
+Drops and currents
+~~~~~~~~~~~~~~~~~~
+
+The router's solve of the released layout and of the same layout with each case's grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Pad straps (released)
+     - ``inside_pads``
+     - ``inside_pads_power``
+   * - VDD top cells, sign-off load (mV)
+     - 8.359
+     - 15.720
+     - 10.188
+   * - VDD TopMetal1 over the worst beam (mV)
+     - 8.256 (``u_beam0``)
+     - 15.723 (``u_beam0``)
+     - 10.112 (``u_beam0``)
+   * - VSS top cells, sign-off load (mV)
+     - 9.309
+     - 10.198
+     - 14.601
+   * - VSS TopMetal1 over the worst beam (mV)
+     - 9.232 (``u_beam0``)
+     - 10.148 (``u_beam2``)
+     - 14.506 (``u_beam0``)
+   * - Chip's share, 10.8 mV
+     - pass
+     - fail on VDD
+     - fail on VSS
+   * - Worst drop at 1.25 times the peak, VDD and VSS (mV)
+     - 13.4, 13.9
+     - 22.6, 15.1
+     - 15.6, 20.8
+   * - Electromigration at 1.25 times the peak, bar 70%
+     - 24.1% (VDD Metal1)
+     - 182.5% (VDD Metal1), VSS Metal1 117.1%
+     - 132.8% (VSS Metal1), VDD Metal1 116.1%
+
+The worst currents of ``inside_pads`` are in the Metal1 rails at the east end of the rows under the
+keep-out, which now carry current from the east ring side into the core because most core straps of
+that net no longer reach it::
+
+   VDD  Metal1     wire  182.5%  0.8029 mA in 0.440 um at (2737.69, 2884.14)-(2739.84, 2884.14)
+   VSS  Metal1     wire  117.1%  0.5153 mA in 0.440 um at (2722.30, 2887.92)-(2751.80, 2887.92)
+   EM FAIL: worst 182.5% of the DC limit (VDD Metal1 wire), bar 70%, 2 of 26 over
+
+Verdict
+~~~~~~~
+
+The second attempt is not adopted, and ``flow/dbf_chip/pad_straps.tcl`` stays. Moving the ring below
+TopMetal2 gives the north pads their straps, but no supply pad gets a strap as wide as the pad
+straps, the VDD pads get none, and the core straps of one net still miss the ring. On the released
+layout that nearly doubles the VDD drop at the sign-off load, past the chip's share, and puts Metal1
+rails over the electromigration limit. With VDD inside, VSS takes the loss instead (14.601 mV). The
+pad straps are kept because the router's own connection cannot meet these figures on the kit's pad
+cells, whatever the ring's layers.
+
+Not checked
+~~~~~~~~~~~
+
+The solves use the released placement under the new grid. A real change of the grid would move
+the placement and the routing, and nothing was placed, routed or checked for DRC with it. The
+``inside_grid`` control was not solved, because its pads are not joined at all.
+
+Tie cells at the top edge
+-------------------------
+
+``u_pad_scan_out_4_2``, ``u_pad_scan_out_5_3`` and ``u_pad_scan_out_6_4``, which the router's
+grid check reports as cut off from VDD and VSS, are ``sg13g2_tielo`` cells. The top logic drives
+its scan outputs low (``dbf_core``) until the top chains are stitched, and the flow's tie repair in
+the floorplan stage puts one tie beside each load, the ``c2p`` pin of each scan-out pad, and names
+it after that pad. Each tie is left where the repair puts it, at the core's top edge
+(y = 3197.88 to 3201.66 um, x = 2113, 2216 and 2319 um). That spot lies over ``u_beam3``, whose
+outline ends at y = 3198.64 um, and has no row, so no Metal1 rail reaches the ties' supply pins::
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (2113.040um, 3201.440um) - (2114.960um, 3201.880um), layer: Metal1.
+   [WARNING PSM-0039] Unconnected instance u_pad_scan_out_4_2/VDD at location (2113.828um, 3201.561um).
+
+Their VDD and VSS pins are on the core nets, so the supply is joined in the netlist and only the
+metal is missing. The ties are still in ``3_1_place_gp_skip_io.odb`` and gone from
+``3_3_place_gp.odb``, because the chain stitch after global placement
+(``flow/common/scan_stitch.tcl``) deletes the tie that held each chain's tail low. No later
+database, and so no routed or signed-off layout, holds them. This is therefore not a fault, and
+nothing was changed. A grid check on a floorplan database will keep naming them until the stitch
+runs. On a final database with the trial grid, the grid check found both nets fully joined.
