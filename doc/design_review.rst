@@ -387,3 +387,85 @@ RTL holds revision 2's function. They run at commit ``eee4c51`` (release 1.3.1).
        directly and pulls 44 of the 47 VDD TopMetal2 core straps off the east and west ring sides,
        so the pad straps stay and the row's reason says so.
      - ``make -f flow/pad_trial/Makefile.inc pad-ring-trial`` (``runs/pad_ring_connect.rst``)
+
+Revision 3 review
+-----------------
+
+The plan of revision 3 (``doc/spec.rst``, Revision 3, and the Revision 3 layout plans of
+``doc/physical_chip.rst`` and ``doc/physical_beam.rst``) was read against the requirements by a
+reviewer who had no part in it, who worked each case on the reports and layouts of the 1.3.1 record
+build. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The hold stage had nowhere to put its delay cells: the chip's decaps fill every free site
+       before detailed routing, and within 40 um of the worst endpoint
+       (``u_fifo.g_entry[1].stored[357]``) no free row length was left, where a
+       ``sg13g2_dlygate4sd3_1`` needs nine sites. Taking the fillers out in general removes all
+       69,692 decaps, and decaps put back after routing break rule M1.b.
+     - serious
+     - The stage removes only the decap and fill cells under each new delay cell, legalizes with
+       every other cell fixed and closes the gaps with plain fill.
+     - ``runs/chip_hold_fifo.rst``
+   * - V2
+     - The spare check compared by cell type, while revision 2's synthesized change is five
+       ``sg13g2_and4_1`` and one ``sg13g2_nor3_1``, which no planned group holds, so it would fail
+       everywhere.
+     - serious
+     - The check maps each cell of the difference onto the cells that a group holds (a four-input
+       AND as a NAND4 and an inverter, a three-input NOR as a NOR4 with one input tied low) before
+       it counts.
+     - ``make spare-coverage`` (``runs/spare_coverage.rst``)
+   * - V3
+     - The beam plan kept the beam's spares as they were, while the spare script is shared by both
+       levels and the check runs on both. Larger groups take 2.6 to 8.3% of the free sites that
+       the decap count was read on.
+     - serious
+     - The beam takes the same groups, and its decaps are counted on revision 3's placement.
+     - ``make spare-coverage``, ``runs/dbf_beam_decaps.rst``
+   * - V4
+     - The rails' stacks onto the core ring (14 um, 34 cuts) were left as they were, and 229 Metal4
+       edges of 1.3.1 under them, between the east column and the ring, were over their real
+       capacity (8 wires, 6 free tracks).
+     - serious
+     - The rail-to-ring stacks get the same four-cut limit.
+     - ``make chip-route-usage`` (``runs/chip_spine_tracks.rst``)
+   * - V5
+     - At 1.25 times peak the router's solve of 1.3.1 gave 11.81 mV on VSS at the top cells, over
+       the chip's share of 10.8 mV.
+     - none
+     - No fix. The shares of 0.9% and 0.6% divide the workload's 1.55%, so they are judged at the
+       sign-off load, which is the workload's (``doc/spec.rst``, Power grid and IR drop). At 1.25
+       times peak the limit is the total of 24 mV across both levels.
+     - ``make ir-split``, ``make ir-split-router``, ``make peak-ir-hier``
+   * - V6
+     - The plan quoted the average stack (9 uA, 0.2 mV). The worst stacks at 1.25 times peak carry
+       55 uA, about 1.0 mV through a four-cut stack.
+     - minor
+     - The plan quotes the worst stack, and the change is judged by a solve with the narrow stacks.
+     - ``make ir-split-router``, ``make peak-power`` (record run)
+   * - V7
+     - The fallback of a longer hub fence at 56% breaks the floorplan target of a 68% start
+       utilization, which the floorplan check holds to within one point.
+     - minor
+     - The fallback is dropped. Hub logic moves into the east column's empty rows at 68% instead.
+     - ``make check-floorplan``
+   * - V8
+     - The spare flop's reset was said to be on its domain's reset and, two lines later, to be
+       joined by a metal change. The script ties it low.
+     - minor
+     - The plan says that D and reset are tied low and a metal change joins them.
+     - ``make spare-coverage``
+   * - V9
+     - The plan named runs that did not yet exist.
+     - minor
+     - Each is in ``runs/table.rst`` with the run that made it.
+     - ``runs/table.rst``

@@ -465,9 +465,11 @@ decap cells placed there break rule M1.b against the router's Metal1, and the be
 revision 3 the beam places decap cells before detailed routing, as the chip does, so that the router
 keeps its Metal1 clear of them. Fill cells close only the gaps that no decap fits.
 
-The beam's netlist and placement are unchanged by this, so utilization, scan and spares stay as
-they are. On the 1.3.1 placement the free area is 174,964 sites (317,455 um2), and the decaps take
-about 88% of it:
+Decaps change neither the netlist nor the placement. The new spare groups of revision 3
+(``doc/physical_chip.rst``, Spare groups) take more of the free area than those of 1.3.1, so the
+counts below, read on the 1.3.1 placement, fall by the area of the added spares and are counted
+again on revision 3's placement (``runs/dbf_beam_decaps.rst``). On the 1.3.1 placement the free
+area is 174,964 sites (317,455 um2), and the decaps take about 88% of it:
 
 .. list-table::
    :header-rows: 1

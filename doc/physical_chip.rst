@@ -1004,24 +1004,30 @@ wires. A gcell of 7.2 um holds 15 vertical tracks, and the router counts the tra
 With full stacks an edge kept 4.4 free Metal4 tracks on average where the busiest edges carried 10
 to 14 wires, which is where the 3,399 edges over the real capacity of 1.3.1 lie. Revision 3 limits
 each rail-to-strap stack to four cuts a level (1.5 um wide), which leaves 12.4 free tracks in the
-spine and 12.9 in the east column. Every rail still joins every strap it crosses, and the straps,
-the ring, the beams' feed and the pad straps are unchanged.
+spine and 12.9 in the east column. The rails' stacks onto the core ring (14 um, 34 cuts a level)
+close the band between the east column and the ring in the same way, where 229 Metal4 edges of
+1.3.1 carried 8 wires over 6 free tracks, so they get the same limit. Every rail still joins every
+strap and ring side it crosses, and the straps, the ring, the beams' feed and the pad straps are
+unchanged.
 
 What the grid gives up is the stack's resistance: about 22 ohm from Metal1 to TopMetal1 instead of
-about 3.7. One VDD stack feeds 28 um of a rail pair, about 9 uA at 1.25 times peak in the hub, so a
-stack adds about 0.2 mV. The chip's share of the drop is 0.9% (10.8 mV), and the router's solve of
+about 3.7. One stack feeds 28 um of a rail pair. At 1.25 times peak the stacks carry 5.4 uA on
+average and 25 uA at the 99th percentile, and the worst, at clock buffer clusters, 55 uA, so a stack
+adds 0.1 mV on average and about 1.0 mV at the worst. A cut then carries 14 uA, 3.5% of Via1's
+limit. The chip's share of the drop is 0.9% (10.8 mV), and the router's solve of
 1.2 left 1.49 mV of it on VSS, at the west strip beside ``u_beam0``, where the drop is that of the
 straps and not of the stacks. The change stands if sign-off's drop and the router's solve at the
-sign-off load stay within 10.8 mV and electromigration within 70% at 1.25 times peak. Otherwise
-the stacks grow to six cuts, or keep full width in the capture strips, where the signal tracks are
-not short.
+sign-off load stay within 10.8 mV and electromigration within 70% at 1.25 times peak. The shares
+of 0.9% and 0.6% are of the workload's drop (``Power grid and IR drop`` above), so the sign-off
+load, which is the workload's, is the load that they are judged at. Otherwise the stacks grow to six
+cuts, or keep full width in the capture strips, where the signal tracks are not short.
 
-If edges over the real capacity remain, the hub's fence gets longer before any logic moves: a fence
-over the whole spine beside the channel (2,040 x 180 um) takes the hub's 205,374 um2 of cells at
-about 56% instead of 68%. Logic moves into the empty rows of the east column (y 363 to 1421 um and
-2180 to 2878 um, about 530,000 um2) only after that, and never the broadcast register, the power
-averages (the chip's worst setup path runs between them) or the beam resets, whose 1.5 ns window
-after the beam clock needs them next to the beams' pin corners.
+If edges over the real capacity remain, hub logic moves into the empty rows of the east column
+(y 363 to 1421 um and 2180 to 2878 um, about 530,000 um2), placed at the same start utilization of
+68%. A longer hub fence at a lower density is not an option, because the floorplan check holds every
+fence's start utilization to 68% within one point. The broadcast register, the power averages (the
+chip's worst setup path runs between them) and the beam resets, whose 1.5 ns window after the beam
+clock needs them next to the beams' pin corners, stay in the spine.
 
 The global route of 1.3.1 also counted Metal4 at 17.4 tracks a gcell instead of 15. In the saved
 databases every layer keeps the track grid of ``flow/common/tracks.tcl`` (0.48 x 0.42 um up to
@@ -1046,7 +1052,10 @@ since ``ebus_clk`` is a primary clock and a session with the fast corner alone g
 Revision 3 adds a hold stage after detailed routing. The routed chip is extracted with the kit's
 extraction rules, hold is timed in both modes at the fast corner and setup at the slow one, and a
 delay cell goes in front of each hold endpoint under 0.15 ns where its slow-corner setup slack stays
-over 1.0 ns. The stage then routes the touched nets again and repeats, at most three rounds. The
+over 1.0 ns. The chip's decaps fill every free site before detailed routing, so the stage takes
+out only the decap and fill cells under each new delay cell, legalizes with every other cell fixed,
+and closes the gaps with plain fill, since a decap placed after routing breaks rule M1.b. The
+stage then routes the touched nets again and repeats, at most three rounds. The
 0.15 ns target is 0.132 ns (the release 1.0 figure, which revision 3 must reach) and a guard for
 the fill, metal fill and last reroute that come after the stage. The guard is the spread between
 the stage's extraction and sign-off's at the same endpoints, and the target rises by any spread
@@ -1085,7 +1094,8 @@ every group must be able to build within 150 um of any register. Each group hold
      - the constants of a revision code or a held input
 
 A flop's clock pin is wired to its domain's clock when the group is made, so that the tree builder
-balances it with that domain's registers and a metal change only has to join its D, Q and reset.
+balances it with that domain's registers. Its D and reset inputs are tied low, and a metal change
+joins them to the logic and to the domain's reset.
 Each register's clock is traced back through buffers and clock gates to its root (``clk_core``,
 ``ebus_clk`` or ``spi_sck``), and a group gets flops of every domain that has a register within its
 reach, so a flop of the bus or the SPI domain sits only where that domain's registers are. The
