@@ -26,7 +26,8 @@ TRANS = (26, 0)
 PAD_RING_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
 RING_BUS_CELLS = ("sg13g2_Corner", "sg13g2_Filler")
 MEMORY_CELLS = ("RM_IHPSG13_1P_256x16_c2_bm_bist",)
-PROCESSES = 4
+# Each part holds the whole chip in memory, so at most four run at once.
+PROCESSES = min(int(globals().get("processes", 4)), 4)
 
 started = time.time()
 part = globals().get("group", "")
@@ -39,6 +40,14 @@ def report(message):
 
 def microns(value):
     return int(round(value / layout.dbu))
+
+
+def write_plain(target, path):
+    """Write a layout without the dates of GDS headers, so that the same fill gives the same bytes."""
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    target.write(path, options)
 
 
 def share(region):
@@ -190,7 +199,7 @@ if not part:
     for group in groups:
         layout.read(outputs[group])
         os.remove(outputs[group])
-    layout.write(output)
+    write_plain(layout, output)
     report(f"wrote {output}")
     sys.exit(0)
 
@@ -245,4 +254,4 @@ result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 for name, region in regions.items():
     result_top.shapes(result.layer(DIE_LAYERS[name][0], FILLER)).insert(region)
-result.write(output)
+write_plain(result, output)
