@@ -81,7 +81,7 @@ repeatable on one input, but KLayout lists the structures in another order after
 rewrites in a row of the beam's GDS gave ``80644a24``, ``fa26eef4``, ``52f389cd`` and ``fa26eef4``
 again, so a second run would have changed a file that had no dates.
 
-``make layout-hashes`` now stands in ``flow/layout/Makefile.inc``. It writes the SHA-256 of the
+``make layout-hashes`` (``flow/handoff/Makefile.inc``) writes the SHA-256 of the
 beam's and the chip's final DEF and of the beam's final GDS and the filled chip GDS into
 ``build/layout_hashes.txt``, and it first fails on any dated GDS that make wrote (both levels'
 ``6_1_merged.gds`` and ``6_final.gds``, the seal ring, the filled GDS and the hand-off GDS once it
@@ -99,10 +99,9 @@ After
 -----
 
 Copies of the record build's ``beam_flow`` and ``chip_flow`` were taken into a build folder of their
-own, and the recipes above were run twice on each, with ``FLOW_THREADS=2``, at commit ``c2a1d26``
-with the Makefile's include of ``flow/masks/Makefile.inc`` replaced by ``flow/layout/Makefile.inc``.
-The checkout's files were dated back to before the record build, so that make took the copies as up
-to date. Each beam run removed ``6_final.gds`` and ran ``make beam-final``: the flow's ``finish``
+own, and the recipes above were run twice on each, with ``FLOW_THREADS=2``, on release 1.3.1's
+``a93ae0d`` with the recipes and scripts of this change. The checkout's files were dated back to
+before the record build, so that make took the copies as up to date. Each beam run removed ``6_final.gds`` and ran ``make beam-final``: the flow's ``finish``
 (fill, final report, GDS), then the clearing, 30 s in all. Each chip run removed ``sealring.gds`` and ``6_final.gds`` and ran ``make
 chip-gds`` with the routed chip DEF and the beam GDS held (``-o``): seal ring, ``finish``, clearing and
 fill with two parts at once, 16.7 and 16.9 minutes.
@@ -168,7 +167,8 @@ The comparison was seen to fail once: with one Metal1 shape taken out of a copy 
 ``LayoutDiff`` reported a difference and the count fell to 468,597. Clearing the filled chip GDS takes
 14 s and 0.9 GB, and clearing the beam's 3 s.
 
-``make layout-hashes`` on that build afterwards::
+``make layout-hashes`` on that build afterwards, which failed once a dated GDS was put in the
+hand-off folder (``gds times: FAIL, build/handoff/gds/dbf_chip.gds has dates in 212 headers``)::
 
    gds times: build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_1_merged.gds has no date (211 structures)
    gds times: build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds has no date (211 structures)
