@@ -53,7 +53,9 @@ set strap_width 18.0
 set strap_offset [expr {fmod($core_y1 - $core_y0 - 4.0 - $strap_width / 2.0, 60.0)}]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing 5.0 -pitch 60.0 -offset $strap_offset \
   -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Four cuts a level join each rail to a TopMetal1 strap. A stack as wide as the strap closed 20 of
+# every 28 um to vertical signals on Metal2 and Metal4 wherever a strap crosses the top logic.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # land the TopMetal2 straps on the beams' TopMetal1 pins
