@@ -37,7 +37,7 @@ export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW_DIR)/scan_cells.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(CHIP_FLOW_DIR)/power_grid.tcl
-export POST_PDN_TCL = $(CHIP_FLOW_DIR)/pad_straps.tcl
+export POST_PDN_TCL = $(CHIP_FLOW_DIR)/post_grid.tcl
 
 # wire estimates of the repairs, from the extraction rules
 export CHIP_ESTIMATES_TCL = $(PROJECT_DIR)/tools/chip_estimates.tcl
