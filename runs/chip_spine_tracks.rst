@@ -23,8 +23,8 @@ Fix
 (``add_pdn_connect -max_columns 4``), a stack 1.5 um wide. ``flow/dbf_chip/rail_vias.tcl``, which runs
 after the grid is built, then keeps one stack in four along each long rail and always the first and
 last. A rail joins its net's straps every 112 um, and a cell's current runs at most 56 um along the
-rail to a stack. Rails with fewer than seven stacks keep them all, so the west strip, the channels and
-the short rails beside the keep-out are unchanged. The straps, the rings, the pad straps and the
+rail to a stack. Rails with fewer than seven stacks keep them all, so the rails of the west strip and
+of the channels are unchanged. The straps, the rings, the pad straps and the
 ties are also unchanged, so the beams are fed as before.
 
 The variants were first compared on the grid alone, built on the 1.3.1 floorplan and read by the
@@ -89,7 +89,7 @@ chip-route-usage`` on its ``5_1_grt.odb``. The layer adjustments stay those of r
      - 7,850
      - 451
    * - After repair and antenna repair (saved)
-     - 12,556
+     - 12,560
      - 918
      - 7,159
      - 270
@@ -141,9 +141,9 @@ wires on the layer):
    * - Region, layer
      - Free tracks, 1.3.1
      - Free tracks, 3
-     - Wires, mean
-     - Wires, 95%
-     - Wires, most
+     - Wires in 3, mean
+     - Wires in 3, 95%
+     - Wires in 3, most
    * - Spine, Metal2
      - 4.4
      - 13.9
@@ -223,7 +223,8 @@ Each entry is wires / adjusted tracks / real free tracks. The remaining 270 edge
 from 1200 to 2000 um, all on Metal3 and Metal5 by one or two tracks, where the hub's Metal3 wires
 fill the half of Metal3 that the adjustment leaves. Most of the hub is the input FIFO (128,686 of
 its 205,374 um2 of cells are FIFO registers, placed from x 600 to 2100 um), whose word-wide write
-and read buses run along the spine. The real tracks are about twice the wires in every column.
+and read buses run along the spine. In every column the real free tracks exceed the wires, by a
+third or more on Metal5 and twice on Metal3.
 
 Metal4 tracks in the saved database
 -----------------------------------
