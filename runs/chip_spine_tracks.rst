@@ -20,7 +20,8 @@ Fix
 ---
 
 ``flow/dbf_chip/power_grid.tcl`` now limits the rail connection to four columns of cuts
-(``add_pdn_connect -max_columns 4``), a stack 1.5 um wide. ``flow/dbf_chip/rail_vias.tcl``, which runs
+(``add_pdn_connect -max_columns 4``), a stack 1.5 um wide, as the beam's grid has done since
+``runs/dbf_beam_grt_congestion.rst``. ``flow/dbf_chip/rail_vias.tcl``, which runs
 after the grid is built, then keeps one stack in four along each long rail and always the first and
 last. A rail joins its net's straps every 112 um, and a cell's current runs at most 56 um along the
 rail to a stack. Rails with fewer than seven stacks keep them all, so the rails of the west strip and
@@ -232,16 +233,13 @@ Metal4 tracks in the saved database
 The track grids saved in the chip's databases and DEFs are those of ``flow/common/tracks.tcl`` on
 every layer and at every stage (Metal1 to Metal5 0.48 by 0.42 um, TopMetal1 2.28 um, TopMetal2
 4 um). The closer Metal4 tracks were the gcell capacity of the saved global route. In 1.3.1 the
-router warned at the seventh extra round of the congested first route::
-
-   [WARNING GRT-9013] The tracks can't carry the wires: upper layers are routed off them, at the
-   least pitch that their rules allow or in step with the straps.
-
-and routed again with Metal4 at the least pitch (570,178 to 662,447 tracks). With the rail stacks
-narrowed the first route is no longer that full, the warning does not come in attempts 1 and 3, and
-the saved Metal4 capacity is that of the 0.48 um grid (3,191,240 gcell tracks, as on Metal2, against
-3,690,674 in 1.3.1). The router has an option that forbids the closer tracks. It is not set,
-because the project keeps the router's own options under ``tools/``.
+router warned at the seventh extra round of the congested first route that the tracks could not
+carry the wires, and routed again with Metal4 at the least pitch that its rules allow (570,178 to
+662,447 tracks, ``tools/logs/dbf_chip_spine_tracks.txt``). With the rail stacks narrowed the
+first route is no longer that full, the warning does not come in attempts 1 and 3, and the saved
+Metal4 capacity is that of the 0.48 um grid (3,191,240 gcell tracks, as on Metal2, against 3,690,674
+in 1.3.1). The router has an option that forbids the closer tracks. It is not set, because nothing
+calls for it now, and an option of the router's own would belong under ``tools/``.
 
 Timing, supply and sign-off
 ---------------------------
@@ -307,7 +305,8 @@ What was not checked
 * DRC, LVS and the other sign-off checks were not run on this layout.
 * Attempt 2's layout was not taken further. The branch of the clock tree stage's setup repair can
   flip again on any change that moves the placement, and then brings back about 1,800 buffers and
-  39% more wire. Watch ``Removed N buffers`` in ``4_1_cts.log``.
+  39% more wire. The count of buffers that this repair removes, in ``4_1_cts.log``, shows the
+  branch.
 * 270 edges stay over the adjusted capacity, so the row in ``signoff/pending`` stays with this
   figure. Lowering the hub's utilization is barred by the floorplan check's 68%, and a split of the
   FIFO into the east column would lengthen its buses.
