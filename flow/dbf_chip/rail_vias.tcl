@@ -8,20 +8,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strap_pitch [expr {round(28.0 * $dbu)}]
 set keep_every 4
+set core [$block getCoreArea]
 
-# gather the stacks of each rail by its net and height
+# gather the stacks of each rail by its net and height, leaving out those at the core ring
 array set stacks {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
       set via [$box getBlockVia]
-      if {$via eq "NULL" || ![regexp {^via(?:[1-4]_[2-5]|5_6)_10000_440_} [$via getName]]} continue
+      if {$via eq "NULL" || ![regexp {^via(?:[1-4]_[2-5]|5_6)_} [$via getName]]} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x <= [$core xMin] || $x >= [$core xMax]} continue
       lappend stacks($name,$y) [list $x $box]
     }
   }
+}
+if {![array size stacks]} {
+  error "rail vias: no via stack between the rails and the TopMetal1 straps"
 }
 
 # split each rail's stacks into runs one strap pitch apart and thin each run
