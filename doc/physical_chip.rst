@@ -328,6 +328,10 @@ the ring's north and south sides below TopMetal2 and try it again.
      - Metal1
      - 0.44 wide
      - every top-logic row
+   * - Rail stacks
+     - Metal1 to TopMetal1
+     - 4 cuts a level (1.5 wide)
+     - one in four along rails of seven stacks or more, every stack on shorter rails (revision 3)
    * - Beam connection
      - TopVia2 arrays
      -
@@ -640,7 +644,9 @@ chip-route-usage`` reads a copy of the global route database (``USAGE_DB``, by d
 ``5_1_grt.odb``) into ``USAGE_DIR`` and counts the edges over the adjusted capacity and over every
 track less blockages, with the worst of them. On the layout of release 1.2 (a clean build of
 ``daf8491``), 12,560 edges are over the adjusted capacity and 3,399 over the real one, all on Metal4
-beside the supply via stacks of the spine and the east column (``runs/pin_plan.rst``).
+beside the supply via stacks of the spine and the east column (``runs/pin_plan.rst``). With the
+narrow and thinned stacks of revision 3, 270 are over the adjusted capacity and none over the real
+one (``runs/chip_spine_tracks.rst``).
 
 Before detailed routing, ``flow/dbf_chip/decaps.tcl`` fills every free stretch of the rows with the
 kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and the gaps under four sites with fill
@@ -1006,12 +1012,15 @@ to 14 wires, which is where the 3,399 edges over the real capacity of 1.3.1 lie.
 each rail-to-strap stack to four cuts a level (1.5 um wide), which leaves 12.4 free tracks in the
 spine and 12.9 in the east column. The rails' stacks onto the core ring (14 um, 34 cuts a level)
 close the band between the east column and the ring in the same way, where 229 Metal4 edges of
-1.3.1 carried 8 wires over 6 free tracks, so they get the same limit. Every rail still joins every
-strap and ring side it crosses, and the straps, the ring, the beams' feed and the pad straps are
-unchanged.
+1.3.1 carried 8 wires over 6 free tracks, so they get the same limit. With the narrow stacks the
+first global route still left 714 edges over the adjusted capacity, under the stacks of the long
+rails in the spine. ``flow/dbf_chip/rail_vias.tcl`` therefore keeps one stack in four along each
+rail of seven stacks or more (one every 112 um of a net) and every stack of the shorter rails in the
+west strip and the channels. The ring's stacks stay. The straps, the ring, the beams' feed and the
+pad straps are unchanged (``runs/chip_spine_tracks.rst``).
 
 What the grid gives up is the stack's resistance: about 22 ohm from Metal1 to TopMetal1 instead of
-about 3.7. One stack feeds 28 um of a rail pair. At 1.25 times peak the stacks carry 5.4 uA on
+about 3.7. With every stack kept, one stack feeds 28 um of a rail pair. At 1.25 times peak the stacks carry 5.4 uA on
 average and 25 uA at the 99th percentile, and the worst, at clock buffer clusters, 55 uA, so a stack
 adds 0.1 mV on average and about 1.0 mV at the worst. A cut then carries 14 uA, 3.5% of Via1's
 limit. The chip's share of the drop is 0.9% (10.8 mV), and the router's solve of
@@ -1019,8 +1028,10 @@ limit. The chip's share of the drop is 0.9% (10.8 mV), and the router's solve of
 straps and not of the stacks. The change stands if sign-off's drop and the router's solve at the
 sign-off load stay within 10.8 mV and electromigration within 70% at 1.25 times peak. The shares
 of 0.9% and 0.6% are of the workload's drop (``Power grid and IR drop`` above), so the sign-off
-load, which is the workload's, is the load that they are judged at. Otherwise the stacks grow to six
-cuts, or keep full width in the capture strips, where the signal tracks are not short.
+load, which is the workload's, is the load that they are judged at. With one stack in four on the
+long rails a stack feeds up to 112 um of rail, and the change stands on the solve of the whole grid,
+not on this estimate. Otherwise the stacks grow to six cuts, or keep full width in the capture
+strips, where the signal tracks are not short.
 
 If edges over the real capacity remain, hub logic moves into the empty rows of the east column
 (y 363 to 1421 um and 2180 to 2878 um, about 530,000 um2), placed at the same start utilization of
