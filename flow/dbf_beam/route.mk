@@ -11,8 +11,9 @@ export POST_GLOBAL_ROUTE_TCL = $(BEAM_FLOW_DIR)/global_route.tcl
 # The router's rounds against overflow were still gaining when the stock 30 ran out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
-# detailed route
+# detailed route, with the decaps placed first
+export PRE_DETAIL_ROUTE_TCL = $(BEAM_FLOW_DIR)/decaps.tcl
 export POST_DETAIL_ROUTE_TCL = $(BEAM_FLOW_DIR)/detail_route.tcl
 
-# Plain fill cells only, because the kit's decap cells break rule M1.b.
+# Plain fill cells after routing, where decap cells would break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
