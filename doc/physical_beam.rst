@@ -3,9 +3,9 @@ Beam partition layout
 
 ``dbf_beam`` is hardened once and placed four times in ``dbf_chip``. This part describes the block
 as it is laid out in its own orientation (R0, the copy ``u_beam0`` in the south-west corner of the
-core): its outline, the sample memories, the pins, the power grid, the port budgets, the scan chain,
-the clock tree, routing and the views handed to the top. In R0 the
-outer edge of the block is south and the spine edge north, and the corner that faces the hub is the
+core): its outline, the sample memories, the pins, the power grid and its decap cells, the port
+budgets, the scan chain, the clock tree, routing and the views handed to the top. In R0 the outer
+edge of the block is south and the spine edge north, and the corner that faces the hub is the
 north-east one. The copies in MY, MX and R180 bring the same edges and corner to the hub.
 
 The block is built by the flow in ``flow/dbf_beam`` from the constraints in ``constraints/``. The
@@ -177,6 +177,62 @@ there (``runs/dbf_beam_grt_congestion.rst``). Sign-off holds the static drop ins
 0.6% of the supply. The routed block drops 0.08% (0.93 mV) at the workload's power, with every
 strap fed along its whole length.
 
+Decap cells
+~~~~~~~~~~~
+
+Before detailed routing, ``flow/dbf_beam/decaps.tcl`` fills every free stretch of the rows with the
+kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and the gaps under four sites with
+fill cells, as the chip's flow does. The router then keeps its Metal1 clear of them. Decap cells
+placed after routing, in the flow's fill step, can break the kit's rule M1.b against the wires, so
+that step places plain fill only and now finds every site taken.
+
+The decaps take whatever the placed cells leave, so their amount follows from the placement. A
+cell's capacitance is that of its two gates held across the supply, from an AC analysis of the
+kit's cell netlist with the typical models at 1.2 V and 25 C. The figures are those of the layout
+in ``runs/dbf_beam_decaps.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Value
+     - Unit
+   * - Free sites after detailed placement, 0.48 x 3.78 um each
+     - 174,964
+     - sites
+   * - Free area
+     - 317,455
+     - um2
+   * - ``sg13g2_decap_8`` (3.36 um wide, 12.70 um2, 35.5 fF)
+     - 19,051
+     - cells
+   * - ``sg13g2_decap_4`` (1.92 um wide, 7.26 um2, 17.9 fF)
+     - 5,299
+     - cells
+   * - Decap area, 24,350 cells
+     - 280,421
+     - um2
+   * - Share of the free area
+     - 88.3
+     - %
+   * - Capacitance added, 19,051 x 35.5 fF + 5,299 x 17.9 fF
+     - 771
+     - pF
+   * - Capacitance switched each cycle in the workload, 48.5 mW / (1.44 V2 x 155 MHz)
+     - 217
+     - pF
+
+The remaining 11.7% of the free area lies in gaps of one to three sites (7,821 ``sg13g2_fill_1``
+and 6,295 ``sg13g2_fill_2``), which no decap cell fits. The decaps hold 3.5 times the charge that
+the workload switches in a cycle, and 16 times that of the clock tree (11.0 mW, 49 pF). Their
+leakage at the typical corner is 0.017 mW in all (0.7 nW a cell). The supply current at 1.25 times
+the peak rises by 0.1%, and the worst electromigration branch stays at 12.6% of the DC limit.
+Sign-off's solver reads 0.84 mV of static drop, against 0.78 mV without decaps, while the router's
+network keeps its 1.09 mV at 1.25 times the peak. Sign-off has no check of dynamic drop, so the
+supply noise that the decaps save is not measured. The netlists leave the decaps out as they do
+fill, and the floorplan check reads the placed block, before the decaps go in.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -272,9 +328,9 @@ Signals are routed on Metal2 to Metal5. Metal1 carries only the cells' pins and 
 TopMetal1 the supply straps. Global routing keeps 55% of Metal2, 50% of Metal3 and 15% of Metal4
 and Metal5 in reserve for the detailed router (the beam lowers the shared 65% on Metal2 in
 ``flow/dbf_beam/global_route_setup.tcl``). Antennas are repaired after global routing with a 30%
-margin below the limits, so that the detailed routes seldom need another round. After detailed
-routing the rows are filled with the kit's plain fill cells. The decap cells are left out because
-they break rule M1.b.
+margin below the limits, so that the detailed routes seldom need another round. The decap cells
+go in before detailed routing (see Decap cells), so the flow's fill step after it finds no free
+site.
 
 Spare cells
 ~~~~~~~~~~~
@@ -344,7 +400,7 @@ placement, scan), ``clock_tree.mk`` and ``route.mk``.
    * - ``beam-grt``
      - global route with repair and antenna repair, ``build/beam_flow/dbf_beam_grt.def``
    * - ``beam-route``
-     - detailed route and fill, ``build/beam_flow/dbf_beam_routed.def``
+     - decaps, detailed route and fill, ``build/beam_flow/dbf_beam_routed.def``
    * - ``beam-final``
      - final database, extraction, netlist, ``6_final.def`` and ``6_final.gds``
    * - ``beam-routed-views``
