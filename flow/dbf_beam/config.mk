@@ -45,8 +45,11 @@ export POST_DETAIL_PLACE_TCL = $(BEAM_FLOW_DIR)/placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(BEAM_FLOW_DIR)/global_placed.tcl
 
 # spare cell groups within reach of every register, for metal-only changes
+# Groups are spread at 140 um, so that legalization's moves keep every cell within the 150 um of
+# the coverage check.
 export SPARE_RADIUS = 150
-export SPARE_CLOCK = clk_core
+export SPARE_SITE_RADIUS = 140
+export SPARE_CLOCKS = core clk_core
 export SCAN_CHAINS = {scan_in scan_out clk_core}
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 

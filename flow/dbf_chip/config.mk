@@ -57,8 +57,11 @@ export SCAN_CHAINS = {u_pad_scan_in_4/p2c u_pad_scan_out_4/c2p clk_core} \
                      {u_pad_scan_in_6/p2c u_pad_scan_out_6/c2p spi_sck}
 
 # spare cell groups within reach of every register, for metal-only changes
+# Groups are spread at 140 um, so that legalization's moves keep every cell within the 150 um of
+# the coverage check. The output bus registers are on clk_core.
 export SPARE_RADIUS = 150
-export SPARE_CLOCK = u_pad_clk_core/p2c
+export SPARE_SITE_RADIUS = 140
+export SPARE_CLOCKS = core u_pad_clk_core/p2c ebus u_pad_ebus_clk/p2c spi u_pad_spi_sck/p2c
 
 # clock trees
 # IHP's fanout limit of 8 binds the leaf clusters. The skew bound keeps the bus clock's capture
