@@ -92,24 +92,6 @@ foreach name [dict keys $clock_nets] {
 
 # In each square of the grid, take the register nearest the square's centre. A square's
 # half-diagonal is the radius, so a group near its centre serves the whole square.
-set pitch [expr {$radius * sqrt(2.0)}]
-set best [dict create]
-foreach register $registers {
-  lassign $register x y
-  set column [expr {int(floor($x / $pitch))}]
-  set row [expr {int(floor($y / $pitch))}]
-  set distance [expr {hypot($x - ($column + 0.5) * $pitch, $y - ($row + 0.5) * $pitch)}]
-  set key "$column,$row"
-  if {![dict exists $best $key] || $distance < [lindex [dict get $best $key] 0]} {
-    dict set best $key [list $distance $x $y]
-  }
-}
-set sites {}
-foreach key [lsort [dict keys $best]] {
-  lappend sites [lrange [dict get $best $key] 1 2]
-}
-
-# add a group beside any register that is still too far from one
 proc nearest_site {x y sites} {
   set nearest inf
   foreach site $sites {
@@ -118,10 +100,46 @@ proc nearest_site {x y sites} {
   }
   return $nearest
 }
-foreach register $registers {
-  lassign $register x y
-  if {[nearest_site $x $y $sites] > $radius} { lappend sites [list $x $y] }
+
+proc grid_sites {registers pitch radius offset_x offset_y} {
+  set best [dict create]
+  foreach register $registers {
+    lassign $register x y
+    set column [expr {int(floor(($x - $offset_x) / $pitch))}]
+    set row [expr {int(floor(($y - $offset_y) / $pitch))}]
+    set distance [expr {hypot($x - $offset_x - ($column + 0.5) * $pitch, $y - $offset_y - ($row + 0.5) * $pitch)}]
+    set key "$column,$row"
+    if {![dict exists $best $key] || $distance < [lindex [dict get $best $key] 0]} {
+      dict set best $key [list $distance $x $y]
+    }
+  }
+  set sites {}
+  foreach key [lsort [dict keys $best]] {
+    lappend sites [lrange [dict get $best $key] 1 2]
+  }
+
+  # add a group beside any register that is still too far from one
+  foreach register $registers {
+    lassign $register x y
+    if {[nearest_site $x $y $sites] > $radius} { lappend sites [list $x $y] }
+  }
+  return $sites
 }
+
+# Shift the grid in quarter steps and keep the shift that needs the fewest groups. A fixed grid
+# cuts the hub's narrow strip into two rows of squares and puts twice the groups there.
+set pitch [expr {$radius * sqrt(2.0)}]
+set sites {}
+foreach step_x {0 1 2 3} {
+  foreach step_y {0 1 2 3} {
+    set trial [grid_sites $registers $pitch $radius [expr {$step_x * $pitch / 4}] [expr {$step_y * $pitch / 4}]]
+    if {$sites eq {} || [llength $trial] < [llength $sites]} {
+      set sites $trial
+      set shift [list $step_x $step_y]
+    }
+  }
+}
+puts "spares: grid shifted by ($shift) quarter squares, [llength $sites] groups"
 
 # place one spare cell at a group's site
 proc add_spare {block master name x y} {
