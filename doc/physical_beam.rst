@@ -279,13 +279,15 @@ they break rule M1.b.
 Spare cells
 ~~~~~~~~~~~
 
-After the scan chain is stitched on the first global placement, ``flow/common/spares.tcl`` adds 38
-groups of spare cells (532 cells, 8,070 um2) so that every one of the 6,273 registers is within
-149.1 um of a group (``make place``, 23 December 2026). A group holds two NAND2, two NOR2, two
-inverters, an XOR2, a 2:1 multiplexer, a buffer, two flops with reset on ``clk_core`` and the three
-tie-low cells that hold their inputs. The method and the mix are described in
-``doc/physical_chip.rst`` (Spare cells and the revision code). The groups fit in release 1.0's
-outline, and the start utilization stays that of the frozen netlist.
+After the scan chain is stitched on the first global placement, ``flow/common/spares.tcl`` adds 35
+groups of spare cells (1,400 cells, 15,050 um2) so that every one of the 6,273 registers is within
+140 um of a group's site (``make place``, 24 December 2026, commit ``4eb4b5b``). A group holds four
+NAND4, two NOR4, eight NAND2, four NOR2, six inverters, two XOR2, a 2:1 multiplexer, a buffer, two
+flops on ``clk_core`` with their reset pins tied high, eight tie-low cells and two tie-high cells.
+The beam has one clock, so every group has its flops on it. The method, the mix and the coverage
+check are described in ``doc/physical_chip.rst`` (Spare cells and the revision code). The groups fit
+in release 1.0's outline, and the start utilization stays that of the frozen netlist. Placement
+adds 10.4 points to it (9.8 with the smaller groups of 1.3.1), within the floorplan check's 13.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~

@@ -703,56 +703,150 @@ Spare cells and the revision code
 Both levels carry groups of spare cells, so that a later fix can be made by changing metal alone.
 ``flow/common/spares.tcl`` adds them right after the scan chains are stitched on the first global
 placement, inside the outlines of release 1.0, so the start utilization stays that of the frozen
-netlist. It lays a grid of 212 um squares (a half-diagonal of 150 um) over the level, puts a group
-at the register nearest the centre of every square that holds registers, and adds a group beside
-any register that is still more than 150 um from one. The cells are marked dont-touch, so repair
-leaves them, and legalization puts them on the nearest free sites.
+netlist. It lays a grid of 198 um squares (a half-diagonal of 140 um, ``SPARE_SITE_RADIUS``) over
+the level, puts a group at the register nearest the centre of every square that holds registers,
+and adds a group beside any register that is still more than 140 um from one. The grid is tried at
+16 shifts of a quarter square and the one that needs the fewest groups is kept, because a grid that
+cuts the hub's 180 um strip in two puts two rows of groups into it. Legalization moves
+the cells by a few microns, and the 10 um between the site radius and the coverage radius of
+150 um (``SPARE_RADIUS``) absorbs that. The cells are marked dont-touch, so repair leaves them.
+
+The gates of a group are sized on the revision 2 change, the one metal fix this chip has needed.
+``make spare-synth`` synthesizes the element bus FIFO (``rtl/top/ebus_fifo.sv``) alone, as
+``rtl/`` holds it and with the change of ``flow/spares/drop_saturation.patch``, and
+``scripts/spare_coverage.py`` finds the registers whose next state differs between the two netlists
+(the 16 bits of ``drop_binary``, each compared over every pattern of its inputs). Synthesis rebuilds
+the counter's increment as well as adding the all-ones detect, so the cells ahead of those registers
+are written as the spare cells that make them (an XNOR2 as an XOR2 and an inverter, an OR4 as a NOR4
+and an inverter, an A221OI as three NAND2 and a NOR2, and so on) before the two revisions are
+compared:
+
+.. list-table:: Cells ahead of the 16 drop counter registers (``make spare-coverage``, build of ``4eb4b5b``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Spare cell
+     - Revision 1
+     - Revision 2
+     - Needed
+   * - ``sg13g2_nand4_1``
+     - 0
+     - 4
+     - 4
+   * - ``sg13g2_nor4_1``
+     - 0
+     - 1
+     - 1
+   * - ``sg13g2_nand2_1``
+     - 8
+     - 15
+     - 7
+   * - ``sg13g2_nor2_1``
+     - 9
+     - 12
+     - 3
+   * - inverter
+     - 13
+     - 17
+     - 4
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_nand3_1``
+     - 19, 5, 1
+     - 17, 0, 1
+     - 0
+
+A group holds that need with some room, a flop pair on each clock that has a register within its
+reach, and the tie cells that hold every input:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 35 15 50
 
    * - Cell
      - Per group
      - Connection
+   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 4, 2
+     - inputs tied low
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
+     - 8, 4
      - inputs tied low
    * - ``sg13g2_inv_2``
-     - 2
+     - 6
      - input tied low
    * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
-     - 1 each
+     - 2, 1, 1
      - inputs tied low
    * - ``sg13g2_dfrbp_1`` (flop with reset)
-     - 2
-     - clock on the level's core clock, D and RESET_B tied low
+     - 2 on each clock with a register within 140 um
+     - clock pin on that clock's root net, D tied low, RESET_B tied high
    * - ``sg13g2_tielo``
-     - 3
+     - 8 or 9
      - drives at most eight spare inputs, the kit's fanout limit
+   * - ``sg13g2_tiehi``
+     - 2 or more
+     - drives the flops' reset pins, and one is left free
 
-A group holds 14 cells and 212 um2. The spare flops hang on the core clock tree, so that a later
-state machine needs no clock route of its own. The build of 23 December 2026 (``make place``) gave:
+A group on one clock holds 40 cells and 430 um2, and each further clock adds two flops and a tie
+cell (112 um2). A spare NAND4 can serve as a NAND2 or NAND3 with its free inputs moved to the free
+tie-high cell, and a NOR4 as a NOR2 or NOR3 with its free inputs left on a tie-low cell. One gate
+serves one gate of the fix. A NAND is never taken for a NOR, an AND or an OR, and a four-input gate
+never stands in for two smaller gates, because that would need an inner node it does not have. A
+left-over NAND or NOR serves as an inverter in the same way.
+
+The spare flops are put on the clocks by their registers. The script follows each register's clock
+pin back through buffers, inverters and clock gates to its root net and counts the registers of
+each clock that ``SPARE_CLOCKS`` names: ``clk_core`` (``u_pad_clk_core/p2c``), ``ebus_clk``
+(``u_pad_ebus_clk/p2c``) and ``spi_sck`` (``u_pad_spi_sck/p2c``) at the chip, and ``clk_core`` at the
+beam. A group gets two flops on every clock that has a register within 140 um of it, so a bus clock
+flop stands among the capture registers and the bus side of the FIFO, and an SPI flop beside the SPI
+block. The flop's clock pin is on the root net before the clock trees are built, so each flop lands
+on a leaf of its own clock's tree. The reset pin is tied high, so a fix that needs a plain register
+reconnects only D and Q. One that needs a reset moves RESET_B to the reset net of a register of the
+same clock, and ``make spare-coverage`` checks that one is within 150 um of every spare flop.
+
+The output bus has no register of its own clock. The framer's divide-by-four register on
+``clk_core`` drives the ``obus_clk`` pad, the SDC generates ``obus_clk`` on the port, and
+``obus_data`` and ``obus_valid`` are ``clk_core`` registers timed to it by a multicycle path. A
+spare flop on the divided net would be unclocked in the timer and would put a tree on the forwarded
+clock, so the output bus gets ``clk_core`` flops beside its ten registers, and a fix there is made
+the way the framer makes its own outputs. The bus clock's falling-edge capture registers use the
+same root through an inverter, so a falling-edge spare needs a spare inverter on its clock pin.
+
+The build of 24 December 2026 (``make place FLOW_THREADS=3``, commit ``4eb4b5b``) gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 20 25
+   :widths: 22 12 12 16 38
 
    * - Level
      - Groups
      - Cells
-     - Registers
-     - Farthest register from a group
+     - Area
+     - Spare flops
    * - ``dbf_beam``
-     - 38
-     - 532
-     - 6,273
-     - 149.1 um
+     - 35
+     - 1,400
+     - 15,050 um2
+     - 70 on ``clk_core``
    * - ``dbf_chip`` (top logic)
-     - 26
-     - 364
-     - 4,423
-     - 148.1 um
+     - 33
+     - 1,383
+     - 16,553 um2
+     - 56 on ``clk_core``, 40 on ``ebus_clk``, 12 on ``spi_sck``
+
+Placement adds 10.4 points to the beam's start utilization (9.8 with the groups of release 1.3.1),
+7.6 to the hub's (5.7) and 5.5 to the east column's (3.4), all within the floorplan check's 13. The
+hub's groups hold 8,138 um2 of its 302,300 um2. With the grid unshifted the chip had 37 groups, the
+hub's growth was 8.7 points, and global routing detoured the array power path around the crowded
+hub to -1.512 ns of setup, where the shifted grid gives +0.955 ns (``runs/spare_coverage.rst``).
+
+``make spare-coverage`` reads both placed DEFs, counts for every register the spare cells within
+150 um by kind and the spare flops on its own clock, and fails if any register is short of the need
+above or of one flop, if a spare flop has no register reset within reach or sits on no listed clock,
+or if an input cannot be read. It prints each group's cells and whether they cover the need alone.
+``make spare-coverage-cases`` runs it on the small layouts of ``tests/cases/spares``: a group with
+the whole mix passes, and a group with one NAND4 too few, one whose flops are on another clock, one
+230 um away and a DEF that ends before its nets must each fail on its reason.
 
 The spares take no part in the function: their outputs are unconnected and their inputs constant.
 The scan chains leave them out, and the floorplan check counts their flops apart from the plain flops
