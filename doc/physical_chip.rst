@@ -800,7 +800,9 @@ each clock that ``SPARE_CLOCKS`` names: ``clk_core`` (``u_pad_clk_core/p2c``), `
 beam. A group gets two flops on every clock that has a register within 140 um of it, so a bus clock
 flop stands among the capture registers and the bus side of the FIFO, and an SPI flop beside the SPI
 block. The flop's clock pin is on the root net before the clock trees are built, so each flop lands
-on a leaf of its own clock's tree. The reset pin is tied high, so a fix that needs a plain register
+on a leaf of its own clock's tree. On the routed chip every one of the 108 spare flops hangs on a
+buffer of its own clock's tree, and sign-off's clock, constraint and structure checks pass
+(``runs/spare_coverage.rst``). The reset pin is tied high, so a fix that needs a plain register
 reconnects only D and Q. One that needs a reset moves RESET_B to the reset net of a register of the
 same clock, and ``make spare-coverage`` checks that one is within 150 um of every spare flop.
 

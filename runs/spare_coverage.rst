@@ -154,5 +154,6 @@ Not checked
 -----------
 
 Neither level had a whole sign-off with the new groups, and the chip was not filled. Slack, IR, DRC
-and LVS were not judged. The figures come from the floorplan, grid and fences of release 1.3.1. The revision's new hub fence and grid will move the
-groups, so ``make spare-coverage`` and the growth figures must be read again on that floorplan.
+and LVS were not judged. The figures come from the floorplan, grid and fences of release 1.3.1. The
+revision's new hub fence and grid will move the groups, so ``make spare-coverage`` and the growth
+figures must be read again on that floorplan.
