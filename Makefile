@@ -14,6 +14,7 @@ include flow/mutants/Makefile.inc
 include flow/handoff/Makefile.inc
 include flow/routing/Makefile.inc
 include flow/images/Makefile.inc
+include flow/spares/Makefile.inc
 
 .PHONY: all ci lock bench bench-beam bench-chip unit-tests unit-top-control error-path place views early check-floorplan images \
         route layout-checks layout-checks-beam layout-checks-chip own-checks signoff
@@ -80,7 +81,7 @@ layout-checks-chip:
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
             interface-timing-cases netlist-sims power-cases handoff-cases route-usage-cases mutant-proofs \
-            bench-mutants bench-mutants-bad layout-hashes-cases
+            bench-mutants bench-mutants-bad layout-hashes-cases spare-coverage spare-coverage-cases
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Each step is a make of its own, as in CI. The bounded mutant checks and the beam's sign-off run

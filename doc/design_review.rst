@@ -420,9 +420,10 @@ build. The plan was then fixed as below.
        ``sg13g2_and4_1`` and one ``sg13g2_nor3_1``, which no planned group holds, so it would fail
        everywhere.
      - serious
-     - The check maps each cell of the difference onto the cells that a group holds (a four-input
-       AND as a NAND4 and an inverter, a three-input NOR as a NOR4 with one input tied low) before
-       it counts.
+     - The check finds the registers whose next state differs between the two revisions and
+       writes the cells that feed them as spare cells (a NAND or NOR of n inputs stands in for one
+       of fewer inputs) before it counts, so the need is four NAND4, one NOR4, seven NAND2, three
+       NOR2 and four inverters.
      - ``make spare-coverage`` (``runs/spare_coverage.rst``)
    * - V3
      - The beam plan kept the beam's spares as they were, while the spare script is shared by both
@@ -462,7 +463,8 @@ build. The plan was then fixed as below.
      - The spare flop's reset was said to be on its domain's reset and, two lines later, to be
        joined by a metal change. The script ties it low.
      - minor
-     - The plan says that D and reset are tied low and a metal change joins them.
+     - The plan says that D is tied low and the active-low reset high, and a metal change joins
+       them. The coverage check needs a reset net of the flop's domain within 150 um.
      - ``make spare-coverage``
    * - V9
      - The plan named runs that did not yet exist.

@@ -1173,9 +1173,12 @@ Spare groups
 
 Revision 2 could not be built from the spares of 1.2. Its saturating drop count needs a compare of
 16 bits, and the two groups within reach held only two-input gates, so the change went through the
-counter's own scan multiplexers. Revision 3's groups are sized from that change: the bus FIFO is
-synthesized as revision 1 and as revision 2, and the difference, counted by cell type, is what
-every group must be able to build within 150 um of any register. Each group holds:
+counter's own scan multiplexers. Revision 3's groups are sized from that change. The bus FIFO is synthesized as revision 1 and as
+revision 2, the registers whose next state differs are found (the 16 bits of ``drop_binary``), and
+the cells that feed them are written as the spare cells that would build them. The difference is
+four NAND4, one NOR4, seven NAND2, three NOR2 and four inverters, and no register. A NAND of n
+inputs stands in for one NAND of fewer inputs with its free inputs tied high, and a NOR likewise
+with its free inputs tied low. Each group holds:
 
 .. list-table::
    :header-rows: 1
@@ -1201,8 +1204,9 @@ every group must be able to build within 150 um of any register. Each group hold
      - the constants of a revision code or a held input
 
 A flop's clock pin is wired to its domain's clock when the group is made, so that the tree builder
-balances it with that domain's registers. Its D and reset inputs are tied low, and a metal change
-joins them to the logic and to the domain's reset.
+balances it with that domain's registers. Its D input is tied low and its active-low reset tied
+high, and a metal change joins them to the logic and to a reset net of the domain, which the
+coverage check finds within 150 um of every spare flop.
 Each register's clock is traced back through buffers and clock gates to its root (``clk_core``,
 ``ebus_clk`` or ``spi_sck``), and a group gets flops of every domain that has a register within its
 reach, so a flop of the bus or the SPI domain sits only where that domain's registers are. The
