@@ -327,3 +327,66 @@ named in the last column, in this folder.
      - 0
      - 470,742
      - ``eco_rev2.rst``
+   * - dbf_chip
+     - revision 3 grid, attempt 1: four-cut rail stacks, detailed route (copy of the 1.3.1 beam)
+     - -
+     - -
+     - -
+     - 918 edges over adjusted capacity, 0 over real
+     - 0
+     - -
+     - ``chip_spine_tracks.rst``
+   * - dbf_chip
+     - revision 3 grid, attempt 2: one stack in two kept, global route
+     - -
+     - -
+     - -
+     - 7,159 over adjusted, 920 over real
+     - 0
+     - -
+     - ``chip_spine_tracks.rst``
+   * - dbf_chip
+     - revision 3 grid, attempt 3: one stack in four kept on long rails, sign-off slack, grid, routing, IR
+     - +1.313
+     - 0
+     - +0.132
+     - 270 over adjusted, 0 over real
+     - 0
+     - -
+     - ``chip_spine_tracks.rst``
+   * - dbf_beam
+     - decaps before detailed routing, sign-off (1.3.1 placement)
+     - +0.616
+     - 0
+     - +0.098
+     - -
+     - 0
+     - 854,720
+     - ``dbf_beam_decaps.rst``
+   * - both
+     - revision 3 spare groups, placement and global route (1.3.1 floorplan)
+     - +0.955 (chip, global route)
+     - -
+     - +0.197
+     - -
+     - 0
+     - -
+     - ``spare_coverage.rst``
+   * - dbf_chip
+     - ring's own pad connection, second attempt (1.3.1 layout under the trial grid)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``pad_ring_connect.rst``
+   * - both
+     - GDS written twice from one database, time fields cleared
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``gds_hashes.rst``
