@@ -93,6 +93,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export PRE_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/decaps.tcl
 export POST_DETAIL_ROUTE_TCL = $(CHIP_FLOW_DIR)/detail_route.tcl
 
+# hold on the routed chip, timed with sign-off's extraction in OpenROAD
+# The target is release 1.0's +0.132 ns with 18 ps in hand. Fill and the final stage change no
+# delay after this point, so the stage's last figure is sign-off's.
+export CHIP_HOLD_TARGET = 0.15
+export CHIP_TIMER = openroad
+
 # Plain fill cells after routing, where decap cells would break rule M1.b. The decaps go in
 # before detailed routing.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
