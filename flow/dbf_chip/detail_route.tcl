@@ -61,24 +61,28 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
-  # put a delay cell before each endpoint, beside its register
+  # put a delay cell before each endpoint, at its pin
   estimate_parasitics -global_routing
   global_route -start_incremental
   set touched {}
   set added {}
   dict for {name slack} $ends {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      puts "hold: $name left at [format %.4f $slack] ns, it is a port"
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup < $setup_floor} {
       puts "hold: $name left at [format %.4f $slack] ns, its setup slack is [format %.3f $setup] ns"
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set cell [insert_buffer -buffer_cell [delay_cell [expr {$::hold_target - $slack}]] \
-      -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_route -net_name hold_route_net]
+      -load_pins $pin -location [list $x $y] -buffer_name hold_route -net_name hold_route_net]
     set cell [$block findInst [get_full_name $cell]]
     lappend added $cell
     lappend touched [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
