@@ -271,8 +271,10 @@ Sign-off's ``placement``, ``routing``, ``antenna`` and ``grid`` checks passed on
 run of their own (``--only placement,routing,antenna,grid``), with no router violation. The
 checker's own markers at its tiles' edges, which sign-off leaves out, were those of 1.3.1 in number
 and place but one that moved by 65 nm. Signal wire grew from 1,758,688 to 1,760,366 um and the vias
-from 230,363 to 230,585. DRC and LVS were not run on this layout. The stage takes out 60 decap and
-fill cells of 78,200 and adds 29 cells, so the IR and EM figures of 1.3.1 should hold. The stage
+from 230,363 to 230,585. A further run (``--only equiv,clocks,power,ir``) passed too: the static
+drop stayed at 6.531 mV (0.544%), the chip's power rose from 224.360 to 224.376 mW, and clock skew
+and port skew moved by under 1 ps. DRC, LVS and the project's EM script were not run on this
+layout. The stage takes out 60 decap and fill cells of 78,200 and adds 29 cells. The stage
 runs on every build, so a chip with another placement (revision 3's grid and hub fence) gets its
 own list of endpoints, and it prints the endpoints that two rounds leave under the target without
 stopping the flow.
