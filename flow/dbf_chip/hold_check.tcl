@@ -15,9 +15,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $def
 
-# Extract as sign-off does: the kit's rules and the technology LEF's cut resistances, one set
-# for both corners. The router's own extraction read the FIFO entries' gated clock wires at half
-# of this and passed hold paths that sign-off found 0.1 ns shorter.
+# Extract as sign-off does, with the kit's rules and the technology LEF's cut resistances. The
+# router's own extraction read the FIFO entries' gated clock wires at half of this and passed hold
+# paths that sign-off found 0.1 ns shorter.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $listing].spef
