@@ -1156,64 +1156,22 @@ gives a via 2 ohm where the technology LEF gives 20 ohm a cut. Corner mixing is 
 since ``ebus_clk`` is a primary clock and a session with the fast corner alone gives the same
 +0.201 ns.
 
-Revision 3 adds a hold stage after detailed routing. The routed chip is extracted with the kit's
-extraction rules, hold is timed in both modes at the fast corner and setup at the slow one, and a
-delay cell goes in front of each hold endpoint under 0.15 ns where its slow-corner setup slack stays
-over 1.0 ns. The chip's decaps fill every free site before detailed routing, so the stage takes
-out only the decap and fill cells under each new delay cell, legalizes with every other cell fixed,
-and closes the gaps with plain fill, since a decap placed after routing breaks rule M1.b. The
-stage then routes the touched nets again and repeats, at most three rounds. The
-0.15 ns target is 0.132 ns (the release 1.0 figure, which revision 3 must reach) and a guard for
-the fill, metal fill and last reroute that come after the stage. The guard is the spread between
-the stage's extraction and sign-off's at the same endpoints, and the target rises by any spread
-over 18 ps.
+Revision 3 adds a hold stage after detailed routing (``flow/dbf_chip/detail_route.tcl``). The
+routed chip is written as DEF and extracted with the kit's extraction rules and the technology LEF's
+cut resistances (``flow/dbf_chip/hold_check.tcl``), and hold is timed at the fast corner in both
+modes. A delay cell goes in at the pin of each hold endpoint under 0.15 ns whose slow-corner setup
+slack is at least 1.5 ns. The chip's decaps fill every free site before detailed routing, so the
+stage takes the decap and fill cells out, locks every other cell, legalizes the delay cells and
+puts back each decap or fill cell that no delay cell covers, since a decap placed after routing
+cannot be routed around and breaks rule M1.b. The stage then routes the changed nets again and
+repeats, at most two rounds, and prints what is still under the target.
 
-Spare groups
-^^^^^^^^^^^^
-
-Revision 2 could not be built from the spares of 1.2. Its saturating drop count needs a compare of
-16 bits, and the two groups within reach held only two-input gates, so the change went through the
-counter's own scan multiplexers. Revision 3's groups are sized from that change. The bus FIFO is synthesized as revision 1 and as
-revision 2, the registers whose next state differs are found (the 16 bits of ``drop_binary``), and
-the cells that feed them are written as the spare cells that would build them. The difference is
-four NAND4, one NOR4, seven NAND2, three NOR2 and four inverters, and no register. A NAND of n
-inputs stands in for one NAND of fewer inputs with its free inputs tied high, and a NOR likewise
-with its free inputs tied low. Each group holds:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Cell
-     - Count
-     - Use
-   * - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
-     - 4, 2
-     - wide compares, such as a 16-bit all-ones test in five gates
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
-     - 8, 4, 6
-     - enables and their polarity
-   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
-     - 2, 1, 1
-     - count and select logic, a repeater
-   * - ``sg13g2_dfrbp_1``
-     - 2 on each clock of a register within reach
-     - a state bit, on the clock and reset of its domain
-   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - one of each at least
-     - the constants of a revision code or a held input
-
-A flop's clock pin is wired to its domain's clock when the group is made, so that the tree builder
-balances it with that domain's registers. Its D input is tied low and its active-low reset tied
-high, and a metal change joins them to the logic and to a reset net of the domain, which the
-coverage check finds within 150 um of every spare flop.
-Each register's clock is traced back through buffers and clock gates to its root (``clk_core``,
-``ebus_clk`` or ``spi_sck``), and a group gets flops of every domain that has a register within its
-reach, so a flop of the bus or the SPI domain sits only where that domain's registers are. The
-output bus is driven by registers of the core clock. Groups are set 140 um apart at most, so that
-legalization's moves keep every register within 150 um of a whole group. A script of the project
-checks, on both levels' placed layouts, that the spares within 150 um of every register can build
-the synthesized difference by cell type and domain.
+The 0.15 ns target is 0.132 ns (the release 1.0 figure, which revision 3 must reach) and 18 ps,
+about four times the largest change that a round made at an endpoint that it did not pad (4.6 ps).
+Fill and the final stage change no delay: on the 1.3.1 layout all 400 endpoints under 0.2 ns read
+the same before fill as at sign-off, and the stage's list matched sign-off's to 0.1 ps. The router's
+own extraction read the path at +0.209 ns, so the stage runs the open timer. ``HOLD_SLACK_MARGIN``
+stays at 0.2 ns for the earlier repairs (``runs/chip_hold_fifo.rst``).
 
 Pad connection
 ^^^^^^^^^^^^^^
