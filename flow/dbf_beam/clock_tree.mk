@@ -11,6 +11,7 @@ export BEAM_SDC = $(PROJECT_DIR)/constraints/dbf_beam_func.sdc
 # slow corner, with this margin over the 0.05 ns uncertainty.
 export HOLD_SLACK_MARGIN = 0.1
 
-# Repair setup to 0.4 ns of slack on the estimates. Repaired to zero, the lanes' weight-select
-# paths ended at +0.25 ns once extracted, under the margin of the last signed-off layout.
-export SETUP_SLACK_MARGIN = 0.4
+# Repair setup to 0.7 ns of slack on the estimates from the extraction rules, which read within
+# 0.1 ns of sign-off here. At 0.4 ns the beam ended at +0.37 ns once extracted, under the +0.616 ns
+# that the last signed-off layout kept.
+export SETUP_SLACK_MARGIN = 0.7

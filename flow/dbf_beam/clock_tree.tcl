@@ -5,13 +5,17 @@
 set ::clock_tree_built 1
 source $::env(BEAM_SDC)
 set_propagated_clock [all_clocks]
+
+# estimate wires from the extraction rules, as the chip does
+source $::env(WIRE_ESTIMATES_TCL)
 estimate_parasitics -placement
 
-# Ask 0.05 ns more hold margin at the memories' clock pins, for the flow's stages only.
+# Ask 0.1 ns more hold margin at the memories' clock pins, for the flow's stages only.
 # The memories' input wires came out up to 0.09 ns faster once extracted than the
-# estimates that repair pads them by, which left 0.01 ns at sign-off.
+# estimates that repair pads them by, which left 0.01 ns at sign-off, and with the
+# revision 3 spares a memory's address pin kept +0.047 ns at 0.05 ns more.
 set memory_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x16_c2_bm_bist"] -filter "name =~ A_*CLK"]
-set_clock_uncertainty -hold 0.1 $memory_clocks
+set_clock_uncertainty -hold 0.15 $memory_clocks
 
 # repair setup, then hold, at both corners
 repair_timing_helper

@@ -53,6 +53,9 @@ export SPARE_CLOCKS = core clk_core
 export SCAN_CHAINS = {scan_in scan_out clk_core}
 export SCAN_PORT_BUFFER = sg13g2_buf_1
 
+# wire estimates of the repairs, from the extraction rules
+export WIRE_ESTIMATES_TCL = $(PROJECT_DIR)/tools/chip_estimates.tcl
+
 # skip the flow's own metrics reports, which time every stage again
 export SKIP_REPORT_METRICS = 1
 
