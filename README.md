@@ -119,7 +119,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Everything that names the synthesis, layo
 equivalence tools is in `tools/`.
 
 The project's sign-off is the installed `signoff` command, which the project needs but does not
-contain. Its configurations are `signoff/dbf_chip.toml`, `signoff/dbf_beam.toml` and, for revision 2, `signoff/dbf_chip_eco.toml`, and each
+contain. Its configurations are `signoff/dbf_chip.toml` and `signoff/dbf_beam.toml`, and each
 includes the locked limits of its level. Only its `SIGNOFF PASS` counts as signed off. An item that
 fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason. No
 check of the command is open there; its rows, under the name `jaipur`, are the open findings above.
@@ -145,20 +145,17 @@ unit tests run in the background beside the layout flow:
 | `make check-floorplan` | holds the placed DEFs to the floorplan and scan targets, and shows that bad floorplans are refused |
 | `make route` | clock trees, routing and final layout of both levels, without the chip's fill |
 | `make layout-checks` | the command's layout and timing checks on each final layout |
-| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST and scan, the bad-input cases of the power, hand-off, route-usage and mutant-proof checks, the bench cases that must catch each mutant edit, and the revision 2 ECO stage with the spares it must refuse |
-| `make bench-chip-eco` | the command's design and testbench checks on the patched copy of revision 2 |
+| `make own-checks` | equivalence with the RTL, flat timing and interface timing at each corner, netlist simulations of reset, BIST, scan and the drop count's saturation, the spare coverage, the bad-input cases of the power, hand-off, route-usage, layout-hash, spare and mutant-proof checks, and the bench cases that must catch each mutant edit |
 
 `make signoff` builds both levels from a clean checkout, fills the chip, runs a whole sign-off of
 each level, then the project's own checks, the IR split and the router's solve of the chip's share
-at the sign-off load (`make ir-split-router`), the bounded mutant checks (`make
-mutant-bounded`, about an hour on one thread, outside CI), the power, drops and electromigration
-at the peak workload (`make peak-power`, which runs `make em-check`), the drop across both levels at
-the chip's crossings (`make peak-ir-hier`) and the hand-off views with plain SDC (`make handoff`,
-into `build/handoff`). It then runs revision 2: the ECO stage, its final layout and sign-off
-(`make eco-signoff`), the timing of its changed paths (`make eco-paths`), its netlist simulations
-(`make netlist-sims-eco`) and its hand-off (`make handoff-eco`, into `build/handoff_eco`), as
-`eco/README.rst` describes. `make power-solvers` compares the drop and rail current of each supply
-solver on one row of cells.
+at the sign-off load (`make ir-split-router`), the power, drops and electromigration at the peak
+workload (`make peak-power`, which runs `make em-check`), the drop across both levels at the chip's
+crossings (`make peak-ir-hier`), the hand-off views with plain SDC (`make handoff`, into
+`build/handoff`) and the SHA-256 of the final layouts (`make layout-hashes`). The bounded mutant
+checks (`make mutant-bounded`, about an hour on one thread, outside CI) run beside the layout from
+the start, and the beam's sign-off beside the chip's route (`scripts/make_signoff.sh`). `make
+power-solvers` compares the drop and rail current of each supply solver on one row of cells.
 `make signoff SIGNOFF_OPTIONS=--record` also renews `runs/signoff.csv`. `doc/integration.rst` tells
 chip assembly and the board what they need, and `doc/release.rst` lists the deliverables.
 
@@ -171,8 +168,7 @@ chip assembly and the board what they need, and `doc/release.rst` lists the deli
 | `model/` | bit-exact reference models in Python |
 | `tests/` | unit benches, netlist simulations, the error-path measurement, test inputs (`tests/cases/`) |
 | `constraints/` | SDC of each level and mode |
-| `eco/` | the revision 2 patch of the RTL and bench, applied by make to a copy |
-| `flow/` | floorplan, pad ring, grid, scan, clock tree, routing and fill scripts of each level, and the revision 2 ECO stage (`flow/dbf_chip_eco`) |
+| `flow/` | floorplan, pad ring, grid, scan, spare, clock tree, hold, routing and fill scripts of each level |
 | `scripts/` | the project's own floorplan, power and flat-timing checks |
 | `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design descriptions for sign-off |
