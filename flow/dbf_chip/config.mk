@@ -78,9 +78,12 @@ export CHIP_SHIFT_SDC = $(PROJECT_DIR)/constraints/dbf_chip_shift.sdc
 # 0.15 ns a link of the bus clock's chain ended at +0.035 ns on the outline of the frozen netlist.
 export HOLD_SLACK_MARGIN = 0.2
 
-# Repair setup to 0.4 ns of slack on the estimates. Repaired to zero, the broadcast words kept
-# single-strength buffers on their long nets into the array power sums and ended at +0.40 ns.
-export SETUP_SLACK_MARGIN = 0.4
+# Repair setup to 1.0 ns of slack on the estimates, over the +0.943 ns that the last signed-off
+# layout kept. At 0.4 ns a placement with no endpoint under the margin skipped the repair after the
+# clock tree, whose rebuffering otherwise takes out about 2,000 of placement's long-wire buffers,
+# and ended with 42% more wire, +0.445 ns and a router DRC fault; a placement with one endpoint
+# under it ended at +0.912 ns.
+export SETUP_SLACK_MARGIN = 1.0
 
 # global route
 # Signals stay on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry only the grid and the pad
