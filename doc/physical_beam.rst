@@ -315,10 +315,17 @@ the registers spread over 646 ps, which fails the port-register rule. After the 
 the registers' mean clock arrival, then repairs setup and hold at the slow and fast corners and
 legalizes.
 
+From revision 3 the repairs after the tree and at global route estimate wires from the kit's
+extraction rules, as the chip's do. With the platform's layer values the beam's worst paths read
+about 0.7 ns better than at sign-off, so the repair saw no work on a weight-select path that ended
+at +0.247 ns once the larger spare groups moved the placement. Setup is repaired to 0.7 ns of slack
+on these estimates, which read within 0.1 ns of sign-off, and at 0.4 ns the beam ended at +0.37 ns.
+
 Hold repair keeps 0.1 ns above the 0.05 ns hold uncertainty. The memories' address and data pins
 need 0.71 ns of hold at the slow corner, and their wires came out up to 0.09 ns faster once
-extracted than the estimate that repair works from, so the flow asks 0.05 ns more at the memories'
-clock pins. This extra margin stays in the flow's own constraints and is not part of
+extracted than the estimate that repair works from, so the flow asks 0.1 ns more at the memories'
+clock pins (0.05 ns up to 1.3.1, which left a memory's address pin at +0.047 ns with the revision 3
+spares). This extra margin stays in the flow's own constraints and is not part of
 ``constraints/dbf_beam_func.sdc``.
 
 Routing

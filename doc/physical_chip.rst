@@ -622,11 +622,15 @@ nets about half the capacitance that sign-off extracts. They also hold every edg
 that limit, the nets from the east column to the beams' pins kept single-strength drivers and missed
 setup at sign-off by up to 0.28 ns. In the shift mode the flow asks for 0.5 ns more hold on the scan
 inputs than the constraints give, which covers the long wires from the scan pads to the chains'
-first cells. Setup is repaired to 0.4 ns and hold to 0.2 ns of slack on the estimates
-(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``): at zero and 0.15 ns the broadcast words kept
-single-strength buffers on their long nets and ended at +0.40 ns setup, and a bus-clock scan link at
-+0.035 ns hold (``runs/outline_freeze.rst``). These margins are the flow's own and are not in the
-constraints that sign-off reads.
+first cells. Hold is repaired to 0.2 ns of slack on the estimates (``HOLD_SLACK_MARGIN``): at
+0.15 ns a bus-clock scan link ended at +0.035 ns (``runs/outline_freeze.rst``). Setup was repaired
+to 0.4 ns through 1.3.1, since at zero the broadcast words kept single-strength buffers on their long
+nets and ended at +0.40 ns. Revision 3 repairs setup to 1.0 ns (``SETUP_SLACK_MARGIN``). The repair
+after the clock tree rebuffers the whole design only when an endpoint lies under its margin, and
+that pass takes out about 2,000 of placement's long-wire buffers. At 0.4 ns one revision 3 placement
+had no endpoint under it, kept the buffers and ended with 42% more wire, +0.445 ns and a router DRC
+fault, and another ended at +0.912 ns, under the +0.943 ns of 1.3.1. These margins are the flow's
+own and are not in the constraints that sign-off reads.
 
 Routing and final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
