@@ -369,14 +369,12 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-Release 1.3.1 (revision 2) is signed off at both levels and as the ECO configuration
-``dbf_chip_eco``, from one ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout, and
-``signoff run --release`` passed for all three on commit ``eee4c51`` (``runs/release.rst``).
-Release 1.3 was not released, since its parts ran at different commits and on a copy of a build.
-The hand-off's ``MANIFEST`` lists the metal and via layers of revision 2 that differ from 1.2, and
-every front-end layer is equal. The revision 2 hand-off is built at ``eee4c51`` (``make
-handoff-eco``). The items below stay open. None of them fails a
-sign-off check. The first two stand in ``signoff/pending`` with their figures.
+Release 2.0 (revision 3) signs off at both levels, and ``signoff run --release`` passed for both
+on commit ``d3513c3`` (``runs/release.rst``). Its record run stopped at the router's IR solve
+comparison, and the rest of it ran by hand on the same build (``runs/signoff_final.rst``). Release
+1.3.1 (revision 2, commit ``eee4c51``) holds the metal change of revision 2 on the 1.2 layouts and
+its own hand-off (``make handoff-eco`` at that commit). The items below stay open. None of them fails
+a sign-off check. The first four stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +383,23 @@ sign-off check. The first two stand in ``signoff/pending`` with their figures.
    * - Item
      - State
      - Record
+   * - Router's IR solve comparison
+     - The circuit simulator's solve of the router's VSS network differs from the router's pin
+       voltages by up to 43.2 uV at 9 pins on the east column's west edge, so ``make
+       ir-split-router`` and ``make peak-ir-hier`` fail. The drops are within the shares.
+     - ``runs/signoff_final.rst``
    * - Track use in the spine
-     - The chip's global route leaves 3,399 gcell edges over the Metal4 tracks that are really there,
-       by one to three tracks, in the hub's part of the spine and in the east column beside it
-       (12,556 over the router's adjusted capacity). Detailed routing is clean. The next base-layer
-       revision moves hub logic into the empty rows of the east column, or gives the hub a longer
-       fence at a lower density.
-     - ``runs/pin_plan.rst``
+     - The chip's global route leaves no edge over the tracks that are really there, and 216 over the
+       router's adjusted capacity, on Metal3 and Metal5 in the middle of the spine. Detailed routing
+       is clean.
+     - ``runs/chip_spine_tracks.rst``
+   * - Beam setup margin
+     - +0.585 ns, under the +0.616 ns of 1.3.1, on a lane's weight-select path.
+     - ``runs/rev3_integration.rst``
    * - Pad straps
      - ``flow/dbf_chip/pad_straps.tcl`` draws the supply pad straps and their via arrays through the
-       database, because the grid ring's own pad connection, tried on the chip's floorplan, joins
-       no north pad and no VDD pad directly. The chip signs off with these straps.
+       database, because the grid ring's own pad connection, tried twice, gives no VDD pad a strap
+       and a VSS pad a strap under half as wide. The chip signs off with these straps.
      - ``runs/pad_ring_connect.rst``
    * - Lane-1 active-error gate
      - The mutant that holds beam 0's lane-1 active-error clock gate open is caught by no run. It has
@@ -404,24 +408,20 @@ sign-off check. The first two stand in ``signoff/pending`` with their figures.
    * - ``pending_q`` of beam 0
      - Its mutant is caught by the beam bench, but it cannot show at the chip's pins.
      - ``doc/verification.rst``
-   * - Chip hold margin
-     - +0.109 ns, below release 1.0's +0.132 ns, on the bus side of the input FIFO. It was not
-       repaired.
-     - ``runs/chip_grid_drop.rst``
    * - Drop across both levels
      - The chip's solve spreads each beam's current evenly over its pins. A flat solve of all four
        beams puts the total at most 0.05 mV higher, 12.82 mV of the 24 mV limit at ``u_beam0``.
      - ``runs/ir_hierarchy.rst``
-   * - Test patterns of revision 2
-     - The ECO stitches the drop counter as one run of its chain and gives bits 0 to 14 a scan
-       enable of scan_en or saturate, so the 1.2 patterns must be generated again. Shift mode is
-       unchanged.
-     - ``doc/physical_chip.rst``
+   * - Test patterns of revision 3
+     - Revision 3 is a new layout, so its scan patterns must be generated for it. The project's
+       netlist runs shift every chain but generate no pattern set.
+     - ``doc/verification.rst``
    * - Drops with the beams disabled
      - At the rated clocks the bus FIFO drops no vector with every beam disabled, because the
        broadcast takes one every grid slot. Drops need a stopped or slow core clock or a fast bus.
      - ``doc/interface.rst``
 
-If you plan a metal-only change near the hub or at the east end of the spine, expect few free
-vertical tracks there. The connection of the sensor macro and the scan capture patterns are left to
+If you plan a metal-only change, the spare groups of revision 3 hold four-input gates, ties and
+flops on every clock domain within 150 um of every register (``doc/physical_chip.rst``, Spare
+groups). The connection of the sensor macro and the scan capture patterns are left to
 chip assembly and test.

@@ -1,27 +1,27 @@
 =============================
-Jaipur-DBF 1.3.1 release note
+Jaipur-DBF 2.0 release note
 =============================
 
-Jaipur-DBF 1.3.1 is revision 2 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
+Jaipur-DBF 2.0 is revision 3 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
 pad ring, the shared top logic and four copies of the hardened beam partition ``dbf_beam``, at
-155 MHz. It is the layout of release 1.2 with a functional change made in metal alone:
-``DROP_COUNT`` holds at 0xFFFF instead of wrapping, and ``ID`` reads 0xDB24
-(``doc/interface.rst``, Revision 2). The RTL and the flow of 1.2 are unchanged, so make still builds
-1.2, and revision 2 is a patch in ``eco/`` and an ECO stage on the routed 1.2 chip
-(``doc/physical_chip.rst``, Revision 2 ECO). Everything below is built from a clean checkout with
-the tools in ``tools/README.rst``, and no build output is committed.
+155 MHz. It is a base-layer revision. Its RTL holds revision 2's function, so ``DROP_COUNT`` holds
+at 0xFFFF and ``ID`` reads 0xDB34 (``doc/interface.rst``, Revision 3), and both levels are placed
+and routed again with the changes of the revision 3 layout plan (``doc/physical_chip.rst`` and
+``doc/physical_beam.rst``). The die, the core, the beam outline and the pad ring are those of 1.2.
+Everything below is built from a clean checkout with the tools in ``tools/README.rst``, and no
+build output is committed.
 
-Commit ``eee4c51`` builds revision 2. After it, the RTL takes in revision 2's function for
-revision 3 (``ID`` 0xDB34, ``doc/interface.rst``, Revision 3), and the ECO stage, its configuration
-and ``eco/`` were removed, since no later database can take them. To build release 1.3.1 again,
-check out ``eee4c51`` and run ``make signoff`` there. The targets of revision 2 below exist only at
-that commit.
+Release 2.0 is commit ``d3513c3``. It holds the figures of ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean clone of ``a5ba88f``, which gave ``SIGNOFF PASS`` at both
+levels and passed the own checks, then stopped at ``make ir-split-router``, whose remaining steps
+were run by hand on the same build, and ``signoff run --release`` for ``dbf_beam`` and
+``dbf_chip`` on that commit (``runs/signoff_final.rst``, ``runs/release.rst``). The commits after
+it add records only.
 
-Release 1.3.1 is commit ``eee4c51``. It holds the figures of one ``make signoff
-SIGNOFF_OPTIONS=--record`` on a clean clone of ``d86b93c``, whose code it shares, and ``signoff run
---release`` passed there for ``dbf_beam``, ``dbf_chip`` and ``dbf_chip_eco``
-(``runs/signoff_final.rst``, ``runs/release.rst``). 1.3 was not released: its sign-off ran at three
-commits and on a copy of a build, and no release run was made.
+Commit ``eee4c51`` (release 1.3.1) builds revision 2 as a metal change on the 1.2 layouts. After
+it, the ECO stage, its configuration, the patch in ``eco/`` and the mask comparison were removed,
+since no database of revision 3 can take them. To build revision 2 again, check out ``eee4c51``
+and run ``make signoff`` there; the targets of revision 2 exist only at that commit.
 
 Deliverables
 ------------
@@ -61,38 +61,24 @@ Deliverables
    * - Sign-off of both levels, IR drop and electromigration at the peak workload
      - ``make signoff``
      - ``build/beam_flow/signoff``, ``build/chip_flow/signoff`` and ``build/power/em``
-   * - Netlist simulations of reset, scan shift and memory BIST (and, after 1.3.1, the drop count)
+   * - Netlist simulations of reset, scan shift, memory BIST and the drop count's saturation
      - ``make netlist-sims``
      - ``build/netlist_sims``, logs also in ``build/handoff``
    * - IR drop across both levels at the chip's crossings
      - ``make peak-ir-hier``
      - ``build/power``, recorded in ``runs/ir_hierarchy.rst``
-   * - Revision 2 (at ``eee4c51``): GDS with seal ring and fill, final netlist, SPEF at three corners
-     - ``make eco``
-     - ``build/chip_eco/dbf_chip.gds``, ``build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/eco/6_final.v``
-       and ``build/chip_eco/dbf_chip_{slow,typ,fast}.spef``
-   * - Revision 2 (at ``eee4c51``): sign-off, changed paths, netlist runs
-     - ``make eco-signoff eco-paths netlist-sims-eco``
-     - ``build/chip_eco/signoff``, ``build/chip_eco/paths`` and ``build/netlist_sims_eco``
-   * - Revision 2 (at ``eee4c51``): masks against 1.2, layer by layer
-     - ``make mask-compare``
-     - ``build/chip_eco/masks.txt``
-   * - SHA-256 of each level's final DEF and GDS, the chip's filled
+   * - SHA-256 of each level's final DEF and GDS, the chip's filled, all GDS without time stamps
      - ``make layout-hashes``
      - ``build/layout_hashes.txt``
-   * - Revision 2 (at ``eee4c51``): hand-off, with ``MANIFEST`` and the mask list
-     - ``make handoff-eco``
-     - ``build/handoff_eco``
    * - Integration notes
      - none, committed
      - ``doc/integration.rst``
 
 ``make signoff`` rebuilds both levels from the RTL to the filled GDS and runs the sign-off command and
 the project's own checks that read its reports, then ``make handoff``, which collects the views, and
-the layout hashes. At ``eee4c51`` it then builds revision 2 with its sign-off and hand-off. The
-hand-off depends on the beam's routed views and the chip's filled GDS themselves, so in the
-checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a second checkout
-that shares the build folder has newer sources and starts the flow again.
+the layout hashes. The hand-off depends on the beam's routed views and the chip's filled GDS
+themselves, so in the checkout that ran ``make signoff`` it rebuilds nothing. Run it only there: a
+second checkout that shares the build folder has newer sources and starts the flow again.
 
 Sign-off
 --------
@@ -137,8 +123,20 @@ Sign-off
        that checkout brought to ``eee4c51``, which changes only records (``runs/signoff_final.rst``,
        ``runs/release.rst``)
 
+   * - 2.0
+     - ``d3513c3``
+     - ``a5ba88f``, figures at ``d3513c3``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``a5ba88f``, which stopped at
+       ``make ir-split-router`` after both sign-offs and the own checks; the remaining steps by hand
+       on the same build; then ``signoff run --release`` at both levels in that checkout brought to
+       ``d3513c3``, which changes only records (``runs/signoff_final.rst``, ``runs/release.rst``)
+
 The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
 and margins are the same in 1.2, 1.3 and 1.3.1.
+
+Revision 3 (2.0): beam setup and hold +0.585 and +0.108 ns, chip +1.288 and +0.156 ns, sign-off IR
+0.081% (beam) and 0.608% (chip), workload power 48.71 and 224.2 mW, DRC and LVS clean at both
+levels (``runs/signoff_final.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +178,30 @@ and margins are the same in 1.2, 1.3 and 1.3.1.
      - clean
      - clean
      - clean
+
+Changes in 2.0
+--------------
+
+- Revision 3 RTL: ``DROP_COUNT`` holds at 0xFFFF and ``ID`` reads 0xDB34. The chip bench runs
+  ``drop_saturation``, and ``make netlist-sims`` runs the drop count on the final netlists.
+- The rail via stacks of the chip's grid have four cuts a level, and one in four is kept along the
+  long rails. The chip's global route has no edge over its real capacity (3,399 in 1.3.1) and 216
+  over the adjusted one (12,556) (``runs/chip_spine_tracks.rst``).
+- A hold stage after the chip's detailed routing, timed on the kit's extraction rules, with delay
+  cells where hold is under 0.15 ns. The chip's hold is +0.156 ns (``runs/chip_hold_fifo.rst``).
+- Spare groups with tie-high and tie-low cells, NAND4 and NOR4, and two flops on each clock with a
+  register in reach, checked against revision 2's synthesized change by ``make spare-coverage``
+  (``runs/spare_coverage.rst``).
+- Decap cells in the beam, placed before detailed routing (``runs/dbf_beam_decaps.rst``).
+- The beam's repairs estimate wires from the extraction rules and repair setup to 0.7 ns, and the
+  chip repairs setup to 1.0 ns (``runs/rev3_integration.rst``).
+- Every GDS is written without time stamps, and two clean builds gave the same SHA-256
+  (``runs/gds_hashes.rst``).
+- The revision 2 ECO stage, its configuration, patch, cases and mask comparison left the build.
+- CI runs the layout checks of both levels beside the own checks (22.7 minutes in a trial beside
+  other runs, ``runs/ci_wall_time.rst``). ``make signoff`` runs the bounded mutant checks and the
+  beam's sign-off beside the layout.
+- The second attempt at the grid ring's own pad connection (``runs/pad_ring_connect.rst``).
 
 Changes in 1.3.1
 ----------------
@@ -267,17 +289,17 @@ Open items
 
 ``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open findings:
 
-- The chip's global route leaves 12,556 gcell edges over their adjusted capacity (11,774 in 1.1,
-  13,197 in 1.0), mostly in the hub's pin stretches. Against the tracks that are really there,
-  3,399 edges are over, all on Metal4 (``runs/pin_plan.rst``).
+- ``make ir-split-router`` and ``make peak-ir-hier`` fail their comparison of the router's VSS solve
+  with the circuit simulator's at 9 pins (up to 43.2 uV, where they allow 2 uV), so the record run
+  did not pass to its end. The drops lie within the shares.
+- The chip's global route leaves 216 gcell edges over the adjusted capacity, none over the real one.
+- The beam's setup slack, +0.585 ns, is under the +0.616 ns of 1.3.1.
 - ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
 
 Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
 bounded result only, and ``pending_q`` of beam 0 is caught by the beam bench but cannot show at the
-chip's pins (``doc/verification.rst``). The hierarchical IR check spreads each beam's current
-evenly over its pins in the chip's solve, which a flat solve puts at most 0.05 mV low
-(``runs/ir_hierarchy.rst``). Revision 2 needs new test patterns, since its counter runs as one
-stretch of its chain (``doc/physical_chip.rst``).
+chip's pins (``doc/verification.rst``). Revision 3 needs its own test patterns. The beam's decaps
+guard rule M1.b, which was not seen to fail, and no check measures dynamic drop.
 
 Lessons of the revision 2 ECO
 -----------------------------

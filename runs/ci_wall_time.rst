@@ -167,3 +167,31 @@ eight threads. The own checks now include the rewritten ECO stage and its six ba
 
 All 11 steps passed. The 36.8 minutes lie above the 30-minute aim, with the layout checks again the
 longest step, and the trial was not repeated on an idle machine.
+
+Trial of ``1a22ec5`` (revision 3)
+---------------------------------
+
+CI now runs the early checks beside the route, and each level's layout checks beside the own
+checks, and the revision 2 bench has left it. ``bash .ci/run`` on a clean clone of ``1a22ec5`` with
+an empty build folder, from 10:03 UTC on 24 December 2026 at ``nice -n 5``, beside the record run's
+remaining steps (peak power, the drops across both levels, the hand-off) and the first minutes of
+the release runs:
+
+.. code-block:: text
+
+   ci: place passed in 215 s
+   ci: check-floorplan passed in 18 s
+   ci: route passed in 112 s
+   ci: own-checks passed in 1017 s
+   ci: early passed in 118 s
+   ci: layout-checks-beam passed in 578 s
+   ci: layout-checks-chip passed in 621 s
+   ci: bench-beam passed in 614 s
+   ci: bench-chip passed in 790 s
+   ci: unit-tests passed in 33 s
+   ci: wall time 1363 s
+   11 passed, 0 failed
+
+All 11 steps passed in 22.7 minutes, within the 30-minute aim, beside other runs. The own checks
+(now with the drop count's netlist runs and the spare coverage) set the wall time. The trial was
+not repeated on an idle machine.

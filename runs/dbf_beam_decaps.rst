@@ -188,3 +188,11 @@ Not checked
 - ``make peak-checks`` ran against the record build's chip; its chip figures belong to that build.
 - No check of dynamic drop exists in the project, so the supply noise that the decaps save was not
   measured.
+
+On revision 3's placement
+-------------------------
+
+The record run of revision 3 (``a5ba88f``, ``runs/signoff_final.rst``) placed the decaps on the
+placement with the larger spare groups: 23,037 cells (18,092 ``sg13g2_decap_8`` and 4,945
+``sg13g2_decap_4``), 265,672 um2 and about 731 pF at the capacitances above. The beam signed off
+with DRC clean, sign-off IR 0.081% (0.97 mV) and electromigration 14.2% at 1.25 times peak.

@@ -197,3 +197,22 @@ that they read, by design, and were not changed.
 
 You repeat the clearing on any GDS with ``python3 scripts/gds_times.py FILE`` and the check with
 ``python3 scripts/gds_times.py --check FILE``.
+
+Two clean builds of revision 3
+------------------------------
+
+The record run of ``a5ba88f`` (``runs/signoff_final.rst``) and a second clean clone of the same
+commit, built with ``make place route chip-gds FLOW_THREADS=8`` into an empty build folder of its
+own on 24 December 2026 (09:25 to 09:41 UTC), gave the same SHA-256 for the filled chip GDS and for
+each level's final DEF and GDS:
+
+.. code-block:: text
+
+   c125a87c3503d5b21e09d4dc0e8afde65ced6162df27e4708fccd45d1cd2a137  dbf_chip.gds, record build
+   c125a87c3503d5b21e09d4dc0e8afde65ced6162df27e4708fccd45d1cd2a137  dbf_chip.gds, second build
+   62a85d5937e9d892904e71aca990ac4e1a469ccfa8ef1a1a66cdbac78ebc9328  dbf_beam 6_final.gds, both builds
+   2e0b45e5c813891b15abafd77527c1dd936949c1a2c9b81e2e8f1b47fb154201  dbf_chip 6_final.def, both builds
+   ad32c783607820c1cdc1a42a3f6451f4562e6e5bf9be81d87b7599d44fe62013  dbf_beam 6_final.def, both builds
+
+Both builds ran at eight threads. A build at another thread count is not the same layout: the beam
+built at six threads on a development build ended with other slacks (``runs/rev3_integration.rst``).

@@ -1,6 +1,135 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 2.0: run of ``a5ba88f``
+-------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``a5ba88f``
+with an empty build folder of its own, from 08:08 UTC on 24 December 2026. It built both levels of
+revision 3 from the committed files, started the bounded mutant cases beside the layout and the
+beam's sign-off beside the chip's route (``scripts/make_signoff.sh``), and stopped with status 1 at
+09:38 UTC, after 90 minutes, when ``make ir-split-router`` failed. The run did not pass to its end.
+No build was copied and no time stamp was set. An earlier start of the same run on ``52b378c`` was
+stopped during the chip's route, once a development build had shown the chip's setup repair
+skipping its rebuffering (``runs/rev3_integration.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   mutant bounded: every case ended as expected
+   equivalence: dbf_beam: PASS
+   equivalence: dbf_chip: PASS
+   flat timing: func slow: setup +0.515 ns, hold +0.350 ns
+   flat timing: func fast: setup +3.264 ns, hold +0.118 ns
+   flat timing: shift slow: setup +9.608 ns, hold +0.350 ns
+   flat timing: shift fast: setup +9.771 ns, hold +0.118 ns
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   NETLIST DROPS PASS
+   spare coverage: PASS, every one of 10696 registers has the change's cells and a flop of its own clock within 150 um
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   VDD top cells     9.170 mV at clkbuf_12_0_0__00138_ (1204.1, 1833.8) Metal1
+   VSS top cells     9.287 mV at FILLER_133_18 (370.3, 868.9) Metal1
+   IR SPLIT ROUTER FAIL: VSS: a pin differs from the router's voltage by 43.2 uV
+   make signoff: FAIL at own-checks after 90 min
+
+The failing comparison solves the router's network again in the circuit simulator and holds every
+pin to the router's own voltage within 2 uV. VDD matched within 0.7 uV. On VSS, 9 of 93,656 pins
+differ by more, up to 43.2 uV, all at x = 2465.6 to 2466.1 um, the west edge of the east column.
+The beam's own network, which revision 3 did not change, differed by up to 92 uV at 13 pins in the
+electromigration solve of the same run, whose check allows 100 uV. The cause was not found, and
+the checks stay as they are, with the failure in ``signoff/pending``.
+
+The steps after the failure were then run by hand in the same checkout and build, one after
+another from 10:03 UTC (``make unit-tests``, ``check-floorplan``, ``peak-power``,
+``peak-ir-hier``, ``handoff``, ``layout-hashes``, each at ``FLOW_THREADS=8``). None of them
+rebuilt a layout. During ``make handoff`` the checkout was brought to ``d3513c3``, which commits the
+run's ``runs/signoff.csv`` and the rows of ``signoff/pending`` and nothing else, for the release
+runs, and ``make -n beam-final chip-gds beam-routed-views`` there printed nothing to do:
+
+.. code-block:: text
+
+   ERROR PATH PASS: 10 cycles from y(m) leaving the combiner to the lane input register (limit 16)
+   floorplan check: PASS (0 failed)
+   PEAK POWER PASS: the beam and the chip draw at most 1.034 times the workload's power at the peak
+   VDD total        11.536 mV = max(11.536, 8.111 + 1.166), limit 24.0 mV
+   VSS total        11.815 mV = max(11.815, 8.474 + 1.093), limit 24.0 mV
+   IR SPLIT PASS: total within 24.0 mV at 1.25 x peak
+   EM PASS: worst 14.2% of the DC limit (VDD Metal1 wire), bar 70%
+   EM PASS: worst 22.3% of the DC limit (VSS TopMetal1 wire), bar 70%
+   crossing_drops: VDD: 8682 TopMetal1 nodes over u_beam0, worst 10.520 mV at (430.3, 846.4)
+   CROSSING DROPS FAIL: VSS: a pin differs from the router's voltage by 37.1 uV
+   handoff: 101 files in build/handoff
+   layout hashes: 4 files in build/layout_hashes.txt
+
+``make peak-ir-hier`` failed on the same comparison at each copy, after the VDD side of
+``u_beam0``. The peak ratios were 1.020 at each beam, 1.022 at the chip and 1.033 at the top
+cells.
+
+The sign-off reports give:
+
+.. code-block:: text
+
+   dbf_beam   coverage lines     100 % (at least 90), 923 of 923 covered
+   dbf_beam   coverage branches  100 % (at least 90), 314 of 314 covered
+   dbf_beam   mutants all        93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+   dbf_beam   mutants control    90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   dbf_beam   power total        48.71 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   dbf_beam   ir drop/VDD        0.080583 % (at most 0.6), 0.967 mV at _64272_ (135.33, 782.126)
+   dbf_beam   ir drop/VSS        0.07 % (at most 0.6), 0.84 mV at clkbuf_7_98__f_clk_core (945.004, 1231.9)
+   dbf_beam   figures            setup_slack_ns=0.58537 hold_slack_ns=0.10777 cell_area_um2=8.6827e+05
+   dbf_chip   coverage lines     99.754 % (at least 90), 1619 of 1623 covered
+   dbf_chip   coverage branches  99.517 % (at least 90), 618 of 621 covered
+   dbf_chip   mutants all        93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   dbf_chip   mutants control    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   dbf_chip   power total        224.2 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   dbf_chip   ir drop/VDD        0.60842 % (at most 0.9), 7.3 mV at load_slew4745 (1341.05, 1810.34)
+   dbf_chip   ir drop/VSS        0.56883 % (at most 0.9), 6.83 mV at clkbuf_leaf_0__00138_ (1420.54, 1708.99)
+   dbf_chip   figures            setup_slack_ns=1.288 hold_slack_ns=0.15558 cell_area_um2=4.8049e+05
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - 1.3.1
+     - 2.0
+   * - ``dbf_beam`` setup, hold (ns)
+     - +0.616, +0.098
+     - +0.585, +0.108
+   * - ``dbf_chip`` setup, hold (ns)
+     - +0.943, +0.109
+     - +1.288, +0.156
+   * - Flat timing, func setup and hold (ns)
+     - +0.540, +0.100
+     - +0.515, +0.118
+   * - Chip's global route, edges over the real, adjusted capacity
+     - 3,399, 12,556
+     - 0, 216
+   * - Sign-off IR, beam / chip (worst net)
+     - 0.065%, 0.544%
+     - 0.081%, 0.608%
+   * - Electromigration at 1.25 times peak, beam / chip
+     - 12.6%, 24.1%
+     - 14.2%, 22.3%
+   * - Cell area, beam / chip (um2)
+     - 854,720, 470,742
+     - 868,270, 480,490
+
+The track use comes from ``make chip-route-usage`` on the record build's saved global route, run
+from another checkout after the chip's route. A second clean build of ``a5ba88f`` at eight threads
+(``make place route chip-gds``, 09:25 to 09:41 UTC) gave the same SHA-256 for every final DEF and
+GDS:
+
+.. code-block:: text
+
+   ad32c783607820c1cdc1a42a3f6451f4562e6e5bf9be81d87b7599d44fe62013  dbf_beam 6_final.def
+   62a85d5937e9d892904e71aca990ac4e1a469ccfa8ef1a1a66cdbac78ebc9328  dbf_beam 6_final.gds
+   2e0b45e5c813891b15abafd77527c1dd936949c1a2c9b81e2e8f1b47fb154201  dbf_chip 6_final.def
+   c125a87c3503d5b21e09d4dc0e8afde65ced6162df27e4708fccd45d1cd2a137  dbf_chip.gds (filled)
+
 Release 1.3.1: clean run of ``d86b93c``
 ---------------------------------------
 

@@ -390,3 +390,57 @@ named in the last column, in this folder.
      - -
      - -
      - ``gds_hashes.rst``
+   * - dbf_beam
+     - revision 3, first integrated build, layout checks
+     - +0.247
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 862,760
+     - ``rev3_integration.rst``
+   * - dbf_beam
+     - revision 3, repairs on the extraction rules, setup margin 0.7 ns, layout checks
+     - +0.663
+     - 0
+     - +0.105
+     - -
+     - 0
+     - 867,360
+     - ``rev3_integration.rst``
+   * - dbf_chip
+     - revision 3 on that beam, setup margin 0.4 ns, layout checks
+     - +0.445
+     - 0
+     - +0.152
+     - -
+     - 1
+     - -
+     - ``rev3_integration.rst``
+   * - dbf_chip
+     - revision 3, setup margin 1.0 ns, layout checks
+     - +1.398
+     - 0
+     - +0.153
+     - -
+     - 0
+     - 481,300
+     - ``rev3_integration.rst``
+   * - dbf_beam
+     - revision 3 record run of ``a5ba88f``, sign-off
+     - +0.585
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 868,270
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - revision 3 record run of ``a5ba88f``, sign-off
+     - +1.288
+     - 0
+     - +0.156
+     - 216 edges over adjusted capacity, 0 over real
+     - 0
+     - 480,490
+     - ``signoff_final.rst``

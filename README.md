@@ -11,102 +11,102 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-Release 1.3.1 is revision 2 of the chip, a functional change made in metal alone on the routed 1.2
-chip: `DROP_COUNT` holds at 0xFFFF instead of wrapping, and `ID` reads 0xDB24
-(`doc/interface.rst`, Revision 2). The RTL and bench change is a patch in `eco/` on a copy of the
-frozen sources, and `flow/dbf_chip_eco/eco.tcl` rewires six spare cells, the scan pins of the drop
-counter and two revision ties on the 1.2 database, with no cell added, removed, moved or resized
-(`doc/physical_chip.rst`, Revision 2 ECO; `runs/eco_rev2.rst`). `make signoff` builds 1.2, signs
-it off, writes its hand-off, then builds, signs off and hands off revision 2, with the comparison
-of its masks against 1.2.
+Release 2.0 is revision 3 of the chip, a base-layer revision. Its RTL holds revision 2's function:
+`DROP_COUNT` holds at 0xFFFF instead of wrapping, and `ID` reads 0xDB34 (`doc/interface.rst`,
+Revision 3). Both levels were placed and routed again with the revision 3 layout plan
+(`doc/physical_chip.rst` and `doc/physical_beam.rst`, reviewed as rows V1 to V9 of
+`doc/design_review.rst`): narrower and fewer rail via stacks over the spine and the east column,
+spare groups with four-input gates, ties and flops on every clock domain, decap cells in the beam,
+a hold stage on the routed chip, repairs on the extraction rules' wire estimates in the beam, and
+GDS without time stamps. Release 1.3.1 (commit `eee4c51`) builds revision 2 as a metal change on
+the 1.2 layouts.
 
-Release 1.3 was not released: its sign-off ran in parts, at three commits and on a copy of a
-build, and no release run was made. Release 1.3.1 closes that on the same layouts.
-`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `d86b93c`
-(23 December 2026, from 23:59 UTC) gave `SIGNOFF PASS` at `dbf_beam`, `dbf_chip` and
-`dbf_chip_eco` and ran every own check, the bounded mutant checks, the peak checks, `make
-eco-paths`, both netlist simulation sets, the mask comparison and its cases, `make handoff` and
-`make handoff-eco` to its end (`runs/signoff_final.rst`, `runs/eco_rev2.rst`). Its figures are
-committed in `eee4c51`, and `signoff run --release` then passed for all three configurations on
-that commit (`runs/release.rst`). The figures below come from the record run of `d86b93c` unless
-the last column names another, and `runs/signoff.csv` holds them.
+`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `a5ba88f`
+(24 December 2026, from 08:08 UTC) built both levels from committed files, gave `SIGNOFF PASS` at
+`dbf_beam` and `dbf_chip`, passed the bounded mutant checks, every own check (equivalence, flat and
+interface timing, all four netlist simulation sets, spare coverage, every bad-input case) and the
+IR split, and then stopped at 09:38 UTC when `make ir-split-router` failed its comparison of the
+router's VSS solve with the circuit simulator's at 9 pins. The run therefore did not pass to its
+end. Its remaining steps were run by hand in the same checkout on the same build (unit tests,
+floorplan check, `make peak-power`, `make peak-ir-hier`, which failed on the same comparison,
+`make handoff` and `make layout-hashes`); make rebuilt nothing (`runs/signoff_final.rst`). Its
+figures are committed in `d3513c3`, and `signoff run --release` then passed for both levels on that
+commit (`runs/release.rst`). The figures below come from that record run unless the last column
+names another, and `runs/signoff.csv` holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
-| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; release run `SIGNOFF PASS`, 31 checks | same |
-| Sign-off verdict, `dbf_chip_eco` (revision 2) | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks; release run `SIGNOFF PASS`, 32 checks | same |
-| Revision 2: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; 59 nets rerouted (51 touched, at most 64) | `runs/eco_rev2.rst` |
-| Revision 2: masks against 1.2 | every front-end layer equal | 20 front-end layers and datatypes equal; 13 metal and via layers and datatypes differ | same (`make mask-compare`) |
-| Revision 2: setup and hold, `dbf_chip` | at least +0.933 ns, +0.099 ns (1.2 less 10 ps) | +0.943 ns, +0.109 ns, as 1.2 | same |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release`: see `runs/release.rst` | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; release run: see `runs/release.rst` | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
-| Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.616 ns (1.0: +0.521) | same |
-| Hold, `dbf_beam` | no negative slack | +0.098 ns (1.0: +0.078) | same |
-| Setup and hold, `dbf_chip` | no negative slack | +0.943 ns, +0.109 ns (1.1: +0.875, +0.152; 1.0: +0.989, +0.132) | same |
-| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.540 ns (slow), hold +0.100 ns (fast) | same (`make flat-timing`) |
-| Interface paths, beam views against flat timing | - | within 4 ps at every corner | same (`make interface-timing`) |
-| Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | `runs/signoff_final.rst` (`make unit-tests`) |
+| Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns; revision 3 bar +0.616 ns | +0.585 ns (1.3.1: +0.616), bar missed, `signoff/pending` | same |
+| Hold, `dbf_beam` | no negative slack; bar +0.098 ns | +0.108 ns (1.3.1: +0.098) | same |
+| Setup and hold, `dbf_chip` | no negative slack; bars +0.943 ns and +0.132 ns | +1.288 ns, +0.156 ns (1.3.1: +0.943, +0.109; 1.0: +0.989, +0.132) | same |
+| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.515 ns (slow), hold +0.118 ns (fast) | same (`make flat-timing`) |
+| Chip global route, gcell edges over capacity | none over the real capacity, no overflow | 0 over the real capacity, 216 over the adjusted capacity (1.3.1: 3,399 and 12,556) | `make chip-route-usage` on the record build, `runs/chip_spine_tracks.rst` |
+| Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | same (`make unit-tests`) |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | same (chip sign-off's bench, `test=workload`) |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | same (`test=capacity`) |
-| Static IR drop, `dbf_beam` | 0.6% | 0.065% (0.78 mV) | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.53% (6.33 mV), VSS 0.54% (6.53 mV); the router's: 0.70% (8.36 mV), 0.78% (9.31 mV) | same, `runs/chip_grid_drop.rst`, `make ir-split-router` (`runs/ir_share_router.rst`) |
-| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | worst copy `u_beam0`: VDD 11.5 mV, VSS 12.8 mV (split of the two levels: 10.6, 11.8 mV), the router's network | `make peak-power`, `make peak-ir-hier` (`runs/signoff_final.rst`, `runs/ir_hierarchy.rst`) |
-| Electromigration at 1.25 times peak | 70% of the DC limit | beam 12.6%, chip 24.1%, from the router's network solved in the circuit simulator | same |
-| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.019 | same |
+| Static IR drop, `dbf_beam` | 0.6% | 0.081% (0.97 mV) | `runs/signoff_final.rst` |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.61% (7.30 mV), VSS 0.57% (6.83 mV); the router's: VDD 9.17 mV, VSS 9.29 mV at the top cells, but `make ir-split-router` fails its comparison with the circuit simulator at 9 VSS pins (`signoff/pending`) | same, `make ir-split-router` |
+| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | 11.8 mV by the split of both levels (`make peak-power`); `make peak-ir-hier` solved VDD over `u_beam0` (10.52 mV on its TopMetal1) and then failed the same VSS pin comparison (`signoff/pending`) | `make peak-power`, `make peak-ir-hier` (`runs/signoff_final.rst`) |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 14.2%, chip 22.3%, from the router's network solved in the circuit simulator | same |
+| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.022, top cells 1.033 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
-| Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | `runs/signoff_final.rst` (each level's sign-off) |
-| Power, `dbf_chip` workload, typical corner | - | 224.4 mW | same |
+| Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | same (each level's sign-off) |
+| Power, `dbf_chip` workload, typical corner | - | 224.2 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 46,843 synthesized (45,449 without buffers and ties) | same (`synth_cells` in `runs/signoff.csv`, size check) |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
-| Spare groups, within 150 um of every register | - | beam 38 (532 cells), chip 26 (364 cells) | `doc/physical_chip.rst` |
-| CI wall time | aim 30 min | 36.8 min, 11 of 11 steps (trial on `ce1c3db` beside the record run; 32.8 min on an idle machine at `11a1031`) | `runs/ci_wall_time.rst` |
-
-The chip's margins stand below 1.0's. Setup (+0.943 ns) is inside the hub, from the broadcast data
-register to the array power average (`u_core.u_broadcast.bc_data[6]` to
-`u_core.u_power.group_power_q[9]`). The longer beam pin rows of 1.1 spread the hub's broadcast
-registers over 258 um instead of 193, and the repair stops at its 0.4 ns margin, so the path keeps
-what placement gives it. Hold (+0.109 ns) fell when the wider straps moved the placement, on the
-bus side of the input FIFO (`u_core.u_deser.history[11][1]` to
-`u_core.u_fifo.g_entry[1].stored[357]`), and was not repaired (`runs/chip_grid_drop.rst`).
+| Spare groups, within 150 um of every register | the change of revision 2 by cell type and clock | beam 35 groups (1,400 cells, 15,050 um2), chip 34 (1,414 cells, 16,645 um2); every one of 10,696 registers has the change's cells and a flop of its own clock within 150 um | same (`make spare-coverage`), `runs/spare_coverage.rst` |
+| Beam decap cells | - | 23,037 in the beam (18,092 `sg13g2_decap_8`, 4,945 `sg13g2_decap_4`, 265,672 um2, about 731 pF), 68,911 in the chip | same, `runs/dbf_beam_decaps.rst` |
+| Filled chip GDS, SHA-256 of two clean builds | equal | `c125a87c...d1cd2a137` in the record build and in a second clean build of `a5ba88f` at eight threads; DEFs equal too | `runs/gds_hashes.rst` |
+| CI wall time | aim 30 min | 22.7 min, 11 of 11 steps, on a clean clone of `1a22ec5` beside the record run's last steps and the release runs; not measured on an idle machine | `runs/ci_wall_time.rst` |
 
 Open findings, each also a row in `signoff/pending`:
 
-- The chip's global route leaves 3,399 gcell edges over their real capacity, all on Metal4 by one
-  to three tracks, in the spine and in the east column beside it, and 12,556 over the capacity that
-  the router's layer adjustment leaves (11,774 in 1.1, 13,197 in 1.0). Detailed routing is clean.
-  `make chip-route-usage` measures both, and the remedy is planned for the next base-layer revision
-  (`runs/pin_plan.rst`).
+- `make ir-split-router` and `make peak-ir-hier` fail: the circuit simulator's solve of the router's
+  VSS network differs from the router's own pin voltages by up to 43.2 uV at 9 of 93,656 pins, all
+  on the east column's west edge, where these checks allow 2 uV. The drops themselves lie within
+  the chip's share and the 24 mV total, and the cause at those pins was not found.
+
+- The chip's global route leaves 216 gcell edges over the capacity that the router's layer
+  adjustment leaves, on Metal3 and Metal5 in the middle of the spine, where the hub's FIFO buses
+  run, and none over the real capacity. Three attempts on the rail via stacks took the real
+  over-capacity from 3,399 edges to none and the adjusted one from 12,556 to about 200. Detailed
+  routing is clean (`runs/chip_spine_tracks.rst`).
+- The beam's setup slack, +0.585 ns, is under the +0.616 ns of 1.3.1 on a lane's weight-select path.
+  A development build reached +0.663 ns with the same scripts at six threads
+  (`runs/rev3_integration.rst`).
 - `flow/dbf_chip/pad_straps.tcl` still draws its straps and vias through the database. The grid
-  ring's own pad connection, tried on the chip's floorplan, joins no north pad and no VDD pad
-  directly, so the straps stay until the next base-layer revision moves the ring below TopMetal2
-  (`runs/pad_ring_connect.rst`).
+  ring's own pad connection, tried a second time with the ring below TopMetal2, gives no VDD pad a
+  strap and a VSS pad 13.33 um where the straps are 30 um, and the router's solve with that grid
+  misses the chip's share and the current limit (`runs/pad_ring_connect.rst`).
 
 Other weaknesses, none of them a miss of a sign-off check:
 
 - Of the chip's mutant survivors, the clock gate held open on beam 0's active error (lane 1) is caught
   by no run. No input sequence can show it (`doc/verification.rst`), and `make mutant-bounded` finds it
   equal for 100 cycles from reset on `beam_ctrl` with lane 1, a bounded result only, since the
-  equivalence tool found no proof (`tools/README.rst`). Of its four control survivors, two are now caught by the
-  chip bench, `pending_q` of beam 0 only by the beam bench (the chip's pins cannot show it), and the
-  framer's `last_beam` edit is proved equal; the chip's control figure rose from 80% to 90%
-  (`doc/verification.rst`).
-- Revision 2 saturates the drop count through the counter's own scan multiplexers and stitches
-  the counter as one run of its chain, because the two spare groups in reach hold too few gates
-  for a 16-input compare. Test patterns of 1.2 must be generated again for revision 2, and the
-  spare scheme's limits are the plan for the next base-layer revision (`doc/physical_chip.rst`,
-  Revision 2 ECO).
+  equivalence tool found no proof (`tools/README.rst`). `pending_q` of beam 0 is caught only by the
+  beam bench, since the chip's pins cannot show it (`doc/verification.rst`).
 - With every beam disabled the bus FIFO drops no vector at the rated clocks, since the broadcast
   takes one every grid slot whatever `BEAM_ENABLE` holds. Drops need a stopped or slow core clock
   or a fast bus (`doc/interface.rst`, Revision 2).
-- In the pad connection trial the grid check of the router flagged three pad cells of the top row
-  (`u_pad_scan_out_4_2`, `u_pad_scan_out_5_3`, `u_pad_scan_out_6_4`) as not joined to the core
-  supply, in the flow's own floorplan database too. Sign-off's grid check passes, and the cause was
-  not looked into (`runs/pad_ring_connect.rst`).
+- Revision 3 needs its own test patterns. The project's netlist runs shift every chain, but no ATPG
+  pattern set is generated.
+- The beam's decaps were placed before detailed routing on a layout whose wires came out as they
+  would have without them, so rule M1.b was guarded but not seen to fail (`runs/dbf_beam_decaps.rst`).
+  The project has no check of dynamic drop, so what the decaps buy is not measured.
+- The router's grid check of a floorplan database names three tie cells of the scan outputs
+  (`u_pad_scan_out_4_2`, `_5_3`, `_6_4`) as cut off. They hold the top chains' tails low until the
+  stitch after global placement deletes them, and no later database holds them
+  (`runs/pad_ring_connect.rst`).
 - The drop across both levels spreads each beam's current evenly over its pins in the chip's solve.
-  Solved with every cell drawing its own current through both grids (`make peak-ir-flat`, outside
-  `make signoff`), the total at `u_beam0` was up to 0.05 mV higher, 12.82 mV of 24
-  (`runs/ir_hierarchy.rst`).
+  Solved with every cell drawing its own current (`make peak-ir-flat`, outside `make signoff`, last
+  run on 1.2), the total at `u_beam0` was up to 0.05 mV higher (`runs/ir_hierarchy.rst`).
+- The beam's setup margin moved by 78 ps between two builds of the same scripts at six and eight
+  threads, so margins within about 0.1 ns of a bar are not reproducible across thread counts.
 
 The beam came out at 1.6 times the architecture's estimate of 30,000 cells, and fewer lanes would
 save only a sixth of its area while missing the throughput goals, so `LANES` stays at 4
