@@ -392,9 +392,9 @@ Revision 3 review
 -----------------
 
 The plan of revision 3 (``doc/spec.rst``, Revision 3, and the Revision 3 layout plans of
-``doc/physical_chip.rst`` and ``doc/physical_beam.rst``) was read against the requirements by a
-reviewer who had no part in it, who worked each case on the reports and layouts of the 1.3.1 record
-build. The plan was then fixed as below.
+``doc/physical_chip.rst`` and ``doc/physical_beam.rst``) was read against the requirements apart
+from its writing, and each case was worked on the reports and layouts of the 1.3.1 record build.
+The plan was then fixed as below.
 
 .. list-table::
    :header-rows: 1
