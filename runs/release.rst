@@ -1,6 +1,31 @@
 Release runs
 ============
 
+Version 2.0
+-----------
+
+``signoff run --release`` ran for ``dbf_beam`` and ``dbf_chip`` in the checkout of the revision 3
+record run (``runs/signoff_final.rst``), brought from ``a5ba88f`` to ``d3513c3``, which commits that
+run's ``runs/signoff.csv`` and the rows of ``signoff/pending`` and changes nothing else. There
+``make -n beam-final chip-gds beam-routed-views`` printed nothing to do for each target. The two
+runs went side by side on 24 December 2026 from 10:19 UTC, each with four jobs and an output folder
+of its own under ``build/release``, with ``SIGNOFF_SDC_PROCS`` set as ``tools/flow.mk`` sets it.
+They overlapped the record run's last steps (``make handoff`` and ``make layout-hashes``), the
+drawing of the layout pictures and a CI trial, none of which writes anything that sign-off reads.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The beam's run ended at 10:53 UTC and passed ``lock`` (2 items) and ``record`` (18 items), so its
+figures lie within the bands of ``runs/signoff.csv`` as committed in ``d3513c3``: setup +0.585 and
+hold +0.108 ns. The chip's run ended at 11:05 UTC and passed ``lock`` (2 items) and
+``record`` (20 items): setup +1.288 and hold +0.156 ns. Release 2.0 is commit ``d3513c3``; the
+commits after it add records only. The record run behind it did not pass to its end
+(``runs/signoff_final.rst``), so release 2.0 is signed off by the command at both levels while two of
+the project's own supply checks stand failed in ``signoff/pending``.
+
 Version 1.3.1
 -------------
 

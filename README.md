@@ -36,8 +36,8 @@ names another, and `runs/signoff.csv` holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release`: see `runs/release.rst` | `runs/signoff_final.rst`, `runs/release.rst` |
-| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; release run: see `runs/release.rst` | same |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `d3513c3`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks; release run `SIGNOFF PASS`, 31 checks | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
 | Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns; revision 3 bar +0.616 ns | +0.585 ns (1.3.1: +0.616), bar missed, `signoff/pending` | same |
