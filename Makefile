@@ -81,7 +81,8 @@ layout-checks-chip:
 # the project's own checks on the routed levels, each with its bad inputs
 own-checks: beam-views-cases chip-check-routed equivalence equivalence-cases flat-timing flat-timing-cases interface-timing \
             interface-timing-cases netlist-sims power-cases handoff-cases route-usage-cases mutant-proofs \
-            bench-mutants bench-mutants-bad layout-hashes-cases spare-coverage spare-coverage-cases
+            bench-mutants bench-mutants-bad layout-hashes-cases spare-coverage spare-coverage-cases \
+            chip-layout-rules chip-layout-rules-cases
 
 # whole sign-off of both levels from a clean checkout, then the own checks that read its reports
 # Each step is a make of its own, as in CI. The bounded mutant checks and the beam's sign-off run

@@ -19,6 +19,11 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
+# the kit's recommended TopMetal2 spacing (TM2.bR), which the main deck leaves out; the chip's
+# GDS holds the beams' shapes too
+[decks]
+own = ["signoff/rules/recommended.drc"]
+
 # pad cells' timing views beside the kit's cells
 [[corner]]
 name = "slow_1p08V_125C"
