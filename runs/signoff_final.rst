@@ -1,6 +1,88 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 2.1.1: run of ``5eaa405``
+---------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``5eaa405``
+with an empty build folder of its own, from 00:40 UTC on 26 December 2026. It built both levels of
+revision 3 from the committed files with the core ring's two sides 5 um apart and the own TM2.bR
+deck in the chip's DRC (``runs/ring_spacing.rst``), with the bounded mutant cases and the beam's
+sign-off beside the layout, and stopped with status 1 after 109 minutes, when ``make
+ir-split-router`` failed as in releases 2.0 and 2.1. No build was copied and no time stamp was set.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   equivalence: dbf_beam: PASS
+   equivalence: dbf_chip: PASS
+   flat timing: func slow: spi_mosi max path launched by the fall edge of spi_sck with 40.000 ns
+   flat timing: func slow: setup +0.568 ns, hold +0.333 ns
+   flat timing: func fast: setup +3.310 ns, hold +0.103 ns
+   flat timing: shift slow: setup +10.150 ns, hold +0.333 ns
+   flat timing: shift fast: setup +9.944 ns, hold +0.103 ns
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   NETLIST DROPS PASS
+   spare coverage: PASS, every one of 10696 registers has the change's cells and a flop of its own clock within 150 um
+   layout rules: dbf_chip: TM2.bR: 0 markers
+   layout rules cases: 10 of 10 as expected: PASS
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   VDD top cells     9.056 mV at clkbuf_4_0__f__00140_ (1476.7, 1719.4) Metal1
+   VSS top cells     9.380 mV at FILLER_159_67 (393.8, 967.2) Metal1
+   IR SPLIT ROUTER FAIL: VSS: a pin differs from the router's voltage by 153.5 uV
+   make signoff: FAIL at own-checks after 109 min
+
+The chip's DRC passed its four items, the own deck among them (``own/recommended``: ``1 rules
+ran``), with no marker of the kit's 863 rules and density. The beam's figures are those of release
+2.1 to the last digit (setup +0.63483, hold +0.097932 ns), since nothing of the beam changed. The
+chip: setup +1.129 and hold +0.150 ns (2.1: +1.120 and +0.165), sign-off IR 0.608% (7.29 mV; 2.1:
+0.586%), workload power 221.86 mW. The worst ``spi_mosi`` path at the slow corner has +8.261 ns of
+the 10 ns at the pin. The bounded mutant cases had ended with status 0 (``every case ended as
+expected``).
+
+Three VSS pins differ from the router's voltages by more than 2 uV, all on the Metal1 nodes of the
+rail via stacks at x = 2466.0 um, the column of the same finding in 2.0 and 2.1 (read from the
+solve's files):
+
+.. code-block:: text
+
+   153.5 uV FILLER_422_4384 Metal1 (2466.0060,1958.5000) router 0.006185 sim 0.0063385
+    41.0 uV _14323_         Metal1 (2465.8960,1920.5160) router 0.006152 sim 0.0061930
+    41.0 uV rebuffer1301    Metal1 (2465.8700,1919.9920) router 0.006152 sim 0.0061930
+
+The steps after the failure were run by hand in the same checkout and build from 02:31 UTC, each
+at ``FLOW_THREADS=8``: ``make unit-tests`` and ``check-floorplan`` passed; ``make peak-power``
+passed its power and drop checks and the beam's EM check, and then failed in the chip's EM check
+on the same comparison at the same three pins at 1.25 times the peak; ``make peak-ir-hier`` failed
+on it for each beam; ``make handoff`` stopped because the chip's EM report was not written; ``make
+layout-hashes`` passed. ``make -n beam-final chip-gds beam-routed-views`` printed nothing to do
+before them, and none of them rebuilt a layout.
+
+.. code-block:: text
+
+   ERROR PATH PASS: 10 cycles from y(m) leaving the combiner to the lane input register (limit 16)
+   floorplan check: PASS (0 failed)
+   PEAK POWER PASS: the beam and the chip draw at most 1.034 times the workload's power at the peak
+   VDD total        11.288 mV = max(11.288, 7.983 + 1.315), limit 24.0 mV
+   VSS total        11.955 mV = max(11.955, 8.367 + 1.107), limit 24.0 mV
+   IR SPLIT PASS: total within 24.0 mV at 1.25 x peak
+   EM PASS: worst 13.4% of the DC limit (VSS Metal1 wire), bar 70%
+   EM CURRENTS FAIL: VSS: a pin differs from the router's voltage by 181.91 uV
+   CROSSING DROPS FAIL: VSS: a pin differs from the router's voltage by 181.9 uV
+   handoff: FAIL, no build/power/em/dbf_chip.txt for reports/em_dbf_chip.txt
+
+Peak power against the workload: top cells 1.0176, each beam 1.0203. ``make chip-route-usage`` on
+the record build (it reads a copy of the routed database) counts 431 gcell edges over the adjusted
+capacity (259 Metal3, 165 Metal5, 6 Metal2, 1 Metal4) and none over the real capacity. Decap
+cells: 23,057 in the beam, 68,896 in the chip (66,854 ``sg13g2_decap_8``, 2,042
+``sg13g2_decap_4``). Spare groups: beam 36 (1,440 cells), chip 37 (1,546 cells). The filled chip
+GDS has SHA-256 ``a8a9e8d0...b017e5b1``
+(``a8a9e8d035e6c7092264342becc9c3519d6c9bfc3aa27d9b8368b4bb822c4992``); the beam's GDS
+``0b6607d4...ef535da2`` is unchanged. The run's figures are committed in ``1afa3ea``.
+
 Release 2.1: run of ``2d0d7d9``
 -------------------------------
 

@@ -462,3 +462,30 @@ named in the last column, in this folder.
      - 0
      - 479,670
      - ``signoff_final.rst``, ``interface_mends.rst``
+   * - dbf_chip
+     - release 2.1 layout rebuilt from ``255becc``, TM2.bR by the own deck
+     - -
+     - -
+     - -
+     - -
+     - 2 TM2.bR
+     - -
+     - ``ring_spacing.rst``
+   * - dbf_beam
+     - release 2.1.1, record run of ``5eaa405``, sign-off
+     - +0.635
+     - 0
+     - +0.098
+     - -
+     - 0
+     - 867,256
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - release 2.1.1 (ring sides 5 um apart), record run of ``5eaa405``, sign-off
+     - +1.129
+     - 0
+     - +0.150
+     - 431 edges over adjusted capacity, 0 over real
+     - 0
+     - 480,480
+     - ``signoff_final.rst``, ``ring_spacing.rst``
