@@ -47,9 +47,9 @@ stage starts from the database that the one before it saved:
 .. figure:: images/dbf_chip_placed.png
    :width: 80%
 
-   The placed chip, drawn by ``make chip-image`` from the DEF of the run in
-   ``runs/dbf_chip_route_first.rst`` (22 December 2026). The grid is hidden. The dark square at the
-   top right is the keep-out.
+   The placed chip, drawn by ``make chip-image`` from the placed DEF of the release 2.1.1 record run
+   of ``5eaa405`` (26 December 2026, ``runs/signoff_final.rst``). The grid is hidden. The dark square
+   at the top right is the keep-out.
 
 Die and core
 ~~~~~~~~~~~~
@@ -310,8 +310,8 @@ the ring's north and south sides below TopMetal2 and try it again.
      - Where
    * - Core ring
      - TopMetal2 (horizontal), TopMetal1 (vertical)
-     - 14 wide and 3 apart, 4 from the core, VSS inside
-     - the 40 um band around the core
+     - 14 wide and 5 apart, 4 from the core, VSS inside
+     - the 40 um band around the core, of which it takes 37
    * - Pad straps
      - TopMetal2, or TopMetal1 for a north VSS pad
      - 30 wide, one from each supply pad
@@ -347,9 +347,17 @@ the ring's north and south sides below TopMetal2 and try it again.
    The supply grid on TopMetal2 (horizontal) and TopMetal1 (vertical), with the pad cells, the bond
    pads of the supply pads and the beam outlines. The TopMetal2 straps cross the beams and the
    keep-out at the top right, where no TopMetal1 enters. Drawn by ``make chip-grid-image``
-   (``flow/images/grid.tcl``) from the final DEF of a clean build of commit ``daf8491``
-   (23 December 2026), whose layout scripts are those of release 1.2. Set ``CHIP_GRID_DEF`` to draw
-   another final DEF.
+   (``flow/images/grid.tcl``) from the final DEF of the release 2.1.1 record run of ``5eaa405``
+   (26 December 2026). Set ``CHIP_GRID_DEF`` to draw another final DEF.
+
+The two rings are 5 um apart because the kit's recommended rule TM2.bR (SG13G2 design rules,
+section 5.25) asks for 5.0 um beside a TopMetal2 line wider than 5.0 um wherever the two run side by
+side for more than 50 um, and the ring's north and south sides are 14 um wide and run the core's
+whole width. The command's main deck leaves the recommended rules out, so
+``signoff/rules/recommended.drc`` draws TM2.bR as an own deck that the chip's sign-off runs with its
+DRC (items ``own/recommended/TM2.bR``), and ``make chip-layout-rules`` runs it on the routed chip in
+CI. The same 5 um lies between the VSS and VDD core straps; the pad cells' TopMetal2 ends 47.5 um
+from their inner edge, at least 50.5 um from the ring.
 
 The core straps are placed from the core's top edge down: the grid script sets their offset from
 the core height so that the top VSS strap lies 4 um under the core's top edge, where its VDD partner
@@ -662,9 +670,9 @@ The build of 23 December 2026 placed 67,809 ``sg13g2_decap_8`` and 2,227 ``sg13g
 .. figure:: images/dbf_chip_routed.png
    :width: 80%
 
-   The final chip with its signal wires, drawn by ``make chip-routed-image`` (``flow/dbf_chip/draw.tcl``).
-   The same script gives this picture exactly from the final DEF of a clean build of commit
-   ``daf8491`` (23 December 2026), whose layout scripts are those of release 1.2. The grid is hidden.
+   The final chip with its signal wires, drawn by ``make chip-routed-image`` (``flow/dbf_chip/draw.tcl``)
+   from the final DEF of the release 2.1.1 record run of ``5eaa405`` (26 December 2026). The grid
+   is hidden.
 
 The flow's metal fill is taken out of the keep-out on every layer below TopMetal2 by
 ``flow/dbf_chip/final_report_setup.tcl``, because the fill step does not heed routing obstructions.
