@@ -1,22 +1,28 @@
-=============================
-Jaipur-DBF 2.1 release note
-=============================
+===============================
+Jaipur-DBF 2.1.1 release note
+===============================
 
-Jaipur-DBF 2.1 is revision 3 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
+Jaipur-DBF 2.1.1 is revision 3 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
 pad ring, the shared top logic and four copies of the hardened beam partition ``dbf_beam``, at
-155 MHz. It is a base-layer revision. Its RTL holds revision 2's function, so ``DROP_COUNT`` holds
-at 0xFFFF and ``ID`` reads 0xDB34 (``doc/interface.rst``, Revision 3), with five faults of 2.0 at the
-chip's pins mended (``runs/interface_mends.rst``). Both levels are placed and routed from the RTL
-with the revision 3 layout plan (``doc/physical_chip.rst`` and ``doc/physical_beam.rst``). The die,
-the core, the beam outline and the pad ring are those of 1.2. Everything below is built from a clean
-checkout with the tools in ``tools/README.rst``, and no build output is committed.
+155 MHz. It is a base-layer revision. Its RTL and constraints are those of 2.1: revision 2's
+function, so ``DROP_COUNT`` holds at 0xFFFF and ``ID`` reads 0xDB34 (``doc/interface.rst``,
+Revision 3), with five faults of 2.0 at the chip's pins mended (``runs/interface_mends.rst``). 2.1.1
+draws the core ring's two sides 5 um apart, where 2.1 broke the kit's recommended TopMetal2 spacing
+TM2.bR twice (``runs/ring_spacing.rst``). Both levels are placed and routed from the RTL with the
+revision 3 layout plan (``doc/physical_chip.rst`` and ``doc/physical_beam.rst``); the beam's layout
+is 2.1's, and the chip's top cells are placed anew. The die, the core, the beam outline and the pad
+ring are those of 1.2. Everything below is built from a clean checkout with the tools in
+``tools/README.rst``, and no build output is committed.
 
-Release 2.1 is commit ``b6e90b3``. It holds the figures of ``make signoff
-SIGNOFF_OPTIONS=--record`` on a clean clone of ``2d0d7d9``, which gave ``SIGNOFF PASS`` at both
+Release 2.1.1 is commit ``1afa3ea``. It holds the figures of ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean clone of ``5eaa405``, which gave ``SIGNOFF PASS`` at both
 levels and passed the own checks, then stopped at ``make ir-split-router``, whose remaining steps
 were run by hand on the same build, and ``signoff run --release`` for ``dbf_beam`` and
 ``dbf_chip`` on that commit (``runs/signoff_final.rst``, ``runs/release.rst``). The commits after
-it add records, pictures, pin tables and documents only.
+it add records, pictures, pin tables and documents only. ``make peak-power`` failed the chip's
+electromigration check and ``make handoff`` wrote no hand-off on that build, both on the router's
+pin voltages at one via column (``signoff/pending``), so the hand-off views listed below were not
+built for 2.1.1, and the chip's electromigration was not measured.
 
 Commit ``eee4c51`` (release 1.3.1) builds revision 2 as a metal change on the 1.2 layouts. The ECO
 stage, its configuration, the patch and the mask comparison are kept in ``eco/rev2`` at their paths
@@ -140,6 +146,15 @@ Sign-off
        ``b6e90b3``, which changes only records and documents (``runs/signoff_final.rst``,
        ``runs/release.rst``)
 
+   * - 2.1.1
+     - ``1afa3ea``
+     - ``5eaa405``, figures at ``1afa3ea``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``5eaa405``, which stopped at
+       ``make ir-split-router`` after both sign-offs and the own checks; the remaining steps by hand
+       on the same build, of which ``make peak-power``, ``make peak-ir-hier`` and ``make handoff``
+       failed; then ``signoff run --release`` at both levels in that checkout brought to
+       ``1afa3ea`` (``runs/signoff_final.rst``, ``runs/release.rst``)
+
 The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
 and margins are the same in 1.2, 1.3 and 1.3.1.
 
@@ -191,6 +206,21 @@ levels (``runs/signoff_final.rst``).
 Revision 3 (2.1): beam setup and hold +0.635 and +0.098 ns, chip +1.120 and +0.165 ns, sign-off IR
 0.085% (beam) and 0.586% (chip), workload power 48.12 and 221.8 mW, DRC and LVS clean at both
 levels (``runs/signoff_final.rst``).
+
+Revision 3 (2.1.1): beam as in 2.1, chip setup and hold +1.129 and +0.150 ns, sign-off IR 0.608%
+(chip), workload power 221.9 mW, DRC with the TM2.bR deck and LVS clean at both levels
+(``runs/signoff_final.rst``).
+
+Changes in 2.1.1
+----------------
+
+- The core ring's two sides are 5 um apart (were 3 um), so that the ring's 14 um TopMetal2 sides
+  keep the kit's recommended TM2.bR spacing. The ring takes 37 of the 40 um band around the core.
+- The chip's sign-off runs the project's deck ``signoff/rules/recommended.drc`` with its DRC (items
+  ``own/recommended/TM2.bR``), and CI runs it on the routed chip with ten small cases
+  (``make chip-layout-rules``, ``make chip-layout-rules-cases``).
+- The chip was placed and routed again. Its global route has 431 edges over the adjusted capacity
+  (443 in 2.1) and none over the real one.
 
 Changes in 2.1
 --------------

@@ -222,3 +222,29 @@ All 11 steps passed in 30.1 minutes, just over the 30-minute aim, on a machine t
 runs kept busy throughout. The benches took longer than in 2.0 (the ``resets``, ``bist`` and
 ``reset_phases`` runs carry the new checks), and the own checks gained a flat timing case. The trial
 was not repeated on an idle machine.
+
+Release 2.1.1
+-------------
+
+``bash .ci/run`` on a clean clone of ``1afa3ea`` with an empty build folder, from 02:56 UTC on
+26 December 2026, beside the two release runs (four jobs each) for its whole length:
+
+.. code-block:: text
+
+   ci: place passed in 312 s
+   ci: check-floorplan passed in 27 s
+   ci: route passed in 219 s
+   ci: own-checks passed in 1300 s
+   ci: early passed in 178 s
+   ci: layout-checks-beam passed in 836 s
+   ci: layout-checks-chip passed in 888 s
+   ci: bench-beam passed in 992 s
+   ci: bench-chip passed in 1130 s
+   ci: unit-tests passed in 37 s
+   ci: wall time 1859 s
+   ci: failed steps: none
+
+All 11 steps passed in 31.0 minutes, over the 30-minute aim, on a machine that the release runs kept
+busy throughout. The own checks now also run the TM2.bR deck on the routed chip (``layout rules:
+dbf_chip: TM2.bR: 0 markers``) and its ten cases (``10 of 10 as expected``). The trial was not
+repeated on an idle machine.
