@@ -353,10 +353,12 @@ the ring's north and south sides below TopMetal2 and try it again.
 The two rings are 5 um apart because the kit's recommended rule TM2.bR (SG13G2 design rules,
 section 5.25) asks for 5.0 um beside a TopMetal2 line wider than 5.0 um wherever the two run side by
 side for more than 50 um, and the ring's north and south sides are 14 um wide and run the core's
-whole width. The command's main deck leaves the recommended rules out, so
-``signoff/rules/recommended.drc`` draws TM2.bR as an own deck that the chip's sign-off runs with its
-DRC (items ``own/recommended/TM2.bR``), and ``make chip-layout-rules`` runs it on the routed chip in
-CI. The same 5 um lies between the VSS and VDD core straps; the pad cells' TopMetal2 ends 47.5 um
+whole width. The command's DRC runs the kit's TM2.bR, but that check measures the metal against
+its own wide parts, where each wide line's own edge shields the measurement, so it finds nothing
+between two wide lines and passed release 2.1's ring. ``signoff/rules/recommended.drc`` therefore
+draws TM2.bR as an own deck, which checks the wide parts against each other and against the narrow
+rest, and which the chip's sign-off runs with its DRC (items ``own/recommended/TM2.bR``); ``make
+chip-layout-rules`` runs it on the routed chip in CI. The same 5 um lies between the VSS and VDD core straps; the pad cells' TopMetal2 ends 47.5 um
 from their inner edge, at least 50.5 um from the ring.
 
 The core straps are placed from the core's top edge down: the grid script sets their offset from

@@ -8,7 +8,9 @@ The kit's recommended rule TM2.bR (SG13G2 design rules, section 5.25, TopMetal2)
 beside a TopMetal2 line wider than 5.0 um wherever the two run side by side for more than 50 um,
 outside inductor areas. Release 2.1 drew the core ring's two TopMetal2 sides, each 14 um wide, 3 um
 apart over the core's whole width on the north and south edges, which breaks it twice. The command's
-DRC runs the kit's main deck, which leaves the recommended rules out, so its sign-off passed.
+DRC runs the kit's deck with its recommended rules (its log in the release 2.1.1 record run below:
+``RECOMMENDED enabled: true``, ``Executing rule TM2.bR``), and release 2.1's sign-off passed,
+because the kit's TM2.bR finds nothing between two wide lines, as the runs below show.
 
 Runs on the release 2.1 layout
 ------------------------------

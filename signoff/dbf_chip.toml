@@ -19,8 +19,9 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
-# the kit's recommended TopMetal2 spacing (TM2.bR), which the main deck leaves out; the chip's
-# GDS holds the beams' shapes too
+# the kit's recommended TopMetal2 spacing (TM2.bR) as the project draws it, since the kit's own
+# TM2.bR, which this DRC also runs, misses two wide lines facing each other; the chip's GDS holds
+# the beams' shapes too
 [decks]
 own = ["signoff/rules/recommended.drc"]
 

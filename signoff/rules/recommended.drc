@@ -1,4 +1,9 @@
-# Recommended rules of the kit that the command's main deck leaves out
+# The kit's recommended TopMetal2 spacing, drawn so that two wide lines are checked against each other
+#
+# The command's DRC runs the kit's deck with its recommended rules, TM2.bR among them, but the kit's
+# TM2.bR measures the metal against its own wide parts, where each wide line's own edge shields the
+# measurement, so it finds nothing between two wide lines (runs/ring_spacing.rst). This deck stands
+# in for it.
 #
 # TM2.bR: a TopMetal2 line wider than 5.0 um keeps 5.0 um from any other TopMetal2 shape wherever the
 # two run side by side for more than 50.0 um. Inductor areas are exempt. The value is the kit's

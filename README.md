@@ -138,10 +138,13 @@ equivalence tools is in `tools/`.
 
 The project's sign-off is the installed `signoff` command, which the project needs but does not
 contain. Its configurations are `signoff/dbf_chip.toml` and `signoff/dbf_beam.toml`, and each
-includes the locked limits of its level. The command's DRC runs the kit's main deck, which leaves
-the kit's recommended rules out; the chip's configuration adds the project's deck
-`signoff/rules/recommended.drc`, which draws the recommended TopMetal2 spacing TM2.bR, to that
-check (items `own/recommended/TM2.bR`). Only its `SIGNOFF PASS` counts as signed off. An item that
+includes the locked limits of its level. The command's DRC runs the kit's deck with its recommended
+rules, but the kit's recommended TopMetal2 spacing TM2.bR finds nothing between two wide lines
+(each line's own edge shields the measurement), so it passed release 2.1's core ring, whose sides
+broke the rule. The chip's configuration therefore adds the project's deck
+`signoff/rules/recommended.drc`, which draws TM2.bR so that wide lines are checked against each
+other, to that check (items `own/recommended/TM2.bR`); it stands in for the kit's rule
+(`runs/ring_spacing.rst`). Only its `SIGNOFF PASS` counts as signed off. An item that
 fails and cannot be closed stands in `signoff/pending`, one row each with its figure and reason. No
 check of the command is open there; its rows, under the name `jaipur`, are the open findings above.
 Run the command through make (`make beam-signoff`, `make chip-signoff`), which exports the location of
