@@ -371,7 +371,7 @@ What stays open
 
 Release 2.1.1 (release 2.1's RTL, with the core ring's sides 5 um apart for the kit's recommended
 rule TM2.bR) signs off at both levels, and ``signoff run --release`` ran for both on commit
-``1afa3ea`` (``runs/release.rst``). Its record run stopped at the router's IR solve comparison, and
+``d0deeab`` (``runs/release.rst``). Its record run stopped at the router's IR solve comparison, and
 the rest of it ran by hand on the same build, where the same comparison stopped the chip's
 electromigration check and so the hand-off (``runs/signoff_final.rst``): no hand-off of 2.1.1 was
 built. ``ID`` reads 0xDB34 on 2.0, 2.1 and 2.1.1 alike. Release 1.3.1 (revision 2,

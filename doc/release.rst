@@ -14,12 +14,12 @@ is 2.1's, and the chip's top cells are placed anew. The die, the core, the beam 
 ring are those of 1.2. Everything below is built from a clean checkout with the tools in
 ``tools/README.rst``, and no build output is committed.
 
-Release 2.1.1 is commit ``1afa3ea``. It holds the figures of ``make signoff
+Release 2.1.1 is commit ``d0deeab``. It holds the figures of ``make signoff
 SIGNOFF_OPTIONS=--record`` on a clean clone of ``5eaa405``, which gave ``SIGNOFF PASS`` at both
 levels and passed the own checks, then stopped at ``make ir-split-router``, whose remaining steps
 were run by hand on the same build, and ``signoff run --release`` for ``dbf_beam`` and
 ``dbf_chip`` on that commit (``runs/signoff_final.rst``, ``runs/release.rst``). The commits after
-it add records, pictures, pin tables and documents only. ``make peak-power`` failed the chip's
+it add records and documents only. ``make peak-power`` failed the chip's
 electromigration check and ``make handoff`` wrote no hand-off on that build, both on the router's
 pin voltages at one via column (``signoff/pending``), so the hand-off views listed below were not
 built for 2.1.1, and the chip's electromigration was not measured.
@@ -147,13 +147,14 @@ Sign-off
        ``runs/release.rst``)
 
    * - 2.1.1
-     - ``1afa3ea``
+     - ``d0deeab``
      - ``5eaa405``, figures at ``1afa3ea``
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``5eaa405``, which stopped at
        ``make ir-split-router`` after both sign-offs and the own checks; the remaining steps by hand
        on the same build, of which ``make peak-power``, ``make peak-ir-hier`` and ``make handoff``
        failed; then ``signoff run --release`` at both levels in that checkout brought to
-       ``1afa3ea`` (``runs/signoff_final.rst``, ``runs/release.rst``)
+       ``1afa3ea`` and again at ``d0deeab``, which adds only records, documents, pictures and comments
+       (``runs/signoff_final.rst``, ``runs/release.rst``)
 
 The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
 and margins are the same in 1.2, 1.3 and 1.3.1.

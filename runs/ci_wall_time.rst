@@ -248,3 +248,24 @@ All 11 steps passed in 31.0 minutes, over the 30-minute aim, on a machine that t
 busy throughout. The own checks now also run the TM2.bR deck on the routed chip (``layout rules:
 dbf_chip: TM2.bR: 0 markers``) and its ten cases (``10 of 10 as expected``). The trial was not
 repeated on an idle machine.
+
+A second trial on a clean clone of ``d0deeab``, which adds records, documents, pictures and comments
+to ``1afa3ea``, from 03:59 UTC beside the second pair of release runs:
+
+.. code-block:: text
+
+   ci: place passed in 345 s
+   ci: check-floorplan passed in 30 s
+   ci: route passed in 212 s
+   ci: own-checks passed in 1378 s
+   ci: early passed in 158 s
+   ci: layout-checks-beam passed in 776 s
+   ci: layout-checks-chip passed in 949 s
+   ci: bench-beam passed in 973 s
+   ci: bench-chip passed in 1144 s
+   ci: unit-tests passed in 37 s
+   ci: wall time 1967 s
+   11 passed, 0 failed
+
+All 11 steps passed in 32.8 minutes, over the 30-minute aim, with the own checks setting the wall
+time. Neither trial was repeated on an idle machine.

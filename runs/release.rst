@@ -5,28 +5,32 @@ Version 2.1.1
 -------------
 
 ``signoff run --release`` ran for ``dbf_beam`` and ``dbf_chip`` in the checkout of the release 2.1.1
-record run (``runs/signoff_final.rst``), brought from ``5eaa405`` to ``1afa3ea``, which commits that
-run's ``runs/signoff.csv`` and the rows of ``signoff/pending``. There ``make -n beam-final chip-gds
-beam-routed-views`` printed nothing to do for each target. The two runs went side by side from
-02:56 UTC on 26 December 2026, each with four jobs and an output folder of its own under
-``build/release``, with ``SIGNOFF_SDC_PROCS`` set as ``tools/flow.mk`` sets it. They overlapped a CI
-trial in another checkout (``runs/ci_wall_time.rst``) and the drawing of the chip's pictures in
-this checkout, none of which writes anything that sign-off reads.
+record run (``runs/signoff_final.rst``), twice. Each time ``make -n beam-final chip-gds
+beam-routed-views`` printed nothing to do for each target, and the two runs went side by side, each
+with four jobs and an output folder of its own under ``build/release``, with ``SIGNOFF_SDC_PROCS``
+set as ``tools/flow.mk`` sets it, beside a CI trial in another checkout (``runs/ci_wall_time.rst``).
+
+The first pair ran on ``1afa3ea``, which commits the record run's ``runs/signoff.csv`` and the rows
+of ``signoff/pending``, from 02:56 UTC on 26 December 2026; the drawing of the chip's pictures in
+the same checkout overlapped it and writes nothing that sign-off reads. The beam's run passed at
+03:40 UTC and the chip's at 03:57 UTC. The second pair ran on ``d0deeab``, which adds to it only records,
+documents, pictures and the comments of ``signoff/rules/recommended.drc`` and
+``signoff/dbf_chip.toml``, from 03:59 UTC:
 
 .. code-block:: text
 
    SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
 
-The beam's run ended at 03:40 UTC and passed ``lock`` (2 items) and ``record`` (18 items): setup
-+0.635 and hold +0.098 ns. The chip's run ended at 03:57 UTC and passed ``lock`` (2 items) and
-``record`` (20 items): setup +1.129 and hold +0.150 ns. Its DRC passed four items, the own deck's
-``own/recommended`` (``1 rules ran``) among them; at a release the command runs the kit's main
-rules without the extra ones (591 rules and density). Release 2.1.1 is commit ``1afa3ea``; the
-commits after it add records and documents only. The record run behind it did not pass to its end,
-and on its build the chip's electromigration check and the hand-off failed, so release 2.1.1 is
-signed off by the command at both levels while the project's router solve comparison and what it
-stops stand failed in ``signoff/pending``.
+Both pairs gave these lines and the same figures. In the second, the beam's run ended at 04:46 UTC
+and passed ``lock`` (2 items) and ``record`` (18 items): setup +0.635 and hold +0.098 ns. The
+chip's run ended at 05:02 UTC and passed ``lock`` (2 items) and ``record`` (20 items): setup +1.129
+and hold +0.150 ns. Its DRC passed four items, the own deck's ``own/recommended`` (``1 rules ran``)
+among them; at a release the command runs the kit's rules without the extra ones (591 rules and
+density). Release 2.1.1 is commit ``d0deeab``; the commits after it add records and documents only.
+The record run behind it did not pass to its end, and on its build the chip's electromigration
+check and the hand-off failed, so release 2.1.1 is signed off by the command at both levels while
+the project's router solve comparison and what it stops stand failed in ``signoff/pending``.
 
 Version 2.1
 -----------

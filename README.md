@@ -37,13 +37,14 @@ build: the unit tests, the floorplan check and `make layout-hashes` passed; `mak
 passed its power and drop checks and then failed the chip's electromigration check on the same
 comparison, `make peak-ir-hier` failed on it too, and `make handoff`, which takes the chip's
 electromigration report, wrote no hand-off. Make rebuilt nothing (`runs/signoff_final.rst`). Its
-figures are committed in `1afa3ea`, on which `signoff run --release` then passed for both levels
+figures are committed in `1afa3ea`, and `signoff run --release` then passed for both levels on
+`1afa3ea` and again on `d0deeab`, which adds only records, documents, pictures and comments to it
 (`runs/release.rst`). The figures below come from that record run unless the last column names
 another, and `runs/signoff.csv` holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `1afa3ea`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `d0deeab`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
 | Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, the own TM2.bR deck among the DRC items; release run `SIGNOFF PASS`, 31 checks | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
@@ -69,7 +70,7 @@ another, and `runs/signoff.csv` holds them.
 | Spare groups, within 150 um of every register | the change of revision 2 by cell type and clock | beam 36 groups (1,440 cells), chip 37 (1,546 cells); every one of 10,696 registers has the change's cells and a flop of its own clock within 150 um | same (`make spare-coverage`) |
 | Beam decap cells | - | 23,057 in the beam (17,981 `sg13g2_decap_8`, 5,076 `sg13g2_decap_4`), 68,896 in the chip | same (counted in the final DEFs) |
 | Filled chip GDS, SHA-256 of two clean builds | equal | `a8a9e8d0...b017e5b1` in the record build, not compared with a second build of this layout (2.1's two builds were equal); the beam's GDS `0b6607d4...ef535da2`, as in 2.1's builds | `runs/signoff_final.rst` |
-| CI wall time | aim 30 min | 31.0 min, 11 of 11 steps, on a clean clone of `1afa3ea` beside both release runs; not measured on an idle machine | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 32.8 min, 11 of 11 steps, on a clean clone of `d0deeab` beside both release runs (31.0 min on `1afa3ea`); not measured on an idle machine | `runs/ci_wall_time.rst` |
 
 Open findings, each also a row in `signoff/pending`:
 
