@@ -16,7 +16,7 @@ Runs on the release 2.1 layout
 ------------------------------
 
 A clean clone of ``255becc`` built ``make chip-final FLOW_THREADS=8`` and ``make chip-gds
-FLOW_THREADS=4`` on 26 December 2026 from 00:36 UTC. Its filled chip GDS has SHA-256
+FLOW_THREADS=4`` on 26 December 2026 from 00:37 UTC. Its filled chip GDS has SHA-256
 ``04fd334f...5e0a9520``, the same as the release 2.1 record build (``runs/signoff_final.rst``), so
 the runs below read release 2.1's layout.
 
