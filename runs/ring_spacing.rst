@@ -71,3 +71,11 @@ The mask comparison of release 2.1's unfilled chip GDS with the new one
 different: Activ XOR 149,970 um2, GatPoly 228,197 um2, Cont 47,903 um2, all inside the core. The
 new ring moved the top cells' placement, so release 2.1.1 is a new layout of the same RTL and not a
 metal change of release 2.1.
+
+A trial in the checkout of the release 2.1 rebuild, with only the TopMetal2 sides spread (ring
+spacings of 5 um on TopMetal2 and 3 um on TopMetal1, so that the TopMetal1 sides and the rails'
+stacks onto them stay where they were), ran ``make chip-place FLOW_THREADS=8`` again: the placed
+DEF's components already differed from release 2.1's (``_09775_`` moved from (2252.64, 1878.66) to
+(2253.12, 1874.88), among others). A grid change before placement therefore moves the placement
+even above Metal5, and keeping 2.1's placement and routing would take the change in the final
+stage, after routing, as ``flow/dbf_chip/pad_ties.tcl`` adds its ties. That was not tried.
