@@ -3,6 +3,9 @@
 # tie the supply pads into the core straps
 source [file join [file dirname [info script]] pad_ties.tcl]
 
+# open the gap between the ring sides on TopMetal2 to the kit's recommended 5 um
+source [file join [file dirname [info script]] ring_spacing.tcl]
+
 # take the fill out of the keep-out below TopMetal2
 # Density fill does not heed routing obstructions, and the sensor macro that assembly adds owns
 # every layer below TopMetal2 there.

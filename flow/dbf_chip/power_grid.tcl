@@ -31,11 +31,10 @@ lappend ::grid_guards [odb::dbObstruction_create $block $tm1 \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 
 # ring in the band around the core, VSS inside
-# The supply pads are joined to it after the grid is built. The two rings are 5 um apart: the kit's
-# rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um,
-# and the north and south sides are 14 um wide and run the core's whole width.
+# The supply pads are joined to it after the grid is built. The rings are 3 um apart here; the final
+# stage opens the gap between their TopMetal2 sides to 5 um (ring_spacing.tcl).
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 14.0 -spacings 5.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 14.0 -spacings 3.0 \
   -core_offsets 4.0 -starts_with GROUND
 
 # rails under the top-logic rows
