@@ -19,20 +19,20 @@ dbf_chip,bench_dropped_vectors,0
 dbf_chip,bench_power_from_ns,23603
 dbf_chip,bench_power_to_ns,119533
 dbf_chip,bench_sample_cycles,12
-dbf_chip,cell_area_um2,480480
+dbf_chip,cell_area_um2,479667
 dbf_chip,core_area_um2,6.75857e+06
 dbf_chip,die_area_um2,1.10458e+07
-dbf_chip,excepted_endpoints,11492
+dbf_chip,excepted_endpoints,11490
 dbf_chip,exceptions,36
-dbf_chip,hold_slack_ns,0.150181
+dbf_chip,hold_slack_ns,0.164963
 dbf_chip,max_delays_ns,46.45
 dbf_chip,multicycles,6
 dbf_chip,period_ns,6.45
-dbf_chip,power_mw,221.858
-dbf_chip,setup_slack_ns,1.12947
+dbf_chip,power_mw,221.828
+dbf_chip,setup_slack_ns,1.12045
 dbf_chip,synth_cells,14077
-dbf_chip,timed_endpoints,27482
-dbf_chip,wire_length_um,1.59954e+06
+dbf_chip,timed_endpoints,27481
+dbf_chip,wire_length_um,1.59066e+06
 dbf_chip_eco,bench_dropped_vectors,0
 dbf_chip_eco,bench_power_from_ns,23603
 dbf_chip_eco,bench_power_to_ns,119533

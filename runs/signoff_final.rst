@@ -1,6 +1,110 @@
 Whole sign-off of both levels from a clean checkout
 ===================================================
 
+Release 2.1.2: run of ``9cecd05``
+---------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8`` ran on a clean clone of commit ``9cecd05``
+with an empty build folder of its own, from 05:53 UTC on 26 December 2026. It built both levels of
+revision 3 from the committed files with the grid of release 2.1 and the final stage's opening of
+the ring's TopMetal2 sides to 5 um (``runs/ring_spacing.rst``), with the bounded mutant cases and the
+beam's sign-off beside the layout, and stopped after 118 minutes, make's status 2, when ``make
+ir-split-router`` failed as in releases 2.0, 2.1 and 2.1.1. No build was copied and no time stamp
+was set.
+
+.. code-block:: text
+
+   ring spacing: 2 VDD ring sides narrowed on TopMetal2, 91 TopVia2 arrays rebuilt, 3 pad straps shortened
+   SIGNOFF PASS dbf_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   equivalence: dbf_beam: PASS
+   equivalence: dbf_chip: PASS
+   flat timing: func slow: spi_mosi max path launched by the fall edge of spi_sck with 40.000 ns
+   flat timing: func slow: setup +0.568 ns, hold +0.333 ns
+   flat timing: func fast: setup +3.271 ns, hold +0.103 ns
+   flat timing: shift slow: setup +10.100 ns, hold +0.333 ns
+   flat timing: shift fast: setup +9.936 ns, hold +0.103 ns
+   NETLIST RESET PASS
+   NETLIST BIST PASS
+   NETLIST SCAN PASS
+   NETLIST DROPS PASS
+   spare coverage: PASS, every one of 10696 registers has the change's cells and a flop of its own clock within 150 um
+   layout rules: dbf_chip: TM2.bR: 0 markers
+   layout rules cases: 10 of 10 as expected: PASS
+   IR SPLIT PASS: both levels within their shares, total within 24.0 mV
+   VDD top cells     8.958 mV at clkbuf_leaf_4__00140_ (1439.0, 1818.6) Metal1
+   VSS top cells     9.183 mV at FILLER_135_20 (371.3, 876.5) Metal1
+   IR SPLIT ROUTER FAIL: VSS: a pin differs from the router's voltage by 62.3 uV
+   make signoff: FAIL at own-checks after 118 min
+
+The chip's DRC passed its four items: the kit's deck (``ran 863 KLayout rules, density``), the own
+deck (``own/recommended``: ``1 rules ran``), ``gds/wires`` and ``gds/cells``. The sign-off figures of
+both levels are those of release 2.1 to the last digit in ``runs/signoff.csv`` (beam setup
++0.634828 and hold +0.097932 ns; chip setup +1.12045 and hold +0.164963 ns, workload power
+221.828 mW), since no signal wire changed. Sign-off's IR solve of the chip reads 0.592% on VDD
+(7.10 mV) and 0.586% on VSS (7.03 mV). The worst ``spi_mosi`` path at the slow corner has +8.282 ns
+of the 10 ns at the pin. The bounded mutant cases had ended with status 0 (``every case ended as
+expected``).
+
+The router's VSS pins that differ from the circuit simulator's solve by more than 2 uV are release
+2.1's four, at the same values (read from the solve's files; 93,620 pins compared):
+
+.. code-block:: text
+
+   62.3 uV _10289_  Metal1 (2465.7950,1935.2050) router 0.006276
+   45.4 uV _19250_  Metal1 (2465.9860,1972.8500) router 0.006170
+   20.9 uV _10304_  Metal1 (2465.7950,1957.8850) router 0.006257
+   20.5 uV _09922_  Metal1 (2465.8120,1950.6600) router 0.005932
+
+The steps after the failure were run by hand in the same checkout and build from 07:56 UTC, each at
+``FLOW_THREADS=8``: ``make unit-tests``, ``check-floorplan``, ``peak-power``, ``peak-ir-hier``,
+``handoff``, ``layout-hashes`` and ``chip-route-usage``. ``make -n beam-final chip-gds
+beam-routed-views`` printed nothing to do before them, and none of them rebuilt a layout. All passed
+but ``make peak-ir-hier`` (make's status 2):
+
+.. code-block:: text
+
+   ERROR PATH PASS: 10 cycles from y(m) leaving the combiner to the lane input register (limit 16)
+   floorplan check: PASS (0 failed)
+   PEAK POWER PASS: the beam and the chip draw at most 1.034 times the workload's power at the peak
+   VDD total        11.236 mV = max(11.236, 8.107 + 1.315), limit 24.0 mV
+   VSS total        11.661 mV = max(11.661, 8.367 + 1.107), limit 24.0 mV
+   IR SPLIT PASS: total within 24.0 mV at 1.25 x peak
+   em_currents: VDD: 78062 pins compared with the router's voltages, 10 more than 2 uV apart, largest difference 74.73 uV
+   em_currents: VSS: 78062 pins compared with the router's voltages, 0 more than 2 uV apart, largest difference 0.56 uV
+   EM PASS: worst 13.4% of the DC limit (VSS Metal1 wire), bar 70%
+   em_currents: VDD: 93615 pins compared with the router's voltages, 0 more than 2 uV apart, largest difference 1.14 uV
+   em_currents: VSS: 93615 pins compared with the router's voltages, 4 more than 2 uV apart, largest difference 63.46 uV
+   EM PASS: worst 22.1% of the DC limit (VSS TopMetal1 wire), bar 70%
+   crossing_drops: VDD: 8682 TopMetal1 nodes over u_beam0, worst 10.461 mV at (430.3, 896.5)
+   CROSSING DROPS FAIL: VSS: a pin differs from the router's voltage by 63.5 uV
+   handoff: 101 files in build/handoff
+   layout hashes: 4 files in build/layout_hashes.txt
+   Edges over the adjusted capacity (the router's own count): 443, by 542 tracks
+   Edges over the real capacity (every track, less blockages): 0, by 0 tracks
+
+The first ``EM PASS`` line is the beam's, the second the chip's. Each EM step allows 100 uV between
+the router's pin voltages and the circuit simulator's solve: the beam's VDD network differs by up to
+74.73 uV at 10 pins, and the chip's VSS network by up to 63.46 uV at the four pins above, at 1.25
+times the peak. ``make peak-ir-hier`` failed on the same four pins for each beam (VDD over
+``u_beam1``, ``u_beam2``, ``u_beam3``: 9.629, 9.895 and 9.217 mV). Peak power against the workload:
+top cells 1.0182, each beam 1.0203. ``make chip-route-usage`` counts 443 gcell edges over the
+adjusted capacity (4 Metal2, 276 Metal3, 163 Metal5) and none over the real capacity. Decap cells:
+23,057 in the beam, 68,965 in the chip (66,905 ``sg13g2_decap_8``, 2,060 ``sg13g2_decap_4``). Spare
+groups: beam 36 (1,440 cells), chip 36 (1,503 cells). SHA-256 of the final layouts
+(``build/layout_hashes.txt``):
+
+.. code-block:: text
+
+   78b07e51b7940a6efe71595d1150e3d1aa85074d2ff0e5fda79c2cc0b017e5b1  build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.def
+   0b6607d448ad6f7bc1e5236a4c4b4f15084c62c57df3cd4d798f92d9ef535da2  build/beam_flow/orfs/results/ihp-sg13g2/dbf_beam/base/6_final.gds
+   f77df322f814d3298384595984fd15e50fc3911f6c260a59c4030f3cd9064ad8  build/chip_flow/orfs/results/ihp-sg13g2/dbf_chip/base/6_final.def
+   bbd28cac67dff7600de05b774fcb4055d8bd78cdbbcf272219c2185f9ea20d88  build/chip_flow/dbf_chip.gds
+
+The development build of the same commit (``runs/ring_spacing.rst``), whose chip stages ran from
+the floorplan on with the synthesis and beam views of the release 2.1 rebuild, wrote the same final
+chip DEF and the same filled chip GDS (``bbd28cac...``).
+
 Release 2.1.1: run of ``5eaa405``
 ---------------------------------
 

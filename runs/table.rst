@@ -489,3 +489,32 @@ named in the last column, in this folder.
      - 0
      - 480,480
      - ``signoff_final.rst``, ``ring_spacing.rst``
+   * - dbf_chip
+     - final stage with the ring's TopMetal2 sides opened to 5 um, on a development rebuild of the
+       release 2.1 layout
+     - -
+     - -
+     - -
+     - -
+     - 0 TM2.bR
+     - -
+     - ``ring_spacing.rst``
+   * - dbf_beam
+     - release 2.1.2, record run of ``9cecd05``, sign-off
+     - +0.635
+     - 0
+     - +0.098
+     - -
+     - 0
+     - 867,256
+     - ``signoff_final.rst``
+   * - dbf_chip
+     - release 2.1.2 (release 2.1's layout, ring's TopMetal2 sides 5 um apart after routing), record
+       run of ``9cecd05``, sign-off
+     - +1.120
+     - 0
+     - +0.165
+     - 443 edges over adjusted capacity, 0 over real
+     - 0
+     - 479,667
+     - ``signoff_final.rst``, ``ring_spacing.rst``
