@@ -369,13 +369,13 @@ refusing each of the bad inputs in ``tests/cases/handoff``, and passing the good
 What stays open
 ---------------
 
-Release 2.1.1 (release 2.1's RTL, with the core ring's sides 5 um apart for the kit's recommended
-rule TM2.bR) signs off at both levels, and ``signoff run --release`` ran for both on commit
-``d0deeab`` (``runs/release.rst``). Its record run stopped at the router's IR solve comparison, and
-the rest of it ran by hand on the same build, where the same comparison stopped the chip's
-electromigration check and so the hand-off (``runs/signoff_final.rst``): no hand-off of 2.1.1 was
-built. ``ID`` reads 0xDB34 on 2.0, 2.1 and 2.1.1 alike. Release 1.3.1 (revision 2,
-commit ``eee4c51``) holds the metal change of revision 2 on the 1.2 layouts and its own hand-off
+Release 2.1.2 (release 2.1's RTL and layout, with the core ring's TopMetal2 sides opened to 5 um
+after routing for the kit's recommended rule TM2.bR) signs off at both levels, and ``signoff run
+--release`` ran for both on commit ``11c9fce`` (``runs/release.rst``). Its record run stopped at
+the router's IR solve comparison, and the rest of it, with the chip's electromigration check and
+the hand-off, ran by hand on the same build (``runs/signoff_final.rst``). Against release 2.1's
+unfilled GDS only TopVia2 and TopMetal2 differ. ``ID`` reads 0xDB34 on 2.0, 2.1, 2.1.1 and 2.1.2
+alike. Release 1.3.1 (revision 2, commit ``eee4c51``) holds the metal change of revision 2 on the 1.2 layouts and its own hand-off
 (``make handoff-eco`` at that commit). The items below stay open. None of them fails a sign-off
 check. The first three stand in ``signoff/pending`` with their figures.
 
@@ -388,13 +388,13 @@ check. The first three stand in ``signoff/pending`` with their figures.
      - Record
    * - Router's IR solve comparison
      - The circuit simulator's solve of the router's VSS network differs from the router's pin
-       voltages by up to 153.5 uV at 3 pins (181.9 uV at 1.25 times the peak), all on the rail via
-       stacks at x = 2466.0 um, so ``make ir-split-router``, ``make peak-ir-hier``, the chip's
-       electromigration check in ``make peak-power`` and ``make handoff`` fail. The drops are within
-       the shares.
-     - ``runs/signoff_final.rst``, ``runs/interface_mends.rst``
+       voltages by up to 62.3 uV at 4 pins (63.5 uV at 1.25 times the peak), all on the rail via
+       stacks at x = 2466.0 um, so ``make ir-split-router`` and ``make peak-ir-hier``, which allow
+       2 uV, fail. The chip's electromigration check allows 100 uV there and passes. The drops are
+       within the shares.
+     - ``runs/signoff_final.rst``, ``runs/ring_spacing.rst``
    * - Track use in the spine
-     - The chip's global route leaves no edge over the tracks that are really there, and 431 over the
+     - The chip's global route leaves no edge over the tracks that are really there, and 443 over the
        router's adjusted capacity, on Metal3 and Metal5 in the middle of the spine. Detailed routing
        is clean.
      - ``runs/chip_spine_tracks.rst``, ``runs/signoff_final.rst``

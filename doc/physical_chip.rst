@@ -47,8 +47,8 @@ stage starts from the database that the one before it saved:
 .. figure:: images/dbf_chip_placed.png
    :width: 80%
 
-   The placed chip, drawn by ``make chip-image`` from the placed DEF of the release 2.1.1 record run
-   of ``5eaa405`` (26 December 2026, ``runs/signoff_final.rst``). The grid is hidden. The dark square
+   The placed chip, drawn by ``make chip-image`` from the placed DEF of the release 2.1.2 record run
+   of ``9cecd05`` (26 December 2026, ``runs/signoff_final.rst``). The grid is hidden. The dark square
    at the top right is the keep-out.
 
 Die and core
@@ -310,8 +310,9 @@ the ring's north and south sides below TopMetal2 and try it again.
      - Where
    * - Core ring
      - TopMetal2 (horizontal), TopMetal1 (vertical)
-     - 14 wide and 5 apart, 4 from the core, VSS inside
-     - the 40 um band around the core, of which it takes 37
+     - 14 wide and 3 apart, 4 from the core, VSS inside; on TopMetal2 the VDD sides are 12 wide and
+       5 from the VSS sides
+     - the 40 um band around the core, of which it takes 35
    * - Pad straps
      - TopMetal2, or TopMetal1 for a north VSS pad
      - 30 wide, one from each supply pad
@@ -347,19 +348,24 @@ the ring's north and south sides below TopMetal2 and try it again.
    The supply grid on TopMetal2 (horizontal) and TopMetal1 (vertical), with the pad cells, the bond
    pads of the supply pads and the beam outlines. The TopMetal2 straps cross the beams and the
    keep-out at the top right, where no TopMetal1 enters. Drawn by ``make chip-grid-image``
-   (``flow/images/grid.tcl``) from the final DEF of the release 2.1.1 record run of ``5eaa405``
+   (``flow/images/grid.tcl``) from the final DEF of the release 2.1.2 record run of ``9cecd05``
    (26 December 2026). Set ``CHIP_GRID_DEF`` to draw another final DEF.
 
-The two rings are 5 um apart because the kit's recommended rule TM2.bR (SG13G2 design rules,
-section 5.25) asks for 5.0 um beside a TopMetal2 line wider than 5.0 um wherever the two run side by
-side for more than 50 um, and the ring's north and south sides are 14 um wide and run the core's
-whole width. The command's DRC runs the kit's TM2.bR, but that check measures the metal against
-its own wide parts, where each wide line's own edge shields the measurement, so it finds nothing
-between two wide lines and passed release 2.1's ring. ``signoff/rules/recommended.drc`` therefore
-draws TM2.bR as an own deck, which checks the wide parts against each other and against the narrow
-rest, and which the chip's sign-off runs with its DRC (items ``own/recommended/TM2.bR``); ``make
-chip-layout-rules`` runs it on the routed chip in CI. The same 5 um lies between the VSS and VDD core straps; the pad cells' TopMetal2 ends 47.5 um
-from their inner edge, at least 50.5 um from the ring.
+The final stage opens the gap between the ring's TopMetal2 sides from 3 to 5 um
+(``flow/dbf_chip/ring_spacing.tcl``, run after the pad ties), because the kit's recommended rule
+TM2.bR (SG13G2 design rules, section 5.25) asks for 5.0 um beside a TopMetal2 line wider than 5.0 um
+wherever the two run side by side for more than 50 um, and the ring's north and south sides are
+14 um wide and run the core's whole width. Each VDD side on TopMetal2 gives up the 2 um next to the
+VSS side, and its 91 TopVia2 arrays are drawn again with six rows of cuts where the grid drew seven.
+The gap is opened after routing because the grid, built with the rings 5 um apart, moved the whole
+placement (``runs/ring_spacing.rst``). The command's DRC runs the kit's TM2.bR, but that check
+measures the metal against its own wide parts, where each wide line's own edge shields the
+measurement, so it finds nothing between two wide lines. ``signoff/rules/recommended.drc``
+therefore draws TM2.bR as an own deck, which checks the wide parts against each other and against
+the narrow rest, and which the chip's sign-off runs with its DRC (items
+``own/recommended/TM2.bR``); ``make chip-layout-rules`` runs it on the routed chip in CI. The same
+5 um lies between the VSS and VDD core straps; the pad cells' TopMetal2 ends 47.5 um from their
+inner edge, 52.5 um from the ring.
 
 The core straps are placed from the core's top edge down: the grid script sets their offset from
 the core height so that the top VSS strap lies 4 um under the core's top edge, where its VDD partner
@@ -673,7 +679,7 @@ The build of 23 December 2026 placed 67,809 ``sg13g2_decap_8`` and 2,227 ``sg13g
    :width: 80%
 
    The final chip with its signal wires, drawn by ``make chip-routed-image`` (``flow/dbf_chip/draw.tcl``)
-   from the final DEF of the release 2.1.1 record run of ``5eaa405`` (26 December 2026). The grid
+   from the final DEF of the release 2.1.2 record run of ``9cecd05`` (26 December 2026). The grid
    is hidden.
 
 The flow's metal fill is taken out of the keep-out on every layer below TopMetal2 by

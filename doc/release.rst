@@ -1,28 +1,26 @@
 ===============================
-Jaipur-DBF 2.1.1 release note
+Jaipur-DBF 2.1.2 release note
 ===============================
 
-Jaipur-DBF 2.1.1 is revision 3 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
+Jaipur-DBF 2.1.2 is revision 3 of the four-beam LMS beamformer ``dbf_chip`` in IHP SG13G2: a 3.3 V
 pad ring, the shared top logic and four copies of the hardened beam partition ``dbf_beam``, at
 155 MHz. It is a base-layer revision. Its RTL and constraints are those of 2.1: revision 2's
 function, so ``DROP_COUNT`` holds at 0xFFFF and ``ID`` reads 0xDB34 (``doc/interface.rst``,
-Revision 3), with five faults of 2.0 at the chip's pins mended (``runs/interface_mends.rst``). 2.1.1
-draws the core ring's two sides 5 um apart, where 2.1 broke the kit's recommended TopMetal2 spacing
-TM2.bR twice (``runs/ring_spacing.rst``). Both levels are placed and routed from the RTL with the
-revision 3 layout plan (``doc/physical_chip.rst`` and ``doc/physical_beam.rst``); the beam's layout
-is 2.1's, and the chip's top cells are placed anew. The die, the core, the beam outline and the pad
-ring are those of 1.2. Everything below is built from a clean checkout with the tools in
-``tools/README.rst``, and no build output is committed.
+Revision 3), with five faults of 2.0 at the chip's pins mended (``runs/interface_mends.rst``). Its
+layout is 2.1's with the core ring's VDD sides on TopMetal2 narrowed after routing, so that the
+ring's two TopMetal2 sides lie 5 um apart, where 2.1 broke the kit's recommended TopMetal2 spacing
+TM2.bR twice; against 2.1's unfilled GDS only TopVia2 and TopMetal2 differ
+(``runs/ring_spacing.rst``). Both levels are placed and routed from the RTL with the revision 3
+layout plan (``doc/physical_chip.rst`` and ``doc/physical_beam.rst``). The die, the core, the beam
+outline and the pad ring are those of 1.2. Everything below is built from a clean checkout with the
+tools in ``tools/README.rst``, and no build output is committed.
 
-Release 2.1.1 is commit ``d0deeab``. It holds the figures of ``make signoff
-SIGNOFF_OPTIONS=--record`` on a clean clone of ``5eaa405``, which gave ``SIGNOFF PASS`` at both
+Release 2.1.2 is commit ``11c9fce``. It holds the figures of ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean clone of ``9cecd05``, which gave ``SIGNOFF PASS`` at both
 levels and passed the own checks, then stopped at ``make ir-split-router``, whose remaining steps
 were run by hand on the same build, and ``signoff run --release`` for ``dbf_beam`` and
 ``dbf_chip`` on that commit (``runs/signoff_final.rst``, ``runs/release.rst``). The commits after
-it add records and documents only. ``make peak-power`` failed the chip's
-electromigration check and ``make handoff`` wrote no hand-off on that build, both on the router's
-pin voltages at one via column (``signoff/pending``), so the hand-off views listed below were not
-built for 2.1.1, and the chip's electromigration was not measured.
+it add records and documents only.
 
 Commit ``eee4c51`` (release 1.3.1) builds revision 2 as a metal change on the 1.2 layouts. The ECO
 stage, its configuration, the patch and the mask comparison are kept in ``eco/rev2`` at their paths
@@ -156,6 +154,15 @@ Sign-off
        ``1afa3ea`` and again at ``d0deeab``, which adds only records, documents, pictures and comments
        (``runs/signoff_final.rst``, ``runs/release.rst``)
 
+   * - 2.1.2
+     - ``11c9fce``
+     - ``9cecd05``, figures at ``11c9fce``
+     - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``9cecd05``, which stopped at
+       ``make ir-split-router`` after both sign-offs and the own checks; the remaining steps by hand
+       on the same build, of which ``make peak-ir-hier`` failed; then ``signoff run --release`` at
+       both levels in that checkout brought to ``11c9fce``, which adds only records
+       (``runs/signoff_final.rst``, ``runs/release.rst``)
+
 The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
 and margins are the same in 1.2, 1.3 and 1.3.1.
 
@@ -211,6 +218,21 @@ levels (``runs/signoff_final.rst``).
 Revision 3 (2.1.1): beam as in 2.1, chip setup and hold +1.129 and +0.150 ns, sign-off IR 0.608%
 (chip), workload power 221.9 mW, DRC with the TM2.bR deck and LVS clean at both levels
 (``runs/signoff_final.rst``).
+
+Revision 3 (2.1.2): both levels' sign-off figures as in 2.1, sign-off IR 0.592% (chip), chip
+electromigration 22.1% of the DC limit at 1.25 times the peak, DRC with the TM2.bR deck and LVS
+clean at both levels (``runs/signoff_final.rst``).
+
+Changes in 2.1.2
+----------------
+
+- The grid is built with the ring's sides 3 um apart again, as in 2.1, and the final stage
+  narrows the ring's VDD sides on TopMetal2 from 14 to 12 um on the side next to VSS, draws their
+  91 TopVia2 arrays again with six rows of cuts instead of seven, and ends the three north VDD pad
+  straps on the new edge (``flow/dbf_chip/ring_spacing.tcl``). The ring's TopMetal2 sides are 5 um
+  apart, and placement and routing are 2.1's.
+- The chip's electromigration check and ``make handoff`` run again, and the router's VSS pin
+  comparison is 2.1's (``signoff/pending``).
 
 Changes in 2.1.1
 ----------------
@@ -352,14 +374,17 @@ above the 0.4 ns repair margin.
 Open items
 ----------
 
-``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open findings:
+``signoff/pending`` holds no row of a sign-off check. Its rows under ``jaipur`` are the open
+findings, each with its figure there and in the README's open findings:
 
-- ``make ir-split-router`` and ``make peak-ir-hier`` fail their comparison of the router's VSS solve
-  with the circuit simulator's at 9 pins (up to 43.2 uV, where they allow 2 uV), so the record run
-  did not pass to its end. The drops lie within the shares.
-- The chip's global route leaves 216 gcell edges over the adjusted capacity, none over the real one.
-- The beam's setup slack, +0.585 ns, is under the +0.616 ns of 1.3.1.
-- ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database.
+- ``make ir-split-router`` and ``make peak-ir-hier`` fail their comparison of the router's VSS
+  solve with the circuit simulator's at the rail via stack of x = 2466.0 um, so the record run did
+  not pass to its end (row ``jaipur:power:ir_split_router``). The drops lie within the shares, and
+  the chip's electromigration check, which allows 100 uV in the same comparison, passes.
+- The chip's global route leaves gcell edges over the adjusted capacity in the middle of the spine
+  and none over the real one (row ``jaipur:routing:spine_overcapacity``).
+- ``flow/dbf_chip/pad_straps.tcl`` still draws its straps and vias through the database (row
+  ``jaipur:scripts:pad_straps``).
 
 Further weaknesses are listed where they are measured. The lane-1 active-error gate survivor has a
 bounded result only, and ``pending_q`` of beam 0 is caught by the beam bench but cannot show at the

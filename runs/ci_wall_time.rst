@@ -269,3 +269,31 @@ to ``1afa3ea``, from 03:59 UTC beside the second pair of release runs:
 
 All 11 steps passed in 32.8 minutes, over the 30-minute aim, with the own checks setting the wall
 time. Neither trial was repeated on an idle machine.
+
+Release 2.1.2
+-------------
+
+``bash .ci/run`` on a clean clone of ``11c9fce`` with an empty build folder and an empty ``HOME``,
+from 08:15 UTC on 26 December 2026, beside the two release runs of ``11c9fce`` (four jobs each) for
+its whole length:
+
+.. code-block:: text
+
+   ci: lock passed in 1 s
+   ci: place passed in 306 s
+   ci: check-floorplan passed in 26 s
+   ci: route passed in 232 s
+   ci: own-checks passed in 1195 s
+   ci: early passed in 176 s
+   ci: layout-checks-beam passed in 709 s
+   ci: layout-checks-chip passed in 841 s
+   ci: bench-beam passed in 1097 s
+   ci: bench-chip passed in 1151 s
+   ci: unit-tests passed in 30 s
+   ci: wall time 1760 s
+   ci: failed steps: none
+   11 passed, 0 failed
+
+All 11 steps passed in 29.3 minutes, within the 30-minute aim, with the own checks setting the wall
+time. The route step now includes the final stage's ring change. The trial was not repeated on an
+idle machine.

@@ -1,6 +1,31 @@
 Release runs
 ============
 
+Version 2.1.2
+-------------
+
+``signoff run --release`` ran for ``dbf_beam`` and ``dbf_chip`` in the checkout of the release 2.1.2
+record run (``runs/signoff_final.rst``), brought from ``9cecd05`` to ``11c9fce``, which commits that
+run's ``runs/signoff.csv``, the rows of ``signoff/pending`` and run records. There ``make -n
+beam-final chip-gds beam-routed-views`` printed nothing to do for each target. The two runs went side
+by side from 08:14 UTC on 26 December 2026, each with four jobs and an output folder of its own
+under ``build/release``, with ``SIGNOFF_SDC_PROCS`` set as ``tools/flow.mk`` sets it, beside a CI
+trial in another checkout (``runs/ci_wall_time.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dbf_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The beam's run ended at 08:54 UTC and passed ``lock`` (2 items) and ``record`` (18 items). The
+chip's run ended at 09:11 UTC and passed ``lock`` (2 items) and ``record`` (20 items). Its DRC
+passed four items: the own deck's ``own/recommended`` (``1 rules ran``), ``gds/wires``,
+``gds/cells`` and the kit's deck, which at a release runs without the extra rules (``ran 591
+KLayout rules, density``). The record run behind it did not pass to its end, so release 2.1.2 is
+signed off by the command at both levels while the project's router solve comparison stands failed
+in ``signoff/pending``; the chip's electromigration check and the hand-off, which that comparison
+stopped in release 2.1.1, passed on the record build.
+
 Version 2.1.1
 -------------
 

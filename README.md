@@ -11,81 +11,77 @@ four copies of the beam partition `dbf_beam`, which is hardened once with its fo
 
 ## Status
 
-Release 2.1.1 is revision 3 of the chip, a base-layer revision. Its RTL and constraints are release
+Release 2.1.2 is revision 3 of the chip, a base-layer revision. Its RTL and constraints are release
 2.1's, with five faults of release 2.0 at the chip's pins mended (`runs/interface_mends.rst`):
 `obus_clk`'s first high phase after `rst_n` lasts two core cycles, `rst_n` no longer cuts an SPI
 frame into another access, a BIST run counts in `DROP_COUNT` every error that it discards,
 `VECTOR_COUNT` *b* no longer counts a vector that beam *b* leaves reset too late to take, and
 `spi_mosi` is timed from the falling edge of `spi_sck`. Each has a check in the chip bench or in
 flat timing that fails on release 2.0. `ID` still reads 0xDB34 (`doc/interface.rst`, Revision 3).
-Release 2.1.1 draws the core ring's two sides 5 um apart, where release 2.1 drew them 3 um apart
-and so broke the kit's recommended TopMetal2 spacing TM2.bR twice, on the north and south edges
-(`runs/ring_spacing.rst`). The chip's sign-off now runs that rule as an own deck. Both levels'
-layouts were built again from the RTL with the revision 3 layout plan (`doc/physical_chip.rst` and
-`doc/physical_beam.rst`): the beam's came out as in 2.1, and the new ring moved the top cells'
-placement. Release 1.3.1 (commit `eee4c51`) builds revision 2 as a metal change on the 1.2 layouts,
-and `eco/` keeps that change's scripts and patch, which run only at that commit.
+Its layout is release 2.1's with one change after routing: the core ring's VDD sides on TopMetal2
+are 12 um wide instead of 14, so that the ring's two TopMetal2 sides lie 5 um apart, as the kit's
+recommended TopMetal2 spacing TM2.bR asks, where release 2.1 had them 3 um apart
+(`flow/dbf_chip/ring_spacing.tcl`, `runs/ring_spacing.rst`). Against release 2.1's unfilled GDS only TopVia2
+and TopMetal2 differ. The chip's sign-off runs TM2.bR as an own deck. Both levels' layouts are built
+from the RTL with the revision 3 layout plan (`doc/physical_chip.rst` and `doc/physical_beam.rst`).
+Release 1.3.1 (commit `eee4c51`) builds revision 2 as a metal change on the 1.2 layouts, and `eco/`
+keeps that change's scripts and patch, which run only at that commit.
 
-`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `5eaa405`
-(26 December 2026, from 00:40 UTC) built both levels from committed files, gave `SIGNOFF PASS` at
+`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `9cecd05`
+(26 December 2026, from 05:53 UTC) built both levels from committed files, gave `SIGNOFF PASS` at
 `dbf_beam` and `dbf_chip`, passed the bounded mutant checks, every own check (equivalence, flat and
 interface timing, all four netlist simulation sets, spare coverage, the TM2.bR deck on the routed
 chip, every bad-input case) and the IR split, and then stopped when `make ir-split-router` failed
-its comparison of the router's VSS solve with the circuit simulator's at 3 pins. The run therefore
+its comparison of the router's VSS solve with the circuit simulator's at 4 pins. The run therefore
 did not pass to its end. Its remaining steps were run by hand in the same checkout on the same
-build: the unit tests, the floorplan check and `make layout-hashes` passed; `make peak-power`
-passed its power and drop checks and then failed the chip's electromigration check on the same
-comparison, `make peak-ir-hier` failed on it too, and `make handoff`, which takes the chip's
-electromigration report, wrote no hand-off. Make rebuilt nothing (`runs/signoff_final.rst`). Its
-figures are committed in `1afa3ea`, and `signoff run --release` then passed for both levels on
-`1afa3ea` and again on `d0deeab`, which adds only records, documents, pictures and comments to it
-(`runs/release.rst`). The figures below come from that record run unless the last column names
+build: the unit tests, the floorplan check, `make peak-power` with the electromigration checks of
+both levels, `make handoff` and `make layout-hashes` passed, and `make peak-ir-hier` failed on the
+same comparison. Make rebuilt nothing (`runs/signoff_final.rst`). Its figures are committed in
+`11c9fce`, on which `signoff run --release` then passed for both levels (`runs/release.rst`). The figures below come from that record run unless the last column names
 another, and `runs/signoff.csv` holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `d0deeab`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `11c9fce`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
 | Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, the own TM2.bR deck among the DRC items; release run `SIGNOFF PASS`, 31 checks | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
 | Setup, `dbf_beam` (both modes, three corners) | no negative slack at 6.45 ns | +0.635 ns, as in 2.1 (2.0: +0.585, 1.3.1: +0.616) | same |
 | Hold, `dbf_beam` | no negative slack | +0.098 ns, as in 2.1 (2.0: +0.108, 1.3.1: +0.098) | same |
-| Setup and hold, `dbf_chip` | no negative slack | +1.129 ns, +0.150 ns (2.1: +1.120, +0.165; 2.0: +1.288, +0.156; 1.3.1: +0.943, +0.109) | same |
-| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.568 ns (slow), hold +0.103 ns (fast); `spi_mosi` from the falling edge of `spi_sck`, +8.261 ns of the 10 ns at the pin | same (`make flat-timing`) |
-| Chip global route, gcell edges over capacity | none over the real capacity, no overflow | 0 over the real capacity, 431 over the adjusted capacity (2.1: 443, 2.0: 216) | `make chip-route-usage` on the record build, `runs/signoff_final.rst` |
+| Setup and hold, `dbf_chip` | no negative slack | +1.120 ns, +0.165 ns, as in 2.1 (2.0: +1.288, +0.156; 1.3.1: +0.943, +0.109) | same |
+| Flat timing across the hierarchy, each corner with its own extraction | no negative slack | func: setup +0.568 ns (slow), hold +0.103 ns (fast); `spi_mosi` from the falling edge of `spi_sck`, +8.282 ns of the 10 ns at the pin | same (`make flat-timing`) |
+| Chip global route, gcell edges over capacity | none over the real capacity, no overflow | 0 over the real capacity, 443 over the adjusted capacity (2.0: 216) | `make chip-route-usage` on the record build, `runs/signoff_final.rst` |
 | Error path, y(m) leaving the combiner to e(m) at the lanes | at most 16 cycles | 10 cycles | same (`make unit-tests`) |
 | Dropped sample vectors at the 50 MHz bus (workload run) | 0 | 0 | same (chip sign-off's bench, `test=workload`) |
 | Core cycles a combined sample (capacity run) | at most 12.05 | 12.00 | same (`test=capacity`) |
 | Static IR drop, `dbf_beam` | 0.6% | 0.085% (1.02 mV) | `runs/signoff_final.rst` |
-| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: 0.608% (7.29 mV); the router's: VDD 9.06 mV, VSS 9.38 mV at the top cells, but `make ir-split-router` fails its comparison with the circuit simulator at 3 VSS pins (`signoff/pending`) | same, `make ir-split-router` |
-| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | 11.96 mV by the split of both levels (`make peak-power`); `make peak-ir-hier` solved VDD over each beam (10.35 mV on `u_beam0`'s TopMetal1) and then failed the same VSS pin comparison (`signoff/pending`) | `make peak-power`, `make peak-ir-hier` (`runs/signoff_final.rst`) |
-| Electromigration at 1.25 times peak | 70% of the DC limit | beam 13.4%, from the router's network solved in the circuit simulator; chip not measured, since the same VSS pin comparison stops its check (2.1: 22.1%; `signoff/pending`) | same (`make peak-power`) |
-| Peak power against the workload | at most 1.034 times | beam 1.020, top cells 1.018 | same |
+| Static IR drop, `dbf_chip` with the beams' power | 0.9% | sign-off's solver: VDD 0.592% (7.10 mV), VSS 0.586% (7.03 mV); the router's: VDD 8.96 mV, VSS 9.18 mV at the top cells, but `make ir-split-router` fails its comparison with the circuit simulator at 4 VSS pins (`signoff/pending`) | same, `make ir-split-router` |
+| Total drop at 1.25 times peak, each beam fed at the chip's crossings | 24 mV (2%) | 11.66 mV by the split of both levels (`make peak-power`); `make peak-ir-hier` solved VDD over each beam (10.46 mV on `u_beam0`'s TopMetal1) and then failed the same VSS pin comparison (`signoff/pending`) | `make peak-power`, `make peak-ir-hier` (`runs/signoff_final.rst`) |
+| Electromigration at 1.25 times peak | 70% of the DC limit | beam 13.4%, chip 22.1%, from the router's network solved in the circuit simulator | same (`make peak-power`) |
+| Hand-off views (GDS, LEF, Liberty, netlists, SPEF, plain SDC) | built by `make handoff` | 101 files in `build/handoff`, with `MANIFEST` | same (`make handoff`) |
+| Peak power against the workload | at most 1.034 times | beam 1.020, chip 1.020, top cells 1.018 | same |
 | DRC with density, LVS, both levels | clean | clean | same |
 | The kit's recommended TopMetal2 spacing TM2.bR, `dbf_chip` | no marker | 0 markers (release 2.1: 2, between the ring's sides) | same (chip sign-off's DRC and `make chip-layout-rules`), `runs/ring_spacing.rst` |
 | Mutants caught, `dbf_beam` / `dbf_chip` | 85%, control 70% | 28 of 30 (93%) at each level; control 90% at each level | same (each level's sign-off) |
-| Power, `dbf_chip` workload, typical corner | - | 221.9 mW | same |
+| Power, `dbf_chip` workload, typical corner | - | 221.8 mW | same |
 | Cells, `dbf_beam` (L = 4) | 60,000 planned | 47,066 synthesized | same (`synth_cells` in `runs/signoff.csv`, size check) |
 | Coverage of the testbench | 90% lines and branches | beam 100% lines and branches; chip 99.75% lines, 99.52% branches | same |
-| Spare groups, within 150 um of every register | the change of revision 2 by cell type and clock | beam 36 groups (1,440 cells), chip 37 (1,546 cells); every one of 10,696 registers has the change's cells and a flop of its own clock within 150 um | same (`make spare-coverage`) |
-| Beam decap cells | - | 23,057 in the beam (17,981 `sg13g2_decap_8`, 5,076 `sg13g2_decap_4`), 68,896 in the chip | same (counted in the final DEFs) |
-| Filled chip GDS, SHA-256 of two clean builds | equal | `a8a9e8d0...b017e5b1` in the record build, not compared with a second build of this layout (2.1's two builds were equal); the beam's GDS `0b6607d4...ef535da2`, as in 2.1's builds | `runs/signoff_final.rst` |
-| CI wall time | aim 30 min | 32.8 min, 11 of 11 steps, on a clean clone of `d0deeab` beside both release runs (31.0 min on `1afa3ea`); not measured on an idle machine | `runs/ci_wall_time.rst` |
+| Spare groups, within 150 um of every register | the change of revision 2 by cell type and clock | beam 36 groups (1,440 cells), chip 36 (1,503 cells); every one of 10,696 registers has the change's cells and a flop of its own clock within 150 um | same (`make spare-coverage`) |
+| Beam decap cells | - | 23,057 in the beam (17,981 `sg13g2_decap_8`, 5,076 `sg13g2_decap_4`), 68,965 in the chip | same (counted in the final DEFs) |
+| Filled chip GDS, SHA-256 of two builds | equal | `bbd28cac...9ea20d88` in the record build and in a development build of the same commit, whose chip stages ran from the floorplan on with the synthesis and beam views of the release 2.1 rebuild; the final chip DEFs are equal too; the beam's GDS `0b6607d4...ef535da2`, as in 2.1's builds | `runs/signoff_final.rst` |
+| CI wall time | aim 30 min | 29.3 min, 11 of 11 steps, on a clean clone of `11c9fce` with an empty `HOME`, beside both release runs; not measured on an idle machine | `runs/ci_wall_time.rst` |
 
 Open findings, each also a row in `signoff/pending`:
 
-- `make ir-split-router`, `make peak-ir-hier` and the chip's electromigration check in `make
-  peak-power` fail: the circuit simulator's solve of the router's VSS network differs from the
-  router's own pin voltages by up to 153.5 uV at 3 of 93,521 pins at the sign-off load (181.9 uV at
-  1.25 times the peak), where these checks allow 2 uV. All three hang on the Metal1 nodes of the
-  rail via stacks at x = 2466.0 um, the east column's west edge, the column of the same finding in
-  2.0 and 2.1 (62.3 uV at 4 pins in 2.1), where release 2.1's via currents agreed and pins at the
-  via nodes of eight other columns matched within 1.1 uV, so the router reports those pins
-  differently from the network that it writes (`runs/interface_mends.rst`,
-  `runs/signoff_final.rst`). The drops lie within the chip's share and the 24 mV total. The chip's
-  electromigration is therefore not measured in 2.1.1, and `make handoff`, which takes that report,
-  writes no hand-off of 2.1.1.
-- The chip's global route leaves 431 gcell edges over the capacity that the router's layer
+- `make ir-split-router` and `make peak-ir-hier` fail: the circuit simulator's solve of the
+  router's VSS network differs from the router's own pin voltages by up to 62.3 uV at 4 of 93,620
+  pins at the sign-off load (63.5 uV at 1.25 times the peak), where these checks allow 2 uV. All
+  four hang on the Metal1 nodes of the rail via stacks at x = 2466.0 um, the east column's west
+  edge, where the router reports the pins differently from the network that it writes; the cause
+  was not found (`runs/interface_mends.rst`, `runs/ring_spacing.rst`). The drops lie within the
+  chip's share and the 24 mV total, and the chip's electromigration check, which allows 100 uV in
+  the same comparison, passes.
+- The chip's global route leaves 443 gcell edges over the capacity that the router's layer
   adjustment leaves, on Metal3 and Metal5 in the middle of the spine, where the hub's FIFO buses
   run, and none over the real capacity. Three attempts on the rail via stacks took the real
   over-capacity from 3,399 edges to none and the adjusted one from 12,556 to a few hundred. Detailed
@@ -119,8 +115,8 @@ Other weaknesses, none of them a miss of a sign-off check:
   run on 1.2), the total at `u_beam0` was up to 0.05 mV higher (`runs/ir_hierarchy.rst`).
 - The beam's setup margin moved by 78 ps between two builds of the same scripts at six and eight
   threads, so margins within about 0.1 ns of a bar are not reproducible across thread counts.
-- `ID` reads 0xDB34 on releases 2.0, 2.1 and 2.1.1, so software cannot tell the sets of masks
-  apart by it. The mends and the ring change no register field.
+- `ID` reads 0xDB34 on releases 2.0, 2.1, 2.1.1 and 2.1.2, so software cannot tell the sets of
+  masks apart by it. The mends and the ring change no register field.
 - Sign-off takes at most twelve bench runs, so the checks of the five mends run at the end of the
   `resets`, `bist` and `reset_phases` runs rather than alone. The entry into `BEAM_RESET` is
   exercised at every cycle of a grid slot but cannot be checked at the registers, since the beam
