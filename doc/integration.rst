@@ -371,13 +371,13 @@ What stays open
 
 Release 2.1.2 (release 2.1's RTL and layout, with the core ring's TopMetal2 sides opened to 5 um
 after routing for the kit's recommended rule TM2.bR) signs off at both levels, and ``signoff run
---release`` ran for both on commit ``11c9fce`` (``runs/release.rst``). Its record run stopped at
-the router's IR solve comparison, and the rest of it, with the chip's electromigration check and
-the hand-off, ran by hand on the same build (``runs/signoff_final.rst``). Against release 2.1's
-unfilled GDS only TopVia2 and TopMetal2 differ. ``ID`` reads 0xDB34 on 2.0, 2.1, 2.1.1 and 2.1.2
-alike. Release 1.3.1 (revision 2, commit ``eee4c51``) holds the metal change of revision 2 on the 1.2 layouts and its own hand-off
-(``make handoff-eco`` at that commit). The items below stay open. None of them fails a sign-off
-check. The first three stand in ``signoff/pending`` with their figures.
+--release`` ran for both on commit ``11c9fce`` (``runs/release.rst``). Its record run stopped at the
+router's IR solve comparison, and the rest of it, with the chip's electromigration check and the
+hand-off, ran by hand on the same build (``runs/signoff_final.rst``). Against release 2.1's unfilled
+GDS only TopVia2 and TopMetal2 differ. ``ID`` reads 0xDB34 on 2.0, 2.1, 2.1.1 and 2.1.2 alike.
+Release 1.3.1 (revision 2, commit ``eee4c51``) holds the metal change of revision 2 on the 1.2
+layouts and its own hand-off (``make handoff-eco`` at that commit). The items below stay open. None
+of them fails a sign-off check. The first three stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1

@@ -21,14 +21,14 @@ flat timing that fails on release 2.0. `ID` still reads 0xDB34 (`doc/interface.r
 Its layout is release 2.1's with one change after routing: the core ring's VDD sides on TopMetal2
 are 12 um wide instead of 14, so that the ring's two TopMetal2 sides lie 5 um apart, as the kit's
 recommended TopMetal2 spacing TM2.bR asks, where release 2.1 had them 3 um apart
-(`flow/dbf_chip/ring_spacing.tcl`, `runs/ring_spacing.rst`). Against release 2.1's unfilled GDS only TopVia2
-and TopMetal2 differ. The chip's sign-off runs TM2.bR as an own deck. Both levels' layouts are built
-from the RTL with the revision 3 layout plan (`doc/physical_chip.rst` and `doc/physical_beam.rst`).
-Release 1.3.1 (commit `eee4c51`) builds revision 2 as a metal change on the 1.2 layouts, and `eco/`
-keeps that change's scripts and patch, which run only at that commit.
+(`flow/dbf_chip/ring_spacing.tcl`, `runs/ring_spacing.rst`). Against release 2.1's unfilled GDS only
+TopVia2 and TopMetal2 differ. The chip's sign-off runs TM2.bR as an own deck. Both levels' layouts
+are built from the RTL with the revision 3 layout plan (`doc/physical_chip.rst` and
+`doc/physical_beam.rst`). Release 1.3.1 (commit `eee4c51`) builds revision 2 as a metal change on
+the 1.2 layouts, and `eco/` keeps that change's scripts and patch, which run only at that commit.
 
-`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `9cecd05`
-(26 December 2026, from 05:53 UTC) built both levels from committed files, gave `SIGNOFF PASS` at
+`make signoff SIGNOFF_OPTIONS=--record FLOW_THREADS=8` on a clean clone of commit `9cecd05` (26
+December 2026, from 05:53 UTC) built both levels from committed files, gave `SIGNOFF PASS` at
 `dbf_beam` and `dbf_chip`, passed the bounded mutant checks, every own check (equivalence, flat and
 interface timing, all four netlist simulation sets, spare coverage, the TM2.bR deck on the routed
 chip, every bad-input case) and the IR split, and then stopped when `make ir-split-router` failed
@@ -37,8 +37,9 @@ did not pass to its end. Its remaining steps were run by hand in the same checko
 build: the unit tests, the floorplan check, `make peak-power` with the electromigration checks of
 both levels, `make handoff` and `make layout-hashes` passed, and `make peak-ir-hier` failed on the
 same comparison. Make rebuilt nothing (`runs/signoff_final.rst`). Its figures are committed in
-`11c9fce`, on which `signoff run --release` then passed for both levels (`runs/release.rst`). The figures below come from that record run unless the last column names
-another, and `runs/signoff.csv` holds them.
+`11c9fce`, on which `signoff run --release` then passed for both levels (`runs/release.rst`). The
+figures below come from that record run unless the last column names another, and `runs/signoff.csv`
+holds them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
