@@ -371,7 +371,7 @@ What stays open
 
 Release 2.1.2 (release 2.1's RTL and layout, with the core ring's TopMetal2 sides opened to 5 um
 after routing for the kit's recommended rule TM2.bR) signs off at both levels, and ``signoff run
---release`` ran for both on commit ``11c9fce`` (``runs/release.rst``). Its record run stopped at the
+--release`` ran for both on commit ``11f61b6`` (``runs/release.rst``). Its record run stopped at the
 router's IR solve comparison, and the rest of it, with the chip's electromigration check and the
 hand-off, ran by hand on the same build (``runs/signoff_final.rst``). Against release 2.1's unfilled
 GDS only TopVia2 and TopMetal2 differ. ``ID`` reads 0xDB34 on 2.0, 2.1, 2.1.1 and 2.1.2 alike.

@@ -15,12 +15,13 @@ layout plan (``doc/physical_chip.rst`` and ``doc/physical_beam.rst``). The die, 
 outline and the pad ring are those of 1.2. Everything below is built from a clean checkout with the
 tools in ``tools/README.rst``, and no build output is committed.
 
-Release 2.1.2 is commit ``11c9fce``. It holds the figures of ``make signoff
+Release 2.1.2 is commit ``11f61b6``. It holds the figures of ``make signoff
 SIGNOFF_OPTIONS=--record`` on a clean clone of ``9cecd05``, which gave ``SIGNOFF PASS`` at both
 levels and passed the own checks, then stopped at ``make ir-split-router``, whose remaining steps
 were run by hand on the same build, and ``signoff run --release`` for ``dbf_beam`` and
-``dbf_chip`` on that commit (``runs/signoff_final.rst``, ``runs/release.rst``). The commits after
-it add records and documents only.
+``dbf_chip`` on ``11c9fce``, which commits that run's figures, and again on ``11f61b6``, which
+adds documents, pictures, pin tables and run records (``runs/signoff_final.rst``,
+``runs/release.rst``). The commits after it add run records and name these commits.
 
 Commit ``eee4c51`` (release 1.3.1) builds revision 2 as a metal change on the 1.2 layouts. The ECO
 stage, its configuration, the patch and the mask comparison are kept in ``eco/rev2`` at their paths
@@ -155,13 +156,14 @@ Sign-off
        (``runs/signoff_final.rst``, ``runs/release.rst``)
 
    * - 2.1.2
-     - ``11c9fce``
+     - ``11f61b6``
      - ``9cecd05``, figures at ``11c9fce``
      - ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of ``9cecd05``, which stopped at
        ``make ir-split-router`` after both sign-offs and the own checks; the remaining steps by hand
        on the same build, of which ``make peak-ir-hier`` failed; then ``signoff run --release`` at
-       both levels in that checkout brought to ``11c9fce``, which adds only records
-       (``runs/signoff_final.rst``, ``runs/release.rst``)
+       both levels in that checkout brought to ``11c9fce`` and again at ``11f61b6``, which adds
+       only documents, pictures, pin tables and run records (``runs/signoff_final.rst``,
+       ``runs/release.rst``)
 
 The beam's layout and figures are the same in 1.1, 1.2, 1.3 and 1.3.1, and the chip's base layers
 and margins are the same in 1.2, 1.3 and 1.3.1.

@@ -295,5 +295,26 @@ its whole length:
    11 passed, 0 failed
 
 All 11 steps passed in 29.3 minutes, within the 30-minute aim, with the own checks setting the wall
-time. The route step now includes the final stage's ring change. The trial was not repeated on an
-idle machine.
+time. The route step now includes the final stage's ring change.
+
+A second trial on a clean clone of ``11f61b6``, which adds documents, pictures, pin tables and run
+records to ``11c9fce``, with an empty build folder and an empty ``HOME``, from 09:12 UTC beside the
+second pair of release runs:
+
+.. code-block:: text
+
+   ci: lock passed in 1 s
+   ci: place passed in 298 s
+   ci: check-floorplan passed in 26 s
+   ci: route passed in 196 s
+   ci: own-checks passed in 1039 s
+   ci: early passed in 152 s
+   ci: layout-checks-beam passed in 693 s
+   ci: layout-checks-chip passed in 736 s
+   ci: bench-beam passed in 770 s
+   ci: bench-chip passed in 1008 s
+   ci: unit-tests passed in 36 s
+   ci: wall time 1561 s
+   11 passed, 0 failed
+
+All 11 steps passed in 26.0 minutes. Neither trial was repeated on an idle machine.

@@ -26,6 +26,13 @@ signed off by the command at both levels while the project's router solve compar
 in ``signoff/pending``; the chip's electromigration check and the hand-off, which that comparison
 stopped in release 2.1.1, passed on the record build.
 
+A second pair ran in the same checkout brought to ``11f61b6``, which adds to ``11c9fce`` only
+documents, pictures, pin tables and run records, from 09:12 UTC, beside a second CI trial, after
+``make -n beam-final chip-gds beam-routed-views`` again printed nothing to do. It gave the same two
+lines; the beam's run ended at 09:49 UTC and the chip's at 10:03 UTC, each passing ``lock`` (2
+items) and ``record`` (18 and 20 items), and the chip's DRC its four items. Release 2.1.2 is commit
+``11f61b6``; the commits after it add run records and name these commits.
+
 Version 2.1.1
 -------------
 

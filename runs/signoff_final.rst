@@ -103,7 +103,8 @@ groups: beam 36 (1,440 cells), chip 36 (1,503 cells). SHA-256 of the final layou
 
 The development build of the same commit (``runs/ring_spacing.rst``), whose chip stages ran from
 the floorplan on with the synthesis and beam views of the release 2.1 rebuild, wrote the same final
-chip DEF and the same filled chip GDS (``bbd28cac...``).
+chip DEF and the same filled chip GDS (``bbd28cac...``). The run's figures are committed in
+``11c9fce``.
 
 Release 2.1.1: run of ``5eaa405``
 ---------------------------------

@@ -37,13 +37,14 @@ did not pass to its end. Its remaining steps were run by hand in the same checko
 build: the unit tests, the floorplan check, `make peak-power` with the electromigration checks of
 both levels, `make handoff` and `make layout-hashes` passed, and `make peak-ir-hier` failed on the
 same comparison. Make rebuilt nothing (`runs/signoff_final.rst`). Its figures are committed in
-`11c9fce`, on which `signoff run --release` then passed for both levels (`runs/release.rst`). The
-figures below come from that record run unless the last column names another, and `runs/signoff.csv`
-holds them.
+`11c9fce`, on which `signoff run --release` then passed for both levels, and again on `11f61b6`,
+which adds only documents, pictures, pin tables and run records (`runs/release.rst`). The figures
+below come from that record run unless the last column names another, and `runs/signoff.csv` holds
+them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `11c9fce`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
+| Sign-off verdict, `dbf_beam` | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; `signoff run --release` on `11f61b6`: `SIGNOFF PASS`, 30 checks | `runs/signoff_final.rst`, `runs/release.rst` |
 | Sign-off verdict, `dbf_chip` | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, the own TM2.bR deck among the DRC items; release run `SIGNOFF PASS`, 31 checks | same |
 | Die area, `dbf_beam` | at most 1,312,000 um2 | 1,308,299 um2 (1000.32 x 1307.88 um) | `runs/signoff_final.rst` |
 | Die area, `dbf_chip` | at most 11,050,000 um2 | 11,045,762 um2 (3101 x 3562 um) | same |
@@ -70,7 +71,7 @@ holds them.
 | Spare groups, within 150 um of every register | the change of revision 2 by cell type and clock | beam 36 groups (1,440 cells), chip 36 (1,503 cells); every one of 10,696 registers has the change's cells and a flop of its own clock within 150 um | same (`make spare-coverage`) |
 | Beam decap cells | - | 23,057 in the beam (17,981 `sg13g2_decap_8`, 5,076 `sg13g2_decap_4`), 68,965 in the chip | same (counted in the final DEFs) |
 | Filled chip GDS, SHA-256 of two builds | equal | `bbd28cac...9ea20d88` in the record build and in a development build of the same commit, whose chip stages ran from the floorplan on with the synthesis and beam views of the release 2.1 rebuild; the final chip DEFs are equal too; the beam's GDS `0b6607d4...ef535da2`, as in 2.1's builds | `runs/signoff_final.rst` |
-| CI wall time | aim 30 min | 29.3 min, 11 of 11 steps, on a clean clone of `11c9fce` with an empty `HOME`, beside both release runs; not measured on an idle machine | `runs/ci_wall_time.rst` |
+| CI wall time | aim 30 min | 26.0 min, 11 of 11 steps, on a clean clone of `11f61b6` with an empty `HOME`, beside both release runs (29.3 min on `11c9fce`); not measured on an idle machine | `runs/ci_wall_time.rst` |
 
 Open findings, each also a row in `signoff/pending`:
 
